@@ -1,0 +1,396 @@
+==================================
+Shadow sampler specification
+==================================
+
+The shadow sampler takes fragments in light space, finds the shadow-map cascade that
+covers each one, fetches a 2x2 depth footprint from that cascade and from the next
+one, compares both footprints against the fragment's depth and returns an 8-bit lit
+fraction. One block serves all six shader cores of the GPU. It is hardened flat in
+ASAP7 at 1.0 GHz, with eight ``fakeram_256x64`` SRAMs. The level, the top module and
+its sign-off configuration are all named ``shadow_sampler``.
+
+Everything seen at the ports and registers, with the outcome wherever requests meet
+on one resource, is in the interface description (*Shadow sampler interface*). This
+document gives the arithmetic, the microarchitecture and the derivations behind the
+sizes and margins. The Python reference model (``model/``) implements the arithmetic
+below bit for bit, and the testbench compares every result against it.
+
+Lanes
+=====
+
+The RTL takes the parameter ``LANES`` from 1 to 3. Every lane has its own front end,
+compare and blend, and all lanes share the tag tables, the eight banks and the
+crossbar. ``LANES`` sets the widths of the west-edge buses. The default is 2 (see
+*Lane count* below).
+
+Arithmetic
+==========
+
+Formats
+-------
+
+========================= ======== =============================================
+Quantity                  Bits     Format
+========================= ======== =============================================
+fragment ``x``, ``y``     20       unsigned 0.20, in the outermost cascade's space
+fragment ``depth``        16       unsigned D16
+cascade bounds            20       unsigned 0.20, ``x0 <= x < x1``, ``y0 <= y < y1``
+band width ``band``       20       unsigned 0.20
+band reciprocal ``recip`` 16       unsigned, ``255 * 2^16 / band`` rounded down
+``scale_x``, ``scale_y``  12       unsigned, in steps of 8 texels per unit
+``offset_x``, ``offset_y`` 24      signed 16.8 texels, two's complement
+``bias``                  16       signed, two's complement
+texel coordinate          20       unsigned 12.8 after clamping
+blend weight              8        0 to 255
+result ``lit``            8        0 (shadowed) to 255 (lit)
+========================= ======== =============================================
+
+Cascade selection
+-----------------
+
+Cascade ``c`` (0 to 3) contains a fragment when ``x0[c] <= x < x1[c]`` and
+``y0[c] <= y < y1[c]``. The selected cascade ``s`` is the lowest-numbered cascade
+that contains the fragment. Cascade 0 is the innermost. A fragment that no cascade
+contains gets ``lit = 255`` and reads no bank.
+
+The edge distance is ``d = min(x - x0[s], x1[s] - 1 - x, y - y0[s], y1[s] - 1 - y)``,
+a 20-bit unsigned value. The blend weight is::
+
+    weight = 255                                     if s == 3 or d >= band[s]
+    weight = min(255, (d * recip[s]) >> 16)          otherwise
+
+The next cascade is ``n = s + 1``. It is read only when ``weight < 255``.
+
+Coordinate transform
+--------------------
+
+For each cascade ``c`` that a fragment uses (``s``, and ``n`` when read), with
+``x`` and ``y`` the 20-bit integers of the fragment::
+
+    pu = (x * scale_x[c]) >> 9          23-bit unsigned, 15.8 texels
+    u  = pu + offset_x[c]               signed
+    u  = clamp(u, 0, 2^20 - 1)          12.8 texels
+
+and the same for ``v`` with ``y``, ``scale_y`` and ``offset_y``. The shift by 9
+is the product ``x * scale * 8 / 2^20`` truncated toward zero to 8 fraction bits.
+A scale of 4095 maps the whole 0.20 range onto 32,760 texels, so a cascade that
+covers an eighth of the outermost space can still span the 4096-texel map.
+
+Footprint
+---------
+
+The footprint origin is ``floor(u - 0.5)``, held inside the map so that its four
+texels always lie in four different banks::
+
+    t = u - 128                         signed
+    if t < 0:          ox = 0,    fu = 0
+    elif t >> 8 == 4095: ox = 4094, fu = 255
+    else:              ox = t >> 8, fu = t & 255
+
+and the same for ``oy`` and ``fv``. The four texels are ``(ox + i, oy + j)`` for
+``i, j`` in {0, 1}, with the bilinear weights (17 bits each, summing to 65,536)::
+
+    w00 = (256 - fu) * (256 - fv)       w10 = fu * (256 - fv)
+    w01 = (256 - fu) * fv               w11 = fu * fv
+
+Compare and filter
+------------------
+
+The biased reference of cascade ``c`` is
+``ref = clamp(depth + bias[c], 0, 65535)``. A texel is lit when
+``texel >= ref``. The lit sum of a cascade is the sum of the weights of its lit
+texels, ``L`` from 0 to 65,536.
+
+Blend
+-----
+
+With ``a = 256`` when ``weight == 255`` and ``a = weight`` otherwise::
+
+    C   = L[s] * a + L[n] * (256 - a)          25 bits, at most 2^24
+    lit = (C * 255 + 2^23) >> 24               rounded to nearest, ties up
+
+When the next cascade is not read, ``a`` is 256 and ``L[n]`` does not matter.
+For example, a fragment with ``fu = fv = 128`` whose texels (0,0) and (1,1) are
+lit has ``L = 32768`` and, with ``weight = 255``, gives
+``lit = (32768 * 256 * 255 + 2^23) >> 24 = 128``.
+
+Depth tile buffer
+=================
+
+Cascades 0 and 2 use layer group 0 (even), cascades 1 and 3 use group 1 (odd), so
+the selected and the next cascade always lie in different groups. Each group has
+four banks, one for each texel parity. Bank ``b = 2 * (ty & 1) + (tx & 1)`` holds
+the texels ``(tx, ty)`` of that parity. A 2x2 footprint has exactly one texel of
+each parity, so it reads one word from each bank of its group.
+
+A tile is 16 x 16 texels. For a texel ``(tx, ty)``::
+
+    tile_x  = tx >> 4            tile_y  = ty >> 4          8 bits each
+    block_x = (tx >> 2) & 3      block_y = (ty >> 2) & 3
+    word    = {slot[3:0], block_y[1:0], block_x[1:0]}      8-bit bank address
+    lane16  = 2 * ((ty >> 1) & 1) + ((tx >> 1) & 1)        texel at word bits [16*lane16 +: 16]
+
+A group holds sixteen tiles in slots 0 to 15, with one tag each.
+
+Fill format
+-----------
+
+A tile arrives as 16 fill beats in block raster order (beat ``k`` holds block
+``(k & 3, k >> 2)``). A beat is one 4 x 4 block of 16 texels in row order: the
+texel at ``(bx, by)`` inside the block lies at ``fill_data[16*(4*by + bx) +: 16]``.
+The beat gives one word to each bank of the group, so the four banks are written in
+the same cycle.
+
+Miss request
+------------
+
+``miss_data = {14'b0, cascade[1:0], tile_y[7:0], tile_x[7:0]}``. The L1 answers a
+request with exactly 16 beats of that tile.
+
+Pipeline
+========
+
+Every lane moves through the same stages, in lockstep up to the bank read. A stage
+of a lane may hold a bubble. Cycle numbers count from the cycle in which the
+fragment sits in the input register.
+
+===== ======== ===========================================================================
+Cycle Stage    Work
+===== ======== ===========================================================================
+1     ``IN``   two-entry skid buffer; ``frag_ready`` comes from a register, and the buffer is written by the port handshake alone
+2     ``SEL1`` sixteen 20-bit bound compares
+3     ``SEL2`` selected cascade, its bounds, the four edge distances
+4     ``XF1``  scales and offsets of ``s`` and ``n``, partial products of the four 20x12 multiplies, minimum edge distance
+5     ``XF2``  products summed and truncated, offsets added, coordinates clamped, blend weight
+6     ``FP``   footprint origins and fractions, tile and word of each bank's texel, bilinear weights, biased references
+7     ``TAG``  tag compare against the group's 16 entries, written into the address register
+8     ``ADDR`` registered bank addresses: held words, served set, miss, result credit; SRAM address and enable
+9     ``RD``   SRAM access
+10    ``RDQ``  read word and held word of each bank registered at the channel mouths; texel select per lane
+11    ``XBAR`` group swap and parity alignment into the two footprints of each lane
+12    ``CMP``  depth compares and lit sums, per cascade
+13    ``BLEND`` blend of the two cascades and rounding
+14    ``OUT``  result queue and output register
+===== ======== ===========================================================================
+
+A fragment taken in cycle 0 by the port handshake shows its result at the port in
+cycle 14, when nothing conflicts or misses and ``res_ready`` is high. The bound is
+18 cycles. The four spare cycles are kept for long paths that placement shows.
+
+Stall
+-----
+
+The lockstep stall is the only hold signal ahead of the bank read. It is computed in
+``ADDR`` from registers alone (the address register, the held-word registers, the
+credit counters and the miss handler's state) and drives the enables of the stages
+from the output of ``IN`` up to ``TAG`` through clock gates. The skid buffer is the
+exception: it takes every fragment that the port hands over, and only its output
+follows the stall.
+
+A valid lane in ``ADDR`` issues when it joins the served set, no miss is pending in
+``ADDR``, the miss handler is idle and its result credit allows. The stall is high
+when any valid lane in ``ADDR`` does not issue. A lane that issues while another
+waits leaves a bubble in its ``ADDR`` slot. Stages after the read never stall.
+
+Held words and the served set
+-----------------------------
+
+Each bank keeps the word that it read last, with its address and a valid bit. A lane
+whose word is already held needs no read. The read register of a bank takes the new
+word when the bank was read, and the held register takes the old contents of the
+read register in the same edge. Each lane's texel select uses the held register when
+its word was the held one and another lane read a new word of that bank in the same
+cycle, and the read register otherwise.
+
+The served set is built in lane order, with a claimed word for each bank. A lane
+joins when every bank that it needs holds its word, is unclaimed, or is claimed for
+the same word. It then claims each unclaimed bank that it reads. A lane needs the
+four banks of its selected cascade's group, and the four of the next cascade's group
+when its weight is below 255. A fill write to a bank, the application of a new
+configuration and a reset clear the held word's valid bit.
+
+Result credit
+-------------
+
+Each lane has an eight-entry result queue. A credit counter per lane starts at 8,
+falls when a valid fragment of the lane issues from ``ADDR`` and rises when a result
+leaves the output register. A lane issues only with a credit above zero, so
+``res_ready`` low stalls the front through the same decision as a conflict.
+
+Tile lookup and misses
+======================
+
+Each group has a 16-entry tag table of ``{cascade[1:0], tile_y[7:0], tile_x[7:0]}``
+with a valid bit. The compare reads the ``TAG`` register and writes the ``ADDR``
+register, so a fragment held in ``TAG`` is looked up again when it moves on.
+
+A valid lane in ``ADDR`` with a missing tile stops every issue and starts the miss
+handler, which works in this order:
+
+1. It takes the first missing tile in order of lane, then cascade (selected before
+   next), then bank.
+2. It picks the victim slot of that group: the lowest-numbered invalid slot that no
+   ``ADDR`` entry uses, else the valid slot least recently used among those that no
+   ``ADDR`` entry uses. A slot is used when a fragment that reads it issues, and when
+   it is filled.
+3. It clears the victim's tag and sends the miss request.
+4. It writes the 16 beats of the fill into the four banks of the group, one beat a
+   cycle while ``fill_valid`` is high.
+5. It writes the tag and patches the slot into every ``ADDR`` entry that needs this
+   tile.
+
+The handler repeats until no valid lane in ``ADDR`` misses. One request is
+outstanding at a time. No read is issued while a fill writes, because the whole front
+is held, and every read issued before the miss has already completed.
+
+Configuration ring
+==================
+
+The ring node runs on ``ring_clk``. It registers every byte of ``ring_in_data`` with
+its valid bit and sends it on at ``ring_out_data`` one ring cycle later. It decodes
+byte pairs (register address, then data) into staging registers. A cycle with
+``ring_in_valid`` low returns the decoder to the address byte. The ring master
+leaves at least one idle cycle after every pair. Every node of the chain decodes
+every pair, so all six samplers hold the same configuration.
+
+Register map
+------------
+
+Cascade ``c`` occupies addresses ``32*c`` to ``32*c + 31``. Multi-byte fields are
+little-endian. Bits of a field's top byte above the field's width are ignored.
+
+====== ============= ===== ===========================
+Offset Field         Bytes Width
+====== ============= ===== ===========================
+0      ``x0``        3     20
+3      ``x1``        3     20
+6      ``y0``        3     20
+9      ``y1``        3     20
+12     ``band``      3     20
+15     ``recip``     2     16
+17     ``scale_x``   2     12
+19     ``scale_y``   2     12
+21     ``offset_x``  3     24, signed
+24     ``offset_y``  3     24, signed
+27     ``bias``      2     16, signed
+29     reserved      3
+====== ============= ===== ===========================
+
+Address ``0x80`` is the commit register: a write with any data starts a commit.
+Other addresses are ignored. A reset clears every staging register to zero.
+
+Commit
+------
+
+A commit is a four-phase handshake from the ring clock to the core clock. The ring
+side raises the request, the core copies the staging registers into its pending copy
+and raises the acknowledge, the ring side drops the request and the core drops the
+acknowledge. The core copies within a bounded number of core cycles of the request,
+whatever its traffic, so the ring is never held up. Once the pending copy is loaded,
+``frag_ready`` falls on every lane. When the pipeline holds no fragment from ``IN``
+to ``BLEND``, the core applies the pending copy to the active one, invalidates every
+tag and every held word, and raises ``frag_ready`` again. Every fragment is thus
+filtered under exactly one configuration.
+
+The staging registers must stay unchanged from the commit write until the acknowledge
+has come back and dropped. The minimum gap that the master must leave after the data
+byte of a commit, before it writes the next byte to the node, is derived below.
+
+Clocks, resets and modes
+========================
+
+=========== ========== ======================= =========================================
+Clock       Period     Setup / hold uncertainty Domain
+=========== ========== ======================= =========================================
+``clk``     1.0 ns     30 / 10 ps              everything but the ring node and staging
+``ring_clk`` 5.0 ns    150 / 10 ps             ring node and staging registers
+=========== ========== ======================= =========================================
+
+The clocks are asynchronous to each other. ``rst_n`` and ``ring_rst_n`` are asserted
+asynchronously and released through two-flop synchronizers built from
+``DFFASRHQNx1`` cells. Inside each domain the logic uses the synchronized reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+
+The synchronizer output falls as soon as its reset is asserted. It gates
+``frag_ready``, ``fill_ready``, ``res_valid``, ``miss_valid`` and
+``ring_out_valid`` directly, so no handshake completes at the edge after an
+assertion. It also blocks the capture of ring bytes.
+
+In the ring domain, the node and staging registers are reset from a copy of the
+synchronized reset delayed by two more ``ring_clk`` flops. An asynchronous assertion
+then reaches every ring flop at one edge, timed like any other path, so a commit can
+never be raised while the staging registers are partly cleared. The port gating keeps
+using the undelayed output.
+
+A core reset alone clears the pipeline, the result queues, the miss handler, every
+tag, every held word, and the pending and active configurations. A ring reset alone
+clears the ring node and staging, and the core keeps its active configuration. A
+commit cut by either reset is either completed with the old staging values or
+dropped, and the active configuration is never a mix of two. After a core reset the
+core acknowledges a request that is already high without copying, because the master
+cannot know how much of its staging it has rewritten during a long core reset. The
+master must commit again after every core reset.
+
+A node leaving ring reset neither decodes nor forwards bytes until it has seen an
+idle cycle on ``ring_in_valid``.
+
+Crossing bounds
+---------------
+
+The request and acknowledge are single bits, each through a two-flop synchronizer.
+The staging registers are qualified data: the core copies them only in the cycle
+after its synchronized request rises, and they are stable from at least one ring
+cycle before the request rises until the acknowledge has dropped. The copy therefore
+needs only that the staging outputs settle at the pending registers within one core
+period, and the constraints bound every staging-to-pending path by
+``set_max_delay 1.0 ns`` (``-ignore_clock_latency``) with the hold check removed.
+The request and acknowledge paths into their first synchronizer stage get the same
+bound, so that a synchronizer stage keeps most of a cycle to settle.
+
+Minimum reset lengths
+---------------------
+
+``rst_n`` must stay low for at least 16 core cycles (16 ns) and ``ring_rst_n`` for at
+least 4 ring cycles (20 ns). In the core, one edge with the synchronizer low resets
+the pipeline, and the rest of the time covers the core's request synchronizer and
+acknowledge. In the ring domain, the delayed reset takes effect at the third ring edge
+after the assertion, and the fourth edge clears the ring's acknowledge synchronizer.
+
+Minimum gap after a commit
+--------------------------
+
+In ring cycles after the commit's data byte enters the node, at the slowest:
+
+==================================================== ======
+Step                                                 Cycles
+==================================================== ======
+data byte decoded, request flop set                  1
+request through the core's synchronizer, copy, ack   1
+ack through the ring's two-flop synchronizer         3
+request dropped                                      1
+request low through the core, ack dropped            1
+ack low through the ring's synchronizer              3
+==================================================== ======
+
+The round trip is 10 ring cycles. Every node decodes every pair, so the gap holds
+for the whole ring: the master must leave at least 12 idle ring cycles between the
+data byte of a commit and the next address byte. The two spare cycles cover the
+synchronizers' extra cycle on each side.
+
+Modes
+-----
+
+``func`` runs at the periods above. ``shift`` is scan shift at 100 MHz on both
+clocks, with ``scan_en`` high. Every flop is on a scan chain except the four
+synchronizer flops of the two reset synchronizers, which have no scan twin. The
+core and ring domains have chains of their own, of about 500 flops each, so no chain
+crosses a clock and no lockup latch is needed. Clock gates are ``ICGx*`` cells
+behind the ``clock_gate`` wrapper, with ``SE`` tied to ``scan_en``. SRAMs, clock
+gates and synchronizers are reached only through the wrappers ``sram_bank``,
+``clock_gate`` and ``reset_sync``.
+
+Lane count
+==========
+
+To be filled from the first synthesis at each ``LANES`` value and from the model's
+conflict and miss rates.
