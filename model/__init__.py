@@ -1,0 +1,1 @@
+"""Reference and throughput models of the shadow sampler."""

@@ -1,0 +1,392 @@
+"""Directed tests of the reference model against the specification."""
+
+import itertools
+
+import numpy as np
+import pytest
+
+from model import performance
+from model import reference as ref
+from model.reference import CascadeConfig, Fragment
+
+FULL = (1 << 20) - 1
+
+
+def nested_config():
+    """Cascades about the center of the space, each twice as wide as the one inside."""
+    config = []
+    for cascade in range(ref.CASCADES):
+        half = (1 << 16) << cascade
+        low = (1 << 19) - half
+        high = min((1 << 19) + half, FULL)
+        band = (2 * half) >> 4
+        scale = (4095, 2048, 1024, 512)[cascade]
+        offset = -((low * scale) >> 9)
+        config.append(CascadeConfig(x0=low, x1=high, y0=low, y1=high, band=band,
+                                    recip=ref.band_reciprocal(band), scale_x=scale,
+                                    scale_y=scale, offset_x=offset, offset_y=offset,
+                                    bias=-16 * (cascade + 1)))
+    return config
+
+
+# Blend
+
+def test_worked_blend_example():
+    weights = ref.bilinear_weights(128, 128)
+    assert weights == (16384, 16384, 16384, 16384)
+    lit_texels = ref.lit_sum([900, 100, 100, 900], weights, reference=500)
+    assert lit_texels == 32768
+    assert ref.blend(lit_texels, 0, 255) == 128
+
+
+def test_worked_blend_example_end_to_end():
+    # One cascade over the whole space with a unit step, so u = x + offset exactly.
+    config = [CascadeConfig(x0=0, x1=FULL, y0=0, y1=FULL, band=0, scale_x=512,
+                            scale_y=512, offset_x=0, offset_y=0)] * ref.CASCADES
+    lit_at = {(10, 20), (11, 21)}
+
+    def texel(cascade, tx, ty):
+        return 40000 if (tx, ty) in lit_at else 10000
+
+    # u = 10.5 + 0.5 texels gives origin 10 and fraction 128
+    fragment = Fragment(x=11 * 256, y=21 * 256, depth=20000, tag=0x5A)
+    sample = ref.evaluate(config, fragment, texel)
+    (footprint,) = sample.footprints
+    assert (footprint.ox, footprint.oy, footprint.fu, footprint.fv) == (10, 20, 128, 128)
+    assert ref.sample(config, fragment, texel) == 0x5A80
+
+
+@pytest.mark.parametrize("lit_selected, lit_next, weight, lit", [
+    (65536, 0, 128, 128),
+    (0, 65536, 0, 255),
+    (65536, 65536, 17, 255),
+    (0, 0, 200, 0),
+    (65536, 0, 255, 255),
+    (0, 65536, 255, 0),
+])
+def test_blend_shares(lit_selected, lit_next, weight, lit):
+    assert ref.blend(lit_selected, lit_next, weight) == lit
+
+
+# Cascade selection
+
+def test_innermost_cascade_wins():
+    config = nested_config()
+    center = 1 << 19
+    assert ref.select_cascade(config, center, center) == 0
+    assert ref.select_cascade(config, config[0].x1, center) == 1
+    assert ref.select_cascade(config, config[0].x1 - 1, center) == 0
+    assert ref.select_cascade(config, center, config[1].y0 - 1) == 2
+    assert ref.select_cascade(config, 0, 0) == 3
+
+
+def test_lower_number_wins_when_not_nested():
+    config = [CascadeConfig(x0=100, x1=200, y0=100, y1=200),
+              CascadeConfig(x0=0, x1=50, y0=0, y1=50),
+              CascadeConfig(x0=150, x1=300, y0=150, y1=300),
+              CascadeConfig(x0=0, x1=FULL, y0=0, y1=FULL)]
+    assert ref.select_cascade(config, 160, 160) == 0
+    assert ref.select_cascade(config, 250, 250) == 2
+    assert ref.select_cascade(config, 60, 60) == 3
+
+
+def test_no_cascade_gives_full_light():
+    config = nested_config()
+    config[3] = CascadeConfig(x0=16, x1=FULL, y0=16, y1=FULL)
+    fragment = Fragment(x=3, y=1 << 19, depth=0xFFFF, tag=0xC3)
+    sample = ref.evaluate(config, fragment, lambda cascade, tx, ty: 0)
+    assert sample.selected is None
+    assert sample.footprints == []
+    assert ref.sample(config, fragment) == 0xC3FF
+
+
+# Blend weight
+
+@pytest.mark.parametrize("distance, weight", [
+    (0, 0),
+    (1, 0),
+    (32, 0),
+    (33, 1),
+    (4096, 127),
+    (8191, 254),
+    (8192, 255),
+    (100000, 255),
+])
+def test_weight_in_and_out_of_band(distance, weight):
+    entry = CascadeConfig(band=8192, recip=ref.band_reciprocal(8192))
+    assert entry.recip == 2040
+    assert ref.blend_weight(entry, 0, distance) == weight
+
+
+def test_weight_of_cascade_3_is_full():
+    entry = CascadeConfig(band=8192, recip=2040)
+    assert ref.blend_weight(entry, 3, 0) == 255
+    assert ref.next_cascade(3, ref.blend_weight(entry, 3, 0)) is None
+
+
+def test_weight_is_limited_to_255():
+    entry = CascadeConfig(band=1000, recip=0xFFFF)
+    assert ref.blend_weight(entry, 1, 999) == 255
+
+
+def test_edge_distance_takes_nearest_edge():
+    entry = CascadeConfig(x0=1000, x1=2000, y0=5000, y1=9000)
+    assert ref.edge_distance(entry, 1000, 7000) == 0
+    assert ref.edge_distance(entry, 1999, 7000) == 0
+    assert ref.edge_distance(entry, 1500, 5010) == 10
+    assert ref.edge_distance(entry, 1500, 8990) == 9
+
+
+def test_band_reads_next_cascade():
+    config = nested_config()
+    center = 1 << 19
+    inside_band = ref.evaluate(config, Fragment(x=config[0].x1 - 100, y=center, depth=0))
+    assert [footprint.cascade for footprint in inside_band.footprints] == [0, 1]
+    assert inside_band.weight == (99 * config[0].recip) >> 16
+    past_band = ref.evaluate(config, Fragment(x=center, y=center, depth=0))
+    assert [footprint.cascade for footprint in past_band.footprints] == [0]
+
+
+# Coordinate transform
+
+@pytest.mark.parametrize("coordinate, scale, offset, texel", [
+    (1 << 17, 4095, 0, 4095 << 8),
+    (FULL, 4095, 0, FULL),
+    (FULL, 4095, -(1 << 23), 0),
+    (FULL, 4095, -(8386552 - 256), 256),
+    (100, 512, -1000, 0),
+    (1 << 19, 1024, -(1 << 20), 0),
+    (1 << 19, 1024, -(1 << 20) + 1, 1),
+    (FULL, 512, (1 << 23) - 1, FULL),
+    (FULL, 512, 0, FULL),
+    (12345, 3, 7, ((12345 * 3) >> 9) + 7),
+])
+def test_transform_range(coordinate, scale, offset, texel):
+    assert ref.transform(coordinate, scale, offset) == texel
+
+
+def test_scale_4095_product_truncates():
+    assert (FULL * 4095) >> 9 == 8386552
+    assert ref.transform(FULL, 4095, -8386552) == 0
+    assert ref.transform(FULL, 4095, -8386551) == 1
+
+
+# Footprint
+
+@pytest.mark.parametrize("texel, origin, fraction", [
+    (0, 0, 0),
+    (127, 0, 0),
+    (128, 0, 0),
+    (200, 0, 72),
+    (383, 0, 255),
+    (384, 1, 0),
+    (4094 * 256 + 127, 4093, 255),
+    (4094 * 256 + 128, 4094, 0),
+    (4095 * 256 + 127, 4094, 255),
+    (4095 * 256 + 128, 4094, 255),
+    (FULL, 4094, 255),
+])
+def test_footprint_origin(texel, origin, fraction):
+    assert ref.footprint_axis(texel) == (origin, fraction)
+
+
+def test_bilinear_weights_sum():
+    for fu, fv in itertools.product((0, 1, 77, 128, 255), repeat=2):
+        weights = ref.bilinear_weights(fu, fv)
+        assert sum(weights) == 65536
+        assert max(weights) < 1 << 17
+
+
+def test_footprint_banks_distinct():
+    origins = {ref.footprint_axis(texel)[0] for texel in range(0, FULL + 1, 61)}
+    origins |= {0, 1, 4093, 4094}
+    for ox in origins:
+        for oy in (0, 1, 2, 3, 15, 16, 4093, 4094):
+            texels = ref.footprint_texels(ox, oy)
+            assert sorted(ref.bank_of(tx, ty) for tx, ty in texels) == [0, 1, 2, 3]
+            banks = ref.bank_texels(ox, oy)
+            assert [ref.bank_of(entry.tx, entry.ty) for entry in banks] == [0, 1, 2, 3]
+            assert max(entry.tx for entry in banks) <= 4095
+            assert max(entry.ty for entry in banks) <= 4095
+
+
+def test_footprint_tiles_at_tile_corner():
+    assert ref.footprint_tiles(15, 15) == [(1, 1), (0, 1), (1, 0), (0, 0)]
+    assert ref.footprint_tiles(15, 20) == [(1, 1), (0, 1)]
+    assert ref.footprint_tiles(4, 4) == [(0, 0)]
+
+
+def test_bank_texel_fields():
+    (bank0, bank1, bank2, bank3) = ref.bank_texels(37, 102)
+    assert (bank0.tx, bank0.ty) == (38, 102)
+    assert (bank1.tx, bank1.ty) == (37, 102)
+    assert (bank2.tx, bank2.ty) == (38, 103)
+    assert (bank3.tx, bank3.ty) == (37, 103)
+    assert (bank1.tile_x, bank1.tile_y, bank1.block_x, bank1.block_y) == (2, 6, 1, 1)
+    assert bank1.index == 2 * 1 + 0
+    assert ref.word_address(9, 37, 102) == 9 << 4 | 1 << 2 | 1
+
+
+# Compare
+
+@pytest.mark.parametrize("depth, bias, reference", [
+    (1000, -64, 936),
+    (30, -64, 0),
+    (65500, 100, 65535),
+    (65535, -32768, 32767),
+    (0, 32767, 32767),
+])
+def test_biased_reference(depth, bias, reference):
+    assert ref.biased_reference(depth, bias) == reference
+
+
+def test_texel_equal_to_reference_is_lit():
+    assert ref.lit_sum([500, 499, 501, 0], (1, 2, 4, 8), 500) == 5
+
+
+# Words
+
+def test_fragment_word_layout():
+    fragment = Fragment(x=0xABCDE, y=0x12345, depth=0xBEEF, tag=0x7C)
+    word = ref.pack_fragment(fragment)
+    assert word == 0x7C_BEEF_12345_ABCDE
+    assert ref.unpack_fragment(word) == fragment
+
+
+def test_result_and_miss_words():
+    assert ref.pack_result(0x12, 0xFE) == 0x12FE
+    assert ref.pack_miss(3, 0x45, 0xA7) == 0x3A745
+    assert ref.unpack_miss(0x3A745) == (3, 0x45, 0xA7)
+
+
+def test_texel_source_wraps_at_32_bits():
+    tx, ty = np.meshgrid(np.arange(0, 4096, 37, dtype=np.uint32),
+                         np.arange(0, 4096, 41, dtype=np.uint32))
+    for cascade in range(ref.CASCADES):
+        with np.errstate(over="ignore"):
+            h = ((tx * np.uint32(0x9E3779B1)) ^ (ty * np.uint32(0x85EBCA77))
+                 ^ np.uint32((cascade * 0xC2B2AE3D) & 0xFFFFFFFF))
+            h ^= h >> np.uint32(15)
+            h = h * np.uint32(0x2C1B3C6D)
+        expected = h >> np.uint32(16)
+        for index in np.ndindex(expected.shape):
+            assert ref.texel_depth(cascade, int(tx[index]), int(ty[index])) == expected[index]
+
+
+def test_fill_beat_against_bank_words():
+    cascade, tile_x, tile_y = 1, 200, 37
+    beats = ref.fill_beats(cascade, tile_x, tile_y)
+    assert len(beats) == 16
+    for ty in range(16 * tile_y, 16 * tile_y + 16):
+        for tx in range(16 * tile_x, 16 * tile_x + 16):
+            block_x, block_y = ref.block_of(tx, ty)
+            beat = beats[4 * block_y + block_x]
+            word = ref.bank_word(beat, ref.bank_of(tx, ty))
+            assert ref.word_texel(word, tx, ty) == ref.texel_depth(cascade, tx, ty)
+
+
+def test_fill_beat_texel_order():
+    block = [[16 * by + bx for bx in range(4)] for by in range(4)]
+    beat = ref.pack_fill_beat(block)
+    assert (beat >> 16 * 1) & 0xFFFF == 1
+    assert (beat >> 16 * 4) & 0xFFFF == 16
+    assert (beat >> 16 * 15) & 0xFFFF == 51
+    assert ref.unpack_fill_beat(beat) == block
+    assert ref.bank_word(beat, 3) == 51 << 48 | 49 << 32 | 19 << 16 | 17
+
+
+# Configuration ring
+
+def test_ring_stream_layout():
+    config = [CascadeConfig() for _ in range(ref.CASCADES)]
+    config[2] = CascadeConfig(x0=0x12345, x1=0xFFFFF, y0=1, y1=0x80000, band=0x00ABC,
+                              recip=0xBEEF, scale_x=0xFFF, scale_y=0x123,
+                              offset_x=-2, offset_y=0x7FFFFF, bias=-32768)
+    pairs = ref.ring_stream(config, commit_data=0x5A)
+    assert len(pairs) == 4 * 29 + 1
+    assert pairs[-1] == (0x80, 0x5A)
+    written = dict(pairs[:-1])
+    assert sorted(written) == [32 * cascade + offset for cascade in range(4)
+                               for offset in range(29)]
+    base = 64
+    assert [written[base + index] for index in range(29)] == [
+        0x45, 0x23, 0x01,
+        0xFF, 0xFF, 0x0F,
+        0x01, 0x00, 0x00,
+        0x00, 0x00, 0x08,
+        0xBC, 0x0A, 0x00,
+        0xEF, 0xBE,
+        0xFF, 0x0F,
+        0x23, 0x01,
+        0xFE, 0xFF, 0xFF,
+        0xFF, 0xFF, 0x7F,
+        0x00, 0x80,
+    ]
+    decoded, commits = ref.decode_ring_stream(pairs)
+    assert decoded == config
+    assert commits == 1
+
+
+def test_ring_decode_ignores_spare_bits_and_addresses():
+    pairs = [(2, 0xFF), (18, 0xF1), (29, 0x55), (0x81, 0x77), (0xFF, 0x01), (28, 0xFF)]
+    decoded, commits = ref.decode_ring_stream(pairs)
+    assert decoded[0].x0 == 0xF0000
+    assert decoded[0].scale_x == 0x100
+    assert decoded[0].bias == -256
+    assert decoded[1:] == [CascadeConfig()] * 3
+    assert commits == 0
+
+
+def test_ring_stream_rejects_wide_field():
+    config = [CascadeConfig()] * 3 + [CascadeConfig(scale_x=4096)]
+    with pytest.raises(ValueError):
+        ref.ring_stream(config)
+
+
+# Served set of the throughput model
+
+def lane_needs(group, tag, block):
+    return [performance.BankNeed(group, bank, tag, block) for bank in range(ref.BANKS)]
+
+
+def test_served_set_three_lanes():
+    stage = performance.AddressStage(held_words=True)
+    stage.slot_tag[0][0] = ref.tag_entry(0, 5, 5)
+    stage.slot_tag[1][3] = ref.tag_entry(1, 2, 2)
+    lanes = [lane_needs(0, ref.tag_entry(0, 5, 5), 0),
+             lane_needs(1, ref.tag_entry(1, 2, 2), 0),
+             lane_needs(1, ref.tag_entry(1, 2, 2), 1)]
+    result = performance.Result(lanes=3, held_words=True)
+    assert stage.serve(lanes, result) == [True, True, False]
+    assert stage.held[1] == [3 << 4] * ref.BANKS
+    assert stage.serve(lanes[2:], result) == [True]
+
+
+def test_held_word_serves_a_lane_beside_a_new_read():
+    stage = performance.AddressStage(held_words=True)
+    tag = ref.tag_entry(0, 1, 1)
+    stage.slot_tag[0][2] = tag
+    result = performance.Result(lanes=2, held_words=True)
+    assert stage.serve([lane_needs(0, tag, 7)], result) == [True]
+    assert stage.serve([lane_needs(0, tag, 8), lane_needs(0, tag, 7)], result) == [True, True]
+    assert result.held_hits == 4
+    assert stage.serve([lane_needs(0, tag, 9), lane_needs(0, tag, 7)], result) == [True, False]
+
+
+def test_victim_is_least_recently_used_outside_address_stage():
+    stage = performance.AddressStage(held_words=True)
+    tags = [ref.tag_entry(0, slot, 0) for slot in range(ref.SLOTS)]
+    stage.slot_tag[0] = list(tags)
+    result = performance.Result(lanes=1, held_words=True)
+
+    def uses(*slots):
+        return [performance.BankNeed(0, bank, tags[slot], 0)
+                for bank, slot in enumerate(slots)]
+
+    stage.serve([uses(5, 5, 5, 5)], result)
+    stage.serve([uses(3, 1, 3, 1)], result)
+    busy = [0, 2, 4] + list(range(6, ref.SLOTS))
+    assert stage.victim(0, [uses(*busy[index:index + 4]) for index in range(0, 15, 4)]) == 5
+    busy.append(5)
+    assert stage.victim(0, [uses(*busy[index:index + 4]) for index in range(0, 15, 4)]) == 1
+    assert stage.victim(0, []) == 0
