@@ -59,7 +59,10 @@ a 20-bit unsigned value. The blend weight is::
     weight = 255                                     if s == 3 or d >= band[s]
     weight = min(255, (d * recip[s]) >> 16)          otherwise
 
-The next cascade is ``n = s + 1``. It is read only when ``weight < 255``.
+The next cascade is ``n = s + 1``. It is read only when ``weight < 255``. The
+master writes ``recip`` as ``255 * 2^16 / band`` rounded down and held at 65,535, so
+bands under 256 units saturate, and a band of 0 turns the ramp off. Because the upper
+bounds are exclusive 20-bit values, the coordinate ``0xFFFFF`` lies in no cascade.
 
 Coordinate transform
 --------------------
@@ -256,28 +259,10 @@ every pair, so all six samplers hold the same configuration.
 Register map
 ------------
 
-Cascade ``c`` occupies addresses ``32*c`` to ``32*c + 31``. Multi-byte fields are
-little-endian. Bits of a field's top byte above the field's width are ignored.
-
-====== ============= ===== ===========================
-Offset Field         Bytes Width
-====== ============= ===== ===========================
-0      ``x0``        3     20
-3      ``x1``        3     20
-6      ``y0``        3     20
-9      ``y1``        3     20
-12     ``band``      3     20
-15     ``recip``     2     16
-17     ``scale_x``   2     12
-19     ``scale_y``   2     12
-21     ``offset_x``  3     24, signed
-24     ``offset_y``  3     24, signed
-27     ``bias``      2     16, signed
-29     reserved      3
-====== ============= ===== ===========================
-
-Address ``0x80`` is the commit register: a write with any data starts a commit.
-Other addresses are ignored. A reset clears every staging register to zero.
+The staging registers and the commit register are listed in the *Shadow sampler
+interface*, section Configuration registers. Each cascade has 29 bytes of fields in a
+32-byte window, and the commit register sits at ``0x80``. A reset clears every
+staging register to zero.
 
 Commit
 ------
