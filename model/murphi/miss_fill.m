@@ -52,7 +52,7 @@ var
 
   -- block side
   tags: array [Slot] of TagEntry;
-  lru: Slot;
+  recency: array [Slot] of Slot;
   memory: array [Slot] of array [Beat] of Tile;
   addr: array [Lane] of AddrEntry;
   handler: HandlerState;
@@ -83,11 +83,21 @@ begin
   addr[lane].hit := false;
 end;
 
+-- recency[0] is the least recently used slot
 procedure Touch(slot: Slot);
+var
+  found: boolean;
 begin
-  if slot = lru then
-    lru := (slot + 1) % SLOTS;
+  found := false;
+  for position: 0..SLOTS-2 do
+    if recency[position] = slot then
+      found := true;
+    end;
+    if found then
+      recency[position] := recency[position + 1];
+    end;
   end;
+  recency[SLOTS-1] := slot;
 end;
 
 function SlotInAddr(slot: Slot): boolean;
@@ -116,7 +126,9 @@ begin
     tags[slot].valid := false;
     undefine tags[slot].tile;
   end;
-  lru := 0;
+  for position: Slot do
+    recency[position] := position;
+  end;
   for lane: Lane do
     ClearAddr(lane);
   end;
@@ -156,23 +168,32 @@ end;
 
 -- fragments arrive in ADDR
 
--- Lanes move in lockstep, so a lane's next fragment waits in TAG until every
--- lane in ADDR has issued.
-ruleset lane: Lane; tile: Tile do
-  rule "fragment enters ADDR"
-    !block_in_reset & handler = HANDLER_IDLE
-      & forall other: Lane do !addr[other].valid end
-  ==>
-  begin
+procedure Enter(lane: Lane; choice: 0..TILES);
+begin
+  if choice < TILES then
     addr[lane].valid := true;
-    addr[lane].tile := tile;
+    addr[lane].tile := choice;
     addr[lane].hit := false;
     for slot: Slot do
-      if tags[slot].valid & tags[slot].tile = tile then
+      if tags[slot].valid & tags[slot].tile = choice then
         addr[lane].hit := true;
         addr[lane].slot := slot;
       end;
     end;
+  end;
+end;
+
+-- Lanes move in lockstep, so the next fragments enter together once every
+-- lane in ADDR has issued. Choice TILES stands for a bubble.
+ruleset choice0: 0..TILES; choice1: 0..TILES do
+  rule "fragments enter ADDR"
+    !block_in_reset & handler = HANDLER_IDLE
+      & forall lane: Lane do !addr[lane].valid end
+      & (choice0 < TILES | choice1 < TILES)
+  ==>
+  begin
+    Enter(0, choice0);
+    Enter(1, choice1);
   end;
 end;
 
@@ -218,9 +239,11 @@ begin
       choice := slot;
     end;
   end;
-  if !found & !SlotInAddr(lru) then
-    found := true;
-    choice := lru;
+  for position: Slot do
+    if !found & !SlotInAddr(recency[position]) then
+      found := true;
+      choice := recency[position];
+    end;
   end;
   assert found "no victim slot is free of ADDR entries";
 

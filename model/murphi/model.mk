@@ -7,10 +7,10 @@ MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_CC ?= cc
 
-.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
+.PHONY: model model-force
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
-.PHONY: model
-model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).log)
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	@mkdir -p $(MODEL_BUILD)
@@ -19,9 +19,15 @@ $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
-# A time-out or any error leaves no log, so make stops on that model.
-$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
-	timeout $(MODEL_SECONDS) ./$< > $@.part 2>&1 || { tail -n 60 $@.part; exit 1; }
-	grep -q 'No error found' $@.part
-	mv $@.part $@
-	grep -E 'states|rules fired|seconds' $@
+# A verifier that errs, times out or ends without its verdict fails the
+# target, and its log stays as .part next to the verifier.
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier model-force
+	@rm -f $@
+	@timeout $(MODEL_SECONDS) ./$< > $@.part 2>&1; status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: time-out after $(MODEL_SECONDS) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $@.part; then \
+	  grep -A3 -E 'error trace for|violated' $@.part | head -n 8; \
+	  echo "$*: failed, trace in $@.part"; exit 1; \
+	fi
+	@mv $@.part $@
+	@echo "$*: $$(grep -E '^[[:space:]]+[0-9]+ states,' $@ | sed 's/^[[:space:]]*//')"

@@ -6,6 +6,7 @@ const
   TILES: 3;
   BANKS: 2;
   WORDS: 2;
+  INPUTS: 12;
 
 type
   Lane: 0..LANES-1;
@@ -14,7 +15,6 @@ type
   Bank: 0..BANKS-1;
   Word: 0..WORDS-1;
   Generation: 0..1;
-  Sequence: 0..1;
 
   HandlerState: enum { HANDLER_IDLE, HANDLER_REQUEST, HANDLER_FILL, HANDLER_TAG };
 
@@ -26,24 +26,12 @@ type
     generation: Generation;
   end;
 
-  Fragment: record
+  AddrEntry: record
     valid: boolean;
     tile: Tile;
     word: array [Bank] of Word;
-    sequence: Sequence;
-  end;
-
-  AddrEntry: record
-    fragment: Fragment;
     hit: boolean;
     slot: Slot;
-  end;
-
-  ReadEntry: record
-    fragment: Fragment;
-    slot: Slot;
-    from_held: array [Bank] of boolean;
-    data: array [Bank] of Data;
   end;
 
   TagEntry: record
@@ -63,66 +51,67 @@ type
     word: Word;
   end;
 
+  Served: record
+    issue: array [Lane] of boolean;
+    claim: array [Bank] of Claim;
+  end;
+
 var
   generation: Generation;
+  applied: boolean;
+  front_moved: boolean;
+
   tags: array [Slot] of TagEntry;
-  lru: Slot;
-  memory: array [Bank] of array [Slot] of array [Word] of Data;
+  recency: array [Slot] of Slot;
+  memory: array [Slot] of array [Word] of Data;
 
-  fp: array [Lane] of Fragment;
-  tag: array [Lane] of Fragment;
   addr: array [Lane] of AddrEntry;
-  rd: array [Lane] of ReadEntry;
-
   held: array [Bank] of HeldAddress;
-  bank_read: array [Bank] of boolean;
   read_register: array [Bank] of Data;
-  held_register: array [Bank] of Data;
 
   handler: HandlerState;
   victim: Slot;
   missing: Tile;
   beats_written: 0..WORDS;
 
-  next_in: array [Lane] of Sequence;
-  next_issue: array [Lane] of Sequence;
-
-procedure ClearFragment(var fragment: Fragment);
-begin
-  fragment.valid := false;
-  undefine fragment.tile;
-  undefine fragment.word;
-  undefine fragment.sequence;
-end;
-
 procedure ClearAddr(lane: Lane);
 begin
-  ClearFragment(addr[lane].fragment);
+  addr[lane].valid := false;
+  undefine addr[lane].tile;
+  undefine addr[lane].word;
   addr[lane].hit := false;
   undefine addr[lane].slot;
 end;
 
-procedure ClearRead(lane: Lane);
+procedure ClearHeld(bank: Bank);
 begin
-  ClearFragment(rd[lane].fragment);
-  undefine rd[lane].slot;
-  for bank: Bank do
-    rd[lane].from_held[bank] := false;
-    undefine rd[lane].data[bank];
-  end;
+  held[bank].valid := false;
+  undefine held[bank].slot;
+  undefine held[bank].word;
+  undefine read_register[bank];
 end;
 
+-- recency[0] is the least recently used slot
 procedure Touch(slot: Slot);
+var
+  found: boolean;
 begin
-  if slot = lru then
-    lru := (slot + 1) % SLOTS;
+  found := false;
+  for position: 0..SLOTS-2 do
+    if recency[position] = slot then
+      found := true;
+    end;
+    if found then
+      recency[position] := recency[position + 1];
+    end;
   end;
+  recency[SLOTS-1] := slot;
 end;
 
 function SlotInAddr(slot: Slot): boolean;
 begin
   for lane: Lane do
-    if addr[lane].fragment.valid & addr[lane].hit & addr[lane].slot = slot then
+    if addr[lane].valid & addr[lane].hit & addr[lane].slot = slot then
       return true;
     end;
   end;
@@ -132,50 +121,93 @@ end;
 function AddrMiss(): boolean;
 begin
   for lane: Lane do
-    if addr[lane].fragment.valid & !addr[lane].hit then
+    if addr[lane].valid & !addr[lane].hit then
       return true;
     end;
   end;
   return false;
 end;
 
-function PipelineEmpty(): boolean;
+function IsHeld(lane: Lane; bank: Bank): boolean;
 begin
+  return held[bank].valid & addr[lane].hit & held[bank].slot = addr[lane].slot
+         & held[bank].word = addr[lane].word[bank];
+end;
+
+-- served set in lane order
+function Serve(credit: 0..3): Served;
+var
+  served: Served;
+  joins: boolean;
+begin
+  for bank: Bank do
+    served.claim[bank].claimed := false;
+    undefine served.claim[bank].slot;
+    undefine served.claim[bank].word;
+  end;
   for lane: Lane do
-    if tag[lane].valid | addr[lane].fragment.valid | rd[lane].fragment.valid then
-      return false;
+    joins := addr[lane].valid & !AddrMiss() & handler = HANDLER_IDLE
+             & (credit / (lane + 1)) % 2 = 1;
+    if joins then
+      for bank: Bank do
+        if !IsHeld(lane, bank) & served.claim[bank].claimed
+           & !(served.claim[bank].slot = addr[lane].slot
+               & served.claim[bank].word = addr[lane].word[bank]) then
+          joins := false;
+        end;
+      end;
+    end;
+    served.issue[lane] := joins;
+    if joins then
+      for bank: Bank do
+        if !IsHeld(lane, bank) & !served.claim[bank].claimed then
+          served.claim[bank].claimed := true;
+          served.claim[bank].slot := addr[lane].slot;
+          served.claim[bank].word := addr[lane].word[bank];
+        end;
+      end;
     end;
   end;
-  return true;
+  return served;
+end;
+
+-- Input n > 0 names tile (n - 1) / 4, bank 0 word (n - 1) % 2 and bank 1
+-- word ((n - 1) / 2) % 2. Input 0 is a bubble.
+procedure Enter(lane: Lane; input: 0..INPUTS);
+begin
+  assert !addr[lane].valid "fragment in ADDR is replaced before it issues";
+  ClearAddr(lane);
+  if input > 0 then
+    addr[lane].valid := true;
+    addr[lane].tile := (input - 1) / 4;
+    addr[lane].word[0] := (input - 1) % 2;
+    addr[lane].word[1] := ((input - 1) / 2) % 2;
+    for slot: Slot do
+      if tags[slot].valid & tags[slot].tile = addr[lane].tile then
+        addr[lane].hit := true;
+        addr[lane].slot := slot;
+      end;
+    end;
+  end;
 end;
 
 startstate
   generation := 0;
+  applied := false;
+  front_moved := true;
   for slot: Slot do
     tags[slot].valid := false;
     undefine tags[slot].tile;
-  end;
-  lru := 0;
-  for bank: Bank do
-    for slot: Slot do
-      for word: Word do
-        undefine memory[bank][slot][word];
-      end;
+    recency[slot] := slot;
+    for word: Word do
+      undefine memory[slot][word];
     end;
-    held[bank].valid := false;
-    undefine held[bank].slot;
-    undefine held[bank].word;
-    bank_read[bank] := false;
-    undefine read_register[bank];
-    undefine held_register[bank];
   end;
   for lane: Lane do
-    ClearFragment(fp[lane]);
-    ClearFragment(tag[lane]);
     ClearAddr(lane);
-    ClearRead(lane);
-    next_in[lane] := 0;
-    next_issue[lane] := 0;
+  end;
+  for bank: Bank do
+    ClearHeld(bank);
   end;
   handler := HANDLER_IDLE;
   undefine victim;
@@ -183,135 +215,82 @@ startstate
   beats_written := 0;
 end;
 
--- front end offers fragments
+-- TAG to ADDR
 
-ruleset lane: Lane; tile: Tile; word0: Word; word1: Word do
-  rule "FP holds fragment"
-    !fp[lane].valid
+-- The tag compare happens at the edge where TAG moves into ADDR, and the
+-- front only moves when the handler is idle, so the fragment that TAG holds
+-- is chosen at that edge and is not kept as state of its own.
+ruleset input0: 0..INPUTS; input1: 0..INPUTS do
+  rule "TAG moves into ADDR"
+    front_moved
   ==>
   begin
-    fp[lane].valid := true;
-    fp[lane].tile := tile;
-    fp[lane].word[0] := word0;
-    fp[lane].word[1] := word1;
-    fp[lane].sequence := next_in[lane];
-    next_in[lane] := (next_in[lane] + 1) % 2;
+    Enter(0, input0);
+    Enter(1, input1);
+    front_moved := false;
   end;
 end;
 
 -- one core clock edge
 
--- credit: bit per lane, set when that lane's result queue has room this cycle
--- l1_answers: the L1 takes the request or sends a beat this cycle
+-- credit has one bit per lane, set when that lane's result queue has room
+-- this cycle. Choices that cannot matter in the present state are pinned, so
+-- that equal successors are not generated.
 ruleset credit: 0..3; l1_answers: boolean do
   rule "clock edge"
-    true
+    !front_moved
+    & (!l1_answers | handler = HANDLER_REQUEST | handler = HANDLER_FILL)
+    & forall lane: Lane do addr[lane].valid | (credit / (lane + 1)) % 2 = 1 end
   ==>
   var
-    claim: array [Bank] of Claim;
-    issue: array [Lane] of boolean;
-    joins: boolean;
+    served: Served;
     stall: boolean;
+    bank_read: boolean;
+    old_read: Data;
+    value: Data;
     found: boolean;
     first: Lane;
     choice: Slot;
-    value: Data;
     next_handler: HandlerState;
   begin
-    -- served set in lane order
-    for bank: Bank do
-      claim[bank].claimed := false;
-      undefine claim[bank].slot;
-      undefine claim[bank].word;
-    end;
-    stall := false;
-    for lane: Lane do
-      issue[lane] := false;
-      if addr[lane].fragment.valid then
-        joins := !AddrMiss() & handler = HANDLER_IDLE & (credit / (lane + 1)) % 2 = 1;
-        if joins then
-          for bank: Bank do
-            if !(held[bank].valid & held[bank].slot = addr[lane].slot
-                 & held[bank].word = addr[lane].fragment.word[bank])
-               & claim[bank].claimed
-               & !(claim[bank].slot = addr[lane].slot
-                   & claim[bank].word = addr[lane].fragment.word[bank]) then
-              joins := false;
-            end;
-          end;
-        end;
-        if joins then
-          issue[lane] := true;
-          for bank: Bank do
-            if !(held[bank].valid & held[bank].slot = addr[lane].slot
-                 & held[bank].word = addr[lane].fragment.word[bank])
-               & !claim[bank].claimed then
-              claim[bank].claimed := true;
-              claim[bank].slot := addr[lane].slot;
-              claim[bank].word := addr[lane].fragment.word[bank];
-            end;
-          end;
-        else
-          stall := true;
-        end;
-      end;
-    end;
+    served := Serve(credit);
+    stall := exists lane: Lane do addr[lane].valid & !served.issue[lane] end;
 
-    -- RD to RDQ: read and held registers, texel select and data check
+    -- Bank read, read and held registers, texel select. The read register
+    -- is loaded one edge after the address, but reads issued in the cycle
+    -- before have landed by then, so both are done at the issue edge here.
     for bank: Bank do
-      if bank_read[bank] then
-        for lane: Lane do
-          if rd[lane].fragment.valid & !rd[lane].from_held[bank] then
-            value := rd[lane].data[bank];
-          end;
-        end;
-        held_register[bank] := read_register[bank];
-        read_register[bank] := value;
+      bank_read := served.claim[bank].claimed;
+      old_read := read_register[bank];
+      if bank_read then
+        read_register[bank] := memory[served.claim[bank].slot][served.claim[bank].word];
+        held[bank].valid := true;
+        held[bank].slot := served.claim[bank].slot;
+        held[bank].word := served.claim[bank].word;
       end;
-    end;
-    for lane: Lane do
-      if rd[lane].fragment.valid then
-        for bank: Bank do
-          if rd[lane].from_held[bank] & bank_read[bank] then
-            value := held_register[bank];
+      for lane: Lane do
+        if served.issue[lane] then
+          if !(bank_read & served.claim[bank].slot = addr[lane].slot
+               & served.claim[bank].word = addr[lane].word[bank]) & bank_read then
+            value := old_read;
           else
             value := read_register[bank];
           end;
           assert !isundefined(value.tile) "texel select picks an empty register";
-          assert value.tile = rd[lane].fragment.tile & value.word = rd[lane].fragment.word[bank]
+          assert value.tile = addr[lane].tile & value.word = addr[lane].word[bank]
             "lane receives a word of another tile or address";
           assert value.generation = generation "lane receives a word of an old map";
         end;
       end;
-      ClearRead(lane);
     end;
 
-    -- ADDR to RD: bank access and held addresses
-    for bank: Bank do
-      bank_read[bank] := claim[bank].claimed;
-      if claim[bank].claimed then
-        held[bank].valid := true;
-        held[bank].slot := claim[bank].slot;
-        held[bank].word := claim[bank].word;
-      end;
-    end;
+    -- ADDR issue
     for lane: Lane do
-      if issue[lane] then
-        assert tags[addr[lane].slot].valid & tags[addr[lane].slot].tile = addr[lane].fragment.tile
+      if served.issue[lane] then
+        assert tags[addr[lane].slot].valid & tags[addr[lane].slot].tile = addr[lane].tile
           "issued lane reads a slot that does not hold its tile";
         assert handler = HANDLER_IDLE | addr[lane].slot != victim
           "issued lane reads a slot being refilled";
-        assert addr[lane].fragment.sequence = next_issue[lane] "lane issues out of order";
-        next_issue[lane] := (next_issue[lane] + 1) % 2;
-        rd[lane].fragment := addr[lane].fragment;
-        rd[lane].slot := addr[lane].slot;
-        for bank: Bank do
-          rd[lane].from_held[bank] := !(claim[bank].claimed & claim[bank].slot = addr[lane].slot
-                                        & claim[bank].word = addr[lane].fragment.word[bank]);
-          if !rd[lane].from_held[bank] then
-            rd[lane].data[bank] := memory[bank][addr[lane].slot][addr[lane].fragment.word[bank]];
-          end;
-        end;
         Touch(addr[lane].slot);
         ClearAddr(lane);
       end;
@@ -324,12 +303,12 @@ ruleset credit: 0..3; l1_answers: boolean do
       if AddrMiss() then
         found := false;
         for lane: Lane do
-          if !found & addr[lane].fragment.valid & !addr[lane].hit then
+          if !found & addr[lane].valid & !addr[lane].hit then
             found := true;
             first := lane;
           end;
         end;
-        missing := addr[first].fragment.tile;
+        missing := addr[first].tile;
         found := false;
         for slot: Slot do
           if !found & !tags[slot].valid & !SlotInAddr(slot) then
@@ -337,14 +316,19 @@ ruleset credit: 0..3; l1_answers: boolean do
             choice := slot;
           end;
         end;
-        if !found & !SlotInAddr(lru) then
-          found := true;
-          choice := lru;
+        for position: Slot do
+          if !found & !SlotInAddr(recency[position]) then
+            found := true;
+            choice := recency[position];
+          end;
         end;
         assert found "no victim slot is free of ADDR entries";
         victim := choice;
         tags[victim].valid := false;
         undefine tags[victim].tile;
+        for word: Word do
+          undefine memory[victim][word];
+        end;
         next_handler := HANDLER_REQUEST;
       end;
     case HANDLER_REQUEST:
@@ -353,13 +337,11 @@ ruleset credit: 0..3; l1_answers: boolean do
       end;
     case HANDLER_FILL:
       if l1_answers then
+        memory[victim][beats_written].tile := missing;
+        memory[victim][beats_written].word := beats_written;
+        memory[victim][beats_written].generation := generation;
         for bank: Bank do
-          memory[bank][victim][beats_written].tile := missing;
-          memory[bank][victim][beats_written].word := beats_written;
-          memory[bank][victim][beats_written].generation := generation;
-          held[bank].valid := false;
-          undefine held[bank].slot;
-          undefine held[bank].word;
+          ClearHeld(bank);
         end;
         if beats_written = WORDS - 1 then
           beats_written := 0;
@@ -373,7 +355,7 @@ ruleset credit: 0..3; l1_answers: boolean do
       tags[victim].tile := missing;
       Touch(victim);
       for lane: Lane do
-        if addr[lane].fragment.valid & !addr[lane].hit & addr[lane].fragment.tile = missing then
+        if addr[lane].valid & !addr[lane].hit & addr[lane].tile = missing then
           addr[lane].hit := true;
           addr[lane].slot := victim;
         end;
@@ -384,23 +366,8 @@ ruleset credit: 0..3; l1_answers: boolean do
     end;
     handler := next_handler;
 
-    -- TAG to ADDR and FP to TAG, held by the stall
     if !stall then
-      for lane: Lane do
-        addr[lane].fragment := tag[lane];
-        addr[lane].hit := false;
-        undefine addr[lane].slot;
-        if tag[lane].valid then
-          for slot: Slot do
-            if tags[slot].valid & tags[slot].tile = tag[lane].tile then
-              addr[lane].hit := true;
-              addr[lane].slot := slot;
-            end;
-          end;
-        end;
-        tag[lane] := fp[lane];
-        ClearFragment(fp[lane]);
-      end;
+      front_moved := true;
     end;
   end;
 end;
@@ -408,20 +375,23 @@ end;
 -- configuration apply
 
 -- A new configuration may come with a new shadow map, so the L1 answers
--- with the other generation from here on.
+-- with the other generation from here on. One apply is enough to leave words
+-- of both generations in the registers.
 rule "apply configuration"
-  PipelineEmpty() & handler = HANDLER_IDLE
+  !applied & forall lane: Lane do !addr[lane].valid end & handler = HANDLER_IDLE
 ==>
 begin
+  applied := true;
   generation := (generation + 1) % 2;
   for slot: Slot do
     tags[slot].valid := false;
     undefine tags[slot].tile;
+    for word: Word do
+      undefine memory[slot][word];
+    end;
   end;
   for bank: Bank do
-    held[bank].valid := false;
-    undefine held[bank].slot;
-    undefine held[bank].word;
+    ClearHeld(bank);
   end;
 end;
 
@@ -432,14 +402,21 @@ invariant "slot holds one tile"
     (a != b & tags[a].valid & tags[b].valid) -> tags[a].tile != tags[b].tile
   end end;
 
+invariant "valid slot holds its own tile in every word"
+  forall slot: Slot do
+    tags[slot].valid -> forall word: Word do
+      memory[slot][word].tile = tags[slot].tile & memory[slot][word].generation = generation
+    end
+  end;
+
 invariant "ADDR hit names a valid slot of its tile"
   forall lane: Lane do
-    (addr[lane].fragment.valid & addr[lane].hit)
-      -> (tags[addr[lane].slot].valid & tags[addr[lane].slot].tile = addr[lane].fragment.tile)
+    (addr[lane].valid & addr[lane].hit)
+      -> (tags[addr[lane].slot].valid & tags[addr[lane].slot].tile = addr[lane].tile)
   end;
 
 invariant "victim is used by no ADDR entry"
   handler != HANDLER_IDLE -> !SlotInAddr(victim);
 
 liveness "every fragment in ADDR issues"
-  forall lane: Lane do !addr[lane].fragment.valid & !tag[lane].valid end;
+  forall lane: Lane do !addr[lane].valid end;
