@@ -109,8 +109,10 @@ must follow these rules:
 1. Leave at least one idle cycle (``ring_in_valid`` low) after every pair.
 2. After the data byte of a commit (address ``0x80``), leave at least 12 idle cycles
    before the next address byte.
-3. After a core reset, commit again: the core does not keep a commit that a core
-   reset cut, nor one raised during it.
+3. After a core reset, commit again, and leave at least 12 idle cycles after
+   ``rst_n`` rises before the next write. The core drops a commit that a core reset
+   cut or that was raised during it, and a node ignores a commit write while its
+   own request is still high.
 4. After a ring reset, write every register again and commit: staging is cleared.
 
 Every node decodes every pair, so all nodes of a chain hold the same configuration.
@@ -196,7 +198,8 @@ both together              both minimums        everything
 ========================== ==================== ============================================================================
 
 A core reset cancels an outstanding miss request: the L1 resets its side of the miss
-and fill channels with ``rst_n`` and never sends the rest of the beats. After a core
+and fill channels with ``rst_n``, drops ``fill_valid`` before ``rst_n`` rises, and never
+sends the rest of the beats. A beat offered while ``fill_ready`` is low is never taken. After a core
 reset the active configuration is zero, so every fragment falls in no cascade and gets
 ``lit = 255`` until the master commits again. A commit cut by either reset is either
 completed with the old staging values or dropped, and the active configuration is

@@ -242,7 +242,11 @@ handler, which works in this order:
 5. It writes the tag and patches the slot into every ``ADDR`` entry that needs this
    tile.
 
-The handler repeats until no valid lane in ``ADDR`` misses. One request is
+The handler repeats until no valid lane in ``ADDR`` misses. The lanes move into
+``ADDR`` together, so its entries use at most four slots of a group per lane. With 16
+slots a group always has a victim for ``LANES`` up to 3, and any change that lets
+lanes enter one at a time, or adds a fourth lane, must keep at least ``4 * LANES``
+slots per group. One request is
 outstanding at a time. No read is issued while a fill writes, because the whole front
 is held, and every read issued before the miss has already completed.
 
