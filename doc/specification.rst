@@ -381,5 +381,25 @@ gates and synchronizers are reached only through the wrappers ``sram_bank``,
 Lane count
 ==========
 
-To be filled from the first synthesis at each ``LANES`` value and from the model's
-conflict and miss rates.
+``LANES`` is 2. The first synthesis at each value (*Cell counts* in ``runs/``) gave:
+
+======= ========== ======== ============================= ==========================
+LANES   Std cells  Flops    Cycle model, per lane per cycle Nearest 50,000 when placed
+======= ========== ======== ============================= ==========================
+1       27,013     7,603    0.974                          no
+2       43,138     10,515   0.922                          yes
+3       59,716     13,427   0.862                          no
+======= ========== ======== ============================= ==========================
+
+Placement adds taps, buffers and repair cells (about a tenth on ASAP7), so two lanes
+land nearest the planned 50,000 placed cells, and the cycle model gives them 0.922
+fragments per lane per cycle on the workload against the required 0.8. The held word
+carries that margin: without it, two lanes reach only 0.798.
+
+Outline
+=======
+
+At two lanes the standard cells take 6,615 um2 and the eight SRAMs 5,618 um2
+(16.72 x 42 um each), 12,233 um2 together. At 46% starting utilization the core needs
+26,600 um2, which is about 186 x 143 um at 1.3 to 1. The layout flow derives the die
+from the synthesized area in the same way.
