@@ -170,8 +170,8 @@ Cycle Stage    Work
 8     ``ADDR`` registered bank addresses: held words, served set, miss, result credit; SRAM address and enable
 9     ``RD``   SRAM access
 10    ``RDQ``  read word and held word of each bank registered at the channel mouths; texel select per lane
-11    ``XBAR`` group swap and parity alignment into the two footprints of each lane
-12    ``CMP``  depth compares and lit sums, per cascade
+11    ``XBAR`` group swap and parity alignment into the two footprints of each lane, depth compares
+12    ``CMP``  lit sums per cascade, blend shares ``a`` and ``256 - a``
 13    ``BLEND`` blend of the two cascades and rounding
 14    ``OUT``  result queue and output register
 ===== ======== ===========================================================================
@@ -212,10 +212,22 @@ four banks of its selected cascade's group, and the four of the next cascade's g
 when its weight is below 255. A fill write to a bank, the application of a new
 configuration and a reset clear the held word's valid bit.
 
+Front end
+---------
+
+The skid buffer has two entries with write and read pointers, and ``frag_ready`` is a
+registered not-full flag gated by the reset synchronizer and by a waiting
+configuration. Each entry is written by the port handshake alone. The stages behind
+it share clock gates enabled by the stall (SEL1 with SEL2, XF1 with XF2), while their
+valid flops run on the free clock so that a reset clears them even during a stall.
+XF1 splits each 20x12 multiply at bit 6 of the scale into two partial products, and
+XF2 adds them with the offset and does the whole 20x16 blend multiply. A fragment in
+no cascade leaves the selector as cascade 3 with ``in_cascade`` low.
+
 Result credit
 -------------
 
-Each lane has an eight-entry result queue. A credit counter per lane starts at 8,
+Each lane has an eight-entry result queue (seven entries and the output register). A credit counter per lane starts at 8,
 falls when a valid fragment of the lane issues from ``ADDR`` and rises when a result
 leaves the output register. A lane issues only with a credit above zero, so
 ``res_ready`` low stalls the front through the same decision as a conflict.
@@ -241,6 +253,14 @@ handler, which works in this order:
    cycle while ``fill_valid`` is high.
 5. It writes the tag and patches the slot into every ``ADDR`` entry that needs this
    tile.
+
+Fill beats are registered and each is written one cycle after it is taken.
+``fill_ready`` is high from the edge at which the request moves until 16 beats have
+been taken. The tag write and the patch of ``ADDR`` happen at the edge of the
+sixteenth write, and the next request can move two cycles after the last beat. The
+least-recently-used order is kept as one bit for every pair of slots (120 bits a
+group). Slots used in the same cycle keep their earlier order among themselves, and
+after a reset the lower-numbered slot counts as the older.
 
 The handler repeats until no valid lane in ``ADDR`` misses. The lanes move into
 ``ADDR`` together, so its entries use at most four slots of a group per lane. With 16
@@ -281,6 +301,16 @@ to ``BLEND``, the core applies the pending copy to the active one, invalidates e
 tag and every held word, and raises ``frag_ready`` again. Every fragment is thus
 filtered under exactly one configuration.
 
+In the ring node, the staging write and the request rise one ring edge after the data
+byte is captured. A commit write while the node's request is high, or while its
+synchronized acknowledge is still high, is ignored. In the core, a ``load`` register
+set in the cycle after the synchronized request is seen high enables the copy, and
+the acknowledge rises at the same edge as the copy. A second commit while a pending
+copy waits overwrites it. ``apply`` is a registered one-cycle pulse: the active copy,
+the tags and the held words change at the edge that ends it, and the input buffers
+open again in the same cycle. ``pipeline_empty`` must be a function of the current
+cycle's registers, because a fragment can be taken at the same edge as the copy.
+
 The staging registers must stay unchanged from the commit write until the acknowledge
 has come back and dropped. The minimum gap that the master must leave after the data
 byte of a commit, before it writes the next byte to the node, is derived below.
@@ -310,6 +340,10 @@ synchronized reset delayed by two more ``ring_clk`` flops. An asynchronous asser
 then reaches every ring flop at one edge, timed like any other path, so a commit can
 never be raised while the staging registers are partly cleared. The port gating keeps
 using the undelayed output.
+
+After a core reset the core ignores the request for two cycles while its
+synchronizer refills, and a request seen high in the third cycle is acknowledged
+without a copy.
 
 A core reset alone clears the pipeline, the result queues, the miss handler, every
 tag, every held word, and the pending and active configurations. A ring reset alone
