@@ -53,6 +53,8 @@
   "bench": {
     "top": "shadow_sampler_tb",
     "files": [
+      "tb/sampler_tb_pkg.sv",
+      "tb/l1_cache_model.sv",
       "tb/shadow_sampler_tb.sv"
     ],
     "inc": [],
@@ -61,7 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
+      "+test=directed",
+      "+test=peak",
+      "+test=conflict",
+      "+test=stall",
+      "+test=miss",
+      "+test=backpressure",
+      "+test=commit",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=workload",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

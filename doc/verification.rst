@@ -1,0 +1,267 @@
+=================================
+Shadow sampler verification plan
+=================================
+
+The shadow sampler is checked at its ports by one self-checking testbench,
+``shadow_sampler_tb``. It drives fragments into every lane, answers miss requests
+like the L1, configures the block over the ring, asserts both resets, and compares
+every result bit for bit with the Python reference model. It never looks inside the
+design. The rules that it checks come from the *Shadow sampler interface* and the
+*Shadow sampler specification*, and each review finding of the *Design review* that
+needs a test has a run below.
+
+Testbench
+=========
+
+============================ ===========================================================
+File                         Contents
+============================ ===========================================================
+``tb/sampler_tb_pkg.sv``     texel contents, fill beats, vector layout, random source
+``tb/l1_cache_model.sv``     L1 side of the miss and fill channels, with its checks
+``tb/shadow_sampler_tb.sv``  top: clocks, resets, lanes, ring master, checks and runs
+``tests/generate_cases.py``  writes the vector files from ``model/``
+``tests/cases/``             the vector files, one set per run
+============================ ===========================================================
+
+The design is instantiated once, as ``dut``, with its default ``LANES``. With
+``+define+BENCH_LANES=N`` the bench builds the block with ``LANES = N`` instead. We
+use that only for short local runs at one and three lanes.
+
+Fragments and results
+---------------------
+
+Each lane has its own list of fragments. A lane holds its fragment and ``frag_valid``
+until the fragment moves, and leaves idle cycles where the list asks for them or at
+random. ``res_ready`` of each lane is driven at random or held low by the run. Every
+result is matched with the oldest fragment of its lane that has no result yet, so the
+order of results is checked with their values.
+
+A vector entry holds the fragment and its expected result under every configuration
+of the run (up to six), all computed with ``sample()`` of the reference model.
+Under the zero configuration that a core reset leaves, every fragment falls in no
+cascade, so the bench expects ``lit = 255`` and the fragment's tag without a vector.
+An entry can also mark a barrier: the lanes wait there until every lane has arrived
+and every result is back, the ring master may commit a new configuration, and then all
+lanes go on in the same cycle. Directed runs use barriers to present fragments to
+the lanes together, or one fragment at a time.
+
+Configurations
+--------------
+
+The bench keeps a list of the configurations that were in force, one entry per commit
+and per core reset, and gives every accepted fragment the range of entries it may
+have been filtered under. A commit opens a new entry when the master sends its first
+byte, and becomes the only choice for fragments taken after the commit's 12 idle ring
+cycles. The interface makes that safe: the copy happens within a few core cycles of
+the data byte, and ``frag_ready`` stays low until the new configuration is active.
+A core reset closes every range on the zero configuration. At the end of a run the
+bench checks that the configurations of all results, taken in order of acceptance,
+never go back to an older entry, so a block that mixed two configurations or applied
+one twice is caught even where a result alone would allow either. It also prints how
+many results each configuration gave.
+
+A commit cut by a reset may complete or be dropped. The bench accepts both, with two
+exceptions. A commit whose data byte went out more than three ring cycles before the
+core reset is released must be dropped, because its request rose during the reset. A
+commit that a ring reset cut never makes the fragments after the next clean commit
+use it.
+
+L1 model
+--------
+
+The L1 model answers each request with the 16 beats of the requested tile in block
+raster order. Texel ``(tx, ty)`` of cascade ``c`` holds ``texel_depth(c, tx, ty)``
+of the reference model, written again in SystemVerilog. The first beat is offered 16
+cycles after the request moves (a run may add a random spread), and ``fill_valid``
+can drop between beats. ``miss_ready`` can be held low at random. A core reset
+cancels the request and the beats still owed.
+
+Ring master
+-----------
+
+The ring master writes register pairs with an idle cycle after each, then the commit
+pair to ``0x80`` and exactly 12 idle cycles. It writes only the bytes that differ from
+what it last staged, except after a ring reset or when a run asks for every register.
+Then it also writes every byte above a field's width as ones, every reserved byte,
+and a pair with data ``0x80`` to a reserved address after each cascade, which a node
+that took data for an address would read as a commit.
+
+After a ring reset the master waits six idle cycles, writes every register and commits.
+After a core reset it waits 12 ring cycles and commits again. The interface does not
+say how soon after a core reset the master may commit, and the cut commit's handshake
+can still be running in the first ring cycles, so we leave the same gap as after a
+commit.
+
+Resets
+------
+
+Both resets start high and fall 0.2 ns into the run, so their synchronizers see a
+falling edge. A run asserts a reset a fraction of a cycle after a clock edge (0.05 to
+0.95 of the period) and holds it for exactly its minimum: 16 ``clk`` cycles for
+``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``. A lane that offers a
+fragment across a core reset must have it taken at the third ``clk`` edge after the
+release, which is the first edge after the block leaves reset.
+
+Clocks
+------
+
+``clk`` runs at the period given by ``+period_ns`` (1.0 ns) for the whole of every run,
+and ``ring_clk`` at 5.0 ns, starting 1.37 ns late so that the edges of the two clocks
+never meet. The random run stretches the ring period by up to 0.04 ns (under 1%) to
+move the crossing phases.
+
+Checks in every run
+===================
+
+======================================== ==================================================================
+Check                                    Rule
+======================================== ==================================================================
+Result value                             equals the model's result under a configuration the fragment may use
+Result order and count                   one result per accepted fragment, in order per lane, none missing at the end
+Configuration order                      the results never return to an older configuration
+No transfer in reset                     no handshake on ``frag``, ``res``, ``fill`` or ``miss`` at an edge with ``rst_n`` low or at the two edges after its release, and no ``ring_out_valid`` likewise
+First fragment after a core reset        moves at the third ``clk`` edge after the release, when one is offered
+Held outputs                             ``res_data`` and ``res_valid``, ``miss_data`` and ``miss_valid`` unchanged until the transfer, unless a reset came between
+Known controls                           ``frag_ready``, ``res_valid``, ``fill_ready`` and ``miss_valid`` known from the fourth edge after the release, ``ring_out_valid`` from the sixth ring edge
+Miss requests                            bits 31 to 18 zero, no unknown bit, one outstanding at a time, none at the edge of the previous fill's last beat
+Fill ready                               ``fill_ready`` low while no request is offered or outstanding
+Ring forwarding                          every byte sent was taken one ring cycle before, and once the node has seen an idle cycle after reset, every byte taken is sent
+Watchdog                                 the run ends within its time limit, and some result moves at least once every 20,000 cycles while fragments are outstanding
+======================================== ==================================================================
+
+A run passes when it prints ``BENCH PASS`` as its last line. Any failed check prints
+``BENCH ERROR`` with the time, the cycle, the lane and the fragment, and the run ends
+with ``BENCH FAIL``. A handshake phase that never appears during its run (for example
+``fill_valid`` high with ``fill_ready`` low, which this design never shows) is
+reported as ``NOTE`` and is not counted as a pass for that phase.
+
+Runs
+====
+
+Each run is one entry of the sign-off plusargs, run from the repository root with
+``+period_ns=1.0`` added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - Run
+     - What it covers
+     - Finding
+     - Pass criterion
+   * - ``+test=directed``
+     - cascade bounds on and beside each edge, bands and blend weights from 0 to 255, a saturating reciprocal, scale 4095, offsets at both ends of their range, map edges at texels 0 and 4095, footprints on tile and block edges, bias clamps at both ends, ignored register bits
+     - R4
+     - every result matches
+   * - ``+test=peak``
+     - two lanes in different groups, then both lanes on the same words, once the tiles are loaded
+     - R9
+     - ``peak_fragments_per_lane_cycle`` 1.0 and ``latency_cycles`` at most 18, with no miss while measuring
+   * - ``+test=conflict``
+     - same word in both lanes, different words of every bank, a lane that needs the held word while the other reads a new one, footprints across block edges, lane 0 beyond the band or in no cascade while the other lanes are inside it
+     - R1, R2
+     - every result matches
+   * - ``+test=stall``
+     - a bank conflict in every pair of fragments, with gaps that put port transfers on every phase of the stall, and result back-pressure
+     - R3
+     - every fragment has its result
+   * - ``+test=miss``
+     - 16 tiles of each group touched again in a known order, then new tiles and refetches, so that the least recently used victim shows, footprints across tile corners (four tiles per cascade, eight with the next cascade), two lanes missing together
+     - R1
+     - every miss request matches the predicted list
+   * - ``+test=backpressure``
+     - every result queue full, one lane held while the other runs, ``res_ready`` toggling every cycle, fills with gaps and a random latency, ``miss_ready`` low at random
+     -
+     - every result matches
+   * - ``+test=commit``
+     - commits during traffic, commits at exactly the minimum gap with and without new staging, a commit while a full result queue holds the pipeline
+     - R8, R12
+     - every result matches, and the configurations follow in order
+   * - ``+test=core_reset``
+     - core resets in traffic, in each phase of each port's handshake, in each beat of a fill, in each ring cycle of a commit, and one far longer than the gap while the master commits and then rewrites part of staging
+     - R5, R6, R8
+     - every result matches, and the cut commit is dropped
+   * - ``+test=ring_reset``
+     - ring resets in traffic, in each byte of a stream of pairs with the master writing on, and at each ring cycle around a commit
+     - R5, R7, R8
+     - the active configuration is never a mix, and the next commit is taken
+   * - ``+test=both_resets``
+     - both resets together at their minimum lengths from six points of the cycle, during commits, and overlapping in both orders
+     - R5
+     - every result matches
+   * - ``+test=workload``
+     - the sustained workload of ``model/workload.py``, two pixels a cycle at the full clock
+     - R1
+     - prints ``fragments_per_lane_cycle``, which must be at least 0.8
+   * - ``+test=random +seed=1``
+     - drifting fragments, random gaps, back-pressure, fill latency, commits and resets
+     -
+     - every result matches
+
+The three-lane case of R2 is in the conflict run's vectors for lane 2 and runs only
+with ``BENCH_LANES=3``.
+
+Figures
+-------
+
+``fragments_per_lane_cycle`` and ``peak_fragments_per_lane_cycle`` are the measured
+fragments divided by the number of lanes that carry them and by the cycles from the
+first measured acceptance to the last one. ``latency_cycles`` is the longest distance in cycles
+from a measured fragment's handshake to its result's handshake, with ``res_ready``
+high. The workload run measures every fragment. The peak run loads its tiles in a
+first pass and measures the second pass over the same fragments.
+
+Vector files
+============
+
+``tests/generate_cases.py`` writes four files per run into ``tests/cases``:
+``NAME.config.hex`` (128 staging bytes per configuration),
+``NAME.laneN.hex`` for lanes 0 to 2 (the entry count, then one entry per line) and
+``NAME.misses.hex`` (the count of predicted miss requests, or ``ffffffff`` for none,
+the lane count that the prediction needs, then the requests). Every file starts with a
+comment line naming the generator. The files are committed, and must be written again
+whenever the model or the generator changes.
+
+============ ================================================
+Entry bits   Field
+============ ================================================
+7:0          idle cycles before the fragment is offered
+8            barrier
+9            measured for a figure
+12:10        configuration to commit at the barrier
+31:16        barrier number
+95:32        fragment word
+111:96       result under configuration 1, then 2 and so on
+============ ================================================
+
+The miss run's request list comes from the generator's own copy of the victim rule
+(lowest invalid slot, else least recently used, never a slot that a waiting fragment
+uses, with fills and issues as uses). The generator stops with an error where the
+choice would rest on two slots of equal age, which the specification leaves open.
+
+Results
+=======
+
+All twelve runs pass on the RTL in the sign-off simulator (Verilator), and in the
+four-state simulator with the kit-cell and SRAM models of ``tb/``. The short local
+runs at ``LANES`` 1 and 3 pass as well, the three-lane case of R2 among them.
+
+============================ ========= ========================================
+Run                          Time (s)  Figures and notes
+============================ ========= ========================================
+``+test=directed``           0.38
+``+test=peak``               0.04      ``peak_fragments_per_lane_cycle`` 1.000, ``latency_cycles`` 14
+``+test=conflict``           0.07
+``+test=stall``              0.04
+``+test=miss``               0.07      87 miss requests, all as predicted
+``+test=backpressure``       0.56
+``+test=commit``             0.09
+``+test=core_reset``         0.50      ``fill_valid`` high with ``fill_ready`` low never occurs, so no reset was asserted in that phase
+``+test=ring_reset``         0.78
+``+test=both_resets``        0.41
+``+test=workload``           0.31      ``fragments_per_lane_cycle`` 0.922
+``+test=random +seed=1``     0.24
+============================ ========= ========================================
+
+The twelve runs take 3.5 s together, after a build of about 20 s. Gate-level runs,
+coverage and mutants are left to the sign-off command and have not been run here.
