@@ -113,7 +113,8 @@ must follow these rules:
    ``rst_n`` rises before the next write. The core drops a commit that a core reset
    cut or that was raised during it, and a node ignores a commit write while its
    own request is still high.
-4. After a ring reset, write every register again and commit: staging is cleared.
+4. After a ring reset, leave at least 6 idle cycles after ``ring_rst_n`` rises, then
+   write every register again and commit: staging is cleared.
 
 Every node decodes every pair, so all nodes of a chain hold the same configuration.
 
