@@ -1,0 +1,74 @@
+# Layout runs: the stock flow of OpenROAD-flow-scripts on laypnr, from gatesyn's netlist
+
+# The netlist and constraints are copied in as the flow's synthesis results, and -o keeps
+# make from running the flow's own synthesis over them.
+
+# Paths from the top of the checkout, as synthesis names them
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/shadow_sampler.v)
+LAYOUT_SDC ?= constraints/shadow_sampler_func.sdc
+LAYOUT_THREADS ?= 8
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/shadow_sampler/base
+LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/shadow_sampler/base
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+# DFFHQx4 has no scan twin, and RVT cells serve only as the port driver of the constraints.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  WORK_HOME=$(LAYOUT_WORK) \
+  OPENROAD_EXE=/usr/local/bin/laypnr \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+
+LAYOUT_INPUTS := $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place route final layout-clean
+floorplan: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) floorplan
+	$(LAYOUT_FLOW) 2_floorplan.odb.def
+	cp $(LAYOUT_RESULTS)/2_floorplan.odb.def $(LAYOUT_WORK)/shadow_sampler_floorplan.def
+
+place: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) place
+	$(LAYOUT_FLOW) 3_place.odb.def
+	cp $(LAYOUT_RESULTS)/3_place.odb.def $(LAYOUT_WORK)/shadow_sampler_placed.def
+
+route: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) route
+	$(LAYOUT_FLOW) 5_route.odb.def
+	cp $(LAYOUT_RESULTS)/5_route.odb.def $(LAYOUT_WORK)/shadow_sampler_routed.def
+
+# Sign-off reads the final DEF and GDS from build/layout/final/.
+final: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) final
+	mkdir -p $(LAYOUT_WORK)/final
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.odb \
+	  $(LAYOUT_WORK)/final/
+
+layout-clean:
+	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/objects $(LAYOUT_WORK)/reports
+
+# Checks on the placed block: unconstrained endpoints, macros, supplies, and an SDC line
+# that matches nothing. The session also writes the netlist for the equivalence check.
+LAYOUT_PLACED_NETLIST := $(LAYOUT_RESULTS)/3_place.v
+
+.PHONY: placed-checks
+placed-checks:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks
+	@if grep -E "not found|does nothing" $(LAYOUT_LOGS)/placed_checks.log; then \
+	  echo "placed checks: a constraint matches nothing"; exit 1; fi
+	@grep -q "placed checks: passed" $(LAYOUT_LOGS)/placed_checks.log
