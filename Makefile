@@ -1,0 +1,44 @@
+# Glazing-SMS shadow sampler: build, checks and sign-off
+
+.DEFAULT_GOAL := ci
+SIGNOFF_CONFIG := signoff/shadow_sampler.toml
+
+include tools/synthesis.mk
+include tools/simulation.mk
+include tools/layout.mk
+include model/murphi/model.mk
+
+.PHONY: ci model-test function equiv-placed early floorplan-check
+
+# Reference model
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Bench, coverage and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# The placed netlist against the RTL
+equiv-placed:
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=build/layout/equiv
+
+# Constraints and taps on the placed block
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_WORK)/shadow_sampler_placed.def --out build/ci/early
+
+# Floorplan and scan targets on the placed block
+floorplan-check:
+	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/shadow_sampler_placed.def
+
+# Every check of a landing, in order; the last line counts them.
+CI_STEPS := model-test function lanes synth floorplan place placed-checks equiv-placed early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,20 @@
+==========
+Run table
+==========
+
+One row per run that decided something. Slack and hold are at the slow and fast corner in
+ps, from the flow's own report of that stage unless the row says sign-off. Cells are the
+placed standard cells without taps and fill. A record of each run, with its paths and
+what it decided, is in the file named in the last column.
+
+======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
+Run                     Commit   Stage        WNS   TNS    Hold   Overflow DRC   Area um2   Cells     Record
+======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
+synthesis, 1 lane       05fcaf0  synthesis    -60   n/a    n/a    n/a      n/a   4,304      27,013    *Cell counts*
+synthesis, 2 lanes      05fcaf0  synthesis    -65   n/a    n/a    n/a      n/a   6,615      43,138    *Cell counts*
+synthesis, 3 lanes      05fcaf0  synthesis    -107  n/a    n/a    n/a      n/a   8,974      59,716    *Cell counts*
+placement 1, 2 lanes    b2a9588  placement    +22   0      -5.6   0        n/a   12,119 \*  43,146    *Placement 1*
+======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
+
+\* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
+ideal clocks and fan-out wire loads, before any repair.
