@@ -425,15 +425,88 @@ LANES   Std cells  Flops    Cycle model, per lane per cycle Nearest 50,000 when 
 3       59,716     13,427   0.862                          no
 ======= ========== ======== ============================= ==========================
 
-Placement adds taps, buffers and repair cells (about a tenth on ASAP7), so two lanes
-land nearest the planned 50,000 placed cells, and the cycle model gives them 0.922
+Placement adds taps, buffers, the clock tree and repair cells, so two lanes land
+nearest the planned 50,000 placed cells, and the cycle model gives them 0.922
 fragments per lane per cycle on the workload against the required 0.8. The held word
 carries that margin: without it, two lanes reach only 0.798.
 
-Outline
-=======
+Floorplan
+=========
 
-At two lanes the standard cells take 6,615 um2 and the eight SRAMs 5,618 um2
-(16.72 x 42 um each), 12,233 um2 together. At 46% starting utilization the core needs
-26,600 um2, which is about 186 x 143 um at 1.3 to 1. The layout flow derives the die
-from the synthesized area in the same way.
+Outline
+-------
+
+At two lanes the standard cells take 6,501 um2 and the eight SRAMs 5,618 um2 (16.72 x
+42 um each), 12,119 um2 together. At 46% starting utilization the core needs 26,345
+um2, which is 185.5 x 141.8 um at 1.3 to 1 on the row and site grid (0.27 and 0.054 um).
+With a 2.16 um margin for the pins the die is 189.864 x 146.070 um. The outline is fixed
+at RTL freeze.
+
+SRAMs and channels
+------------------
+
+The SRAMs stand in two rows around the horizontal centre line, group 0 (even cascades)
+above and group 1 (odd cascades) below. Each row is two facing pairs: the left SRAM of a
+pair is mirrored (``MY``) and the right one is not (``R0``), so the pin edges of a pair
+face one vertical channel. A pair has 2 x 139 signal pins, and we give them half of the
+M3 and M5 tracks, which sets the channel at 11.23 um. The pairs stand one channel apart
+around the vertical centre line, and the centre band between the rows is two channels
+(22.46 um) high. The read and held registers sit at the four channel mouths on that
+band, and the crossbar, compare and blend between the mouths. Soft blockages keep
+logic out of the channels, and a 1.08 um halo keeps it off the SRAM edges.
+
+Pins
+----
+
+======== ==========================================================================
+Edge     Pins
+======== ==========================================================================
+west     lane 0's fragment and result pins, then ``clk`` and ``rst_n``, then lane 1's
+north    ``miss_*`` towards the west, then ``fill_*``
+south    ``ring_*`` and ``scan_en``, with the scan pin pairs on both sides
+======== ==========================================================================
+
+Reserved M7 tracks
+------------------
+
+The top level reserves every third M7 track, counted from the first M7 track of the
+die. The flow blocks those tracks with M7 obstructions from the floorplan on and removes
+them before the hand-off LEF is written. The project's track report reads the routed DEF
+and the LEF and fails on any block shape or obstruction on a reserved track.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um at a 5.4 um pitch) that
+also cross the SRAMs' horizontal M4 supply pins, M6 straps (0.288 um at 5.4 um), M8
+straps (0.288 um) right over the M6 ones, and M9 straps (1.6 um at 10.8 um) that carry
+the block's supply pins. M7 carries no strap, because the block has only two tracks in
+three there. M6 and M8 are joined by M7 pads one wire wide on the first free track after
+a reserved one, every 84 tracks (36 columns, 1,755 pads), so the other free tracks stay
+open over the whole die. The cuts from M8 to M9 are at a 0.114 um pitch and those from
+M6 to M7 at 0.078 um, as the ASAP7 rules need.
+
+The drop budget is 2% per rail with each SRAM counted at 3 mW on top of its own Liberty
+power, about 5.8 mW in all. The flow's estimate at placement, at 10% activity and fed at
+the M9 pins, was 1.01% on VDD and 1.11% on VSS (*Placement 1* in ``runs/``).
+
+Scan chains
+-----------
+
+Each clock domain is cut into vertical stripes of equal flop count, one per chain, in
+the order of the scan pins along the south edge, and a chain runs up one half of its
+stripe and down the other. At two lanes the core has 9,675 flops in 22 chains of 439 or
+440, and the ring domain 840 flops in 2 chains of 420. No chain ends on a flop that
+captures from the other domain within three gates.
+
+Timing budget
+=============
+
+The SRAM has a typical view only, so its arcs carry a 10% derate and every figure that
+rests on them is an estimate. Its 218 ps clock-to-output (240 ps derated) and 50 ps setup
+leave about 650 ps for wire and logic on each side of a bank read, after the 30 ps
+uncertainty. Every other stage has the full 1.0 ns less the uncertainty and the 5%
+derate, and the RTL was written for about 750 ps of logic a stage, so that wires and
+scan flops fit in the rest. The stall from ``ADDR`` to the clock gates of every front
+stage in both lanes is the longest control path, with about 490 ps of logic at
+synthesis, which leaves about 480 ps for its buffer tree.
