@@ -45,6 +45,12 @@ and every result is back, the ring master may commit a new configuration, and th
 lanes go on in the same cycle. Directed runs use barriers to present fragments to
 the lanes together, or one fragment at a time.
 
+An entry marked as timed must get its result exactly 14 cycles after its own transfer,
+the latency that the interface gives when nothing conflicts or misses and
+``res_ready`` is high. Only runs that hold ``res_ready`` high mark entries this way.
+A lane that waits one cycle too many in the served set is only seen in this way,
+because its results and their order are still right.
+
 Configurations
 --------------
 
@@ -126,6 +132,8 @@ Known controls                           ``frag_ready``, ``res_valid``, ``fill_r
 Miss requests                            bits 31 to 18 zero, no unknown bit, one outstanding at a time, none at the edge of the previous fill's last beat
 Fill ready                               ``fill_ready`` low while no request is offered or outstanding
 Ring forwarding                          every byte sent was taken one ring cycle before, and once the node has seen an idle cycle after reset, every byte taken is sent
+Ring start                               no byte is sent that was taken before the node saw an idle cycle after its reset (see below)
+Nominal latency                          a timed entry's result moves exactly 14 cycles after the fragment
 Watchdog                                 the run ends within its time limit, and some result moves at least once every 20,000 cycles while fragments are outstanding
 ======================================== ==================================================================
 
@@ -134,6 +142,12 @@ A run passes when it prints ``BENCH PASS`` as its last line. Any failed check pr
 with ``BENCH FAIL``. A handshake phase that never appears during its run (for example
 ``fill_valid`` high with ``fill_ready`` low, which this design never shows) is
 reported as ``NOTE`` and is not counted as a pass for that phase.
+
+The ring start check needs the first ring edge at which the node can see an idle
+cycle. ``ring_out_valid`` is enabled at the second ring edge after ``ring_rst_n``
+rises, and the node logic leaves its delayed reset two edges later, so the node
+counts ``ring_in_valid`` low from the fifth edge after the release on. A byte taken
+before such an idle cycle must not come out at ``ring_out_data``.
 
 Runs
 ====
@@ -150,23 +164,23 @@ Each run is one entry of the sign-off plusargs, run from the repository root wit
      - Finding
      - Pass criterion
    * - ``+test=directed``
-     - cascade bounds on and beside each edge, bands and blend weights from 0 to 255, a saturating reciprocal, scale 4095, offsets at both ends of their range, map edges at texels 0 and 4095, footprints on tile and block edges, bias clamps at both ends, ignored register bits
+     - cascade bounds on and beside each edge, bands and blend weights from 0 to 255, a saturating reciprocal, scale 4095, offsets at both ends of their range, map edges at texels 0 and 4095, footprints on tile and block edges, bias clamps at both ends, ignored register bits, every field with its own byte values and every bound read back from both sides
      - R4
      - every result matches
    * - ``+test=peak``
      - two lanes in different groups, then both lanes on the same words, once the tiles are loaded
      - R9
-     - ``peak_fragments_per_lane_cycle`` 1.0 and ``latency_cycles`` at most 18, with no miss while measuring
+     - every measured result at the nominal latency, so ``peak_fragments_per_lane_cycle`` 1.0 and ``latency_cycles`` 14, with no miss while measuring
    * - ``+test=conflict``
-     - same word in both lanes, different words of every bank, a lane that needs the held word while the other reads a new one, footprints across block edges, lane 0 beyond the band or in no cascade while the other lanes are inside it
+     - same word in both lanes, different words of every bank, a lane that needs the held word while the other reads a new one, footprints across block edges, lane 0 beyond the band or in no cascade while the other lanes are inside it, then held words in each group taken in turns from a drained pipeline
      - R1, R2
-     - every result matches
+     - every result matches, and the held-word turns at the nominal latency
    * - ``+test=stall``
      - a bank conflict in every pair of fragments, with gaps that put port transfers on every phase of the stall, and result back-pressure
      - R3
      - every fragment has its result
    * - ``+test=miss``
-     - 16 tiles of each group touched again in a known order, then new tiles and refetches, so that the least recently used victim shows, footprints across tile corners (four tiles per cascade, eight with the next cascade), two lanes missing together
+     - tiles touched again in a known order, then new tiles and refetches, so that the least recently used victim shows in both groups, touches through every lane and bank of every slot, the first missing tile for every lane, cascade and bank, footprints across tile corners (four tiles per cascade, eight with the next cascade), two lanes missing together
      - R1
      - every miss request matches the predicted list
    * - ``+test=backpressure``
@@ -229,6 +243,7 @@ Entry bits   Field
 8            barrier
 9            measured for a figure
 12:10        configuration to commit at the barrier
+13           timed: result at the nominal latency
 31:16        barrier number
 95:32        fragment word
 111:96       result under configuration 1, then 2 and so on
@@ -236,8 +251,74 @@ Entry bits   Field
 
 The miss run's request list comes from the generator's own copy of the victim rule
 (lowest invalid slot, else least recently used, never a slot that a waiting fragment
-uses, with fills and issues as uses). The generator stops with an error where the
-choice would rest on two slots of equal age, which the specification leaves open.
+uses, with fills and issues as uses). It keeps the order of use as a list of slots,
+oldest first, and slots used in the same cycle keep their earlier order, as the
+specification gives it. A commit leaves the order as it is. No request can show that
+choice, because every slot that is valid after a commit has been filled since.
+
+Cases for surviving mutants
+===========================
+
+The mutant check of the sign-off command once left eight mutants alive, each a change
+that the runs above did not reach. Every one of them changes an output under legal
+port activity, so each got a case rather than a listed reason. The cases below are
+part of the runs named, and the specification decides every outcome they check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Mutant
+     - Case and what it checks
+     - Run
+   * - lane 1's bank 3 match in group 1 taken from the tile column alone
+     - After a commit, lane 1 loads tile (40, 41) into slot 0, then reads the tile
+       corner whose bank 3 texel lies in tile (40, 40), the row above in the same
+       column. That tile must be requested.
+     - ``miss``
+   * - use order of one slot pair of group 0 inverted
+     - Group 0 gets its own least-recently-used case (cascade 0 over the whole space):
+       16 tiles fill slots 0 to 15 and are read again from slot 15 down to slot 0, so
+       15 new tiles must evict slots 15 down to 1, each used before every lower slot.
+       The 16 tiles that remain are read again without a request. The older case
+       reaches group 1 only, because its group 0 tiles lie outside the small cascade 0.
+     - ``miss``
+   * - lane 1 needing the next cascade's group whenever it is in a cascade
+     - Lane 1 reads inside cascade 0 beyond the band (weight 255), and no cascade 1
+       tile may be requested.
+     - ``miss``
+   * - touch of a group 1 slot by one lane and bank lost
+     - Sixteen epochs, each on a new 2 x 2 block of tiles. The corner fragment that
+       reads the block finds its four tiles the oldest of the group, twelve new tiles
+       evict the other slots, and the same corner read from the other lane must hit on
+       all four. Each epoch starts one slot further round the use order, so every lane
+       reads every slot through every bank. No other fragment of the case hits a tile,
+       so a lost touch cannot renumber the slots unseen.
+     - ``miss``
+   * - ring node taking bytes before it has seen an idle cycle
+     - The ring start check above, on the ring run's resets in each byte of a stream of
+       pairs, where the node leaves reset with a pair arriving and no idle cycle first.
+     - ``ring_reset``
+   * - bias low byte write also changing bit 11 of cascade 2's ``x0``
+     - A fifth directed configuration gives every field its own byte values, with bit
+       11 of cascade 2's ``x0`` set. The master stages it over the fourth one, so the
+       bias bytes of cascades 2 and 3 are written after that bound, and fragments on
+       and beside every bound of every cascade read the bounds back.
+     - ``directed``
+   * - lane 1 kept out of the served set by a bank that it does not read
+     - Held-word turns from a drained pipeline, in each group: one lane reads the
+       word that every bank of the group read last while the other lane reads a new
+       word of each bank. Both results must move at the nominal latency. The peak
+       run's measured fragments are timed the same way.
+     - ``conflict``, ``peak``
+   * - first missing tile skipped for one lane, footprint and bank
+     - For each lane, footprint (selected or next) and bank, the tiles of the lower
+       banks are loaded first and the higher banks miss after it, so the requests must
+       follow bank order. The next cascade's cases use a cascade 0 that reads one
+       fixed tile, so that a fragment in its band misses only in cascade 1 across tile
+       columns 127 and 128. Two lanes missing together and a fragment missing in both
+       cascades after a commit check the lane and cascade orders.
+     - ``miss``
 
 Results
 =======
@@ -249,19 +330,22 @@ runs at ``LANES`` 1 and 3 pass as well, the three-lane case of R2 among them.
 ============================ ========= ========================================
 Run                          Time (s)  Figures and notes
 ============================ ========= ========================================
-``+test=directed``           0.38
-``+test=peak``               0.04      ``peak_fragments_per_lane_cycle`` 1.000, ``latency_cycles`` 14
-``+test=conflict``           0.07
-``+test=stall``              0.04
-``+test=miss``               0.07      87 miss requests, all as predicted
+``+test=directed``           0.54
+``+test=peak``               0.03      ``peak_fragments_per_lane_cycle`` 1.000, ``latency_cycles`` 14
+``+test=conflict``           0.06
+``+test=stall``              0.03
+``+test=miss``               0.45      848 miss requests, all as predicted
 ``+test=backpressure``       0.56
-``+test=commit``             0.09
-``+test=core_reset``         0.50      ``fill_valid`` high with ``fill_ready`` low never occurs, so no reset was asserted in that phase
-``+test=ring_reset``         0.78
-``+test=both_resets``        0.41
-``+test=workload``           0.31      ``fragments_per_lane_cycle`` 0.922
-``+test=random +seed=1``     0.24
+``+test=commit``             0.08
+``+test=core_reset``         0.54      ``fill_valid`` high with ``fill_ready`` low never occurs, so no reset was asserted in that phase
+``+test=ring_reset``         1.02
+``+test=both_resets``        0.39
+``+test=workload``           0.32      ``fragments_per_lane_cycle`` 0.922
+``+test=random +seed=1``     0.30
 ============================ ========= ========================================
 
-The twelve runs take 3.5 s together, after a build of about 20 s. Gate-level runs,
-coverage and mutants are left to the sign-off command and have not been run here.
+The twelve runs take 4.3 s together in the sign-off bench check, after a build of
+about 25 s. The mutant check catches all 30 mutants of its general draw (one more was
+proved equivalent and replaced) and all 20 of its control draw, against bars of 26 of
+30 and 14 of 20. Before the cases above it caught 26 and 16. Gate-level runs and
+coverage are left to the sign-off command and have not been run with these cases.

@@ -13,6 +13,9 @@ package sampler_tb_pkg;
   // Idle ring cycles after the data byte of a commit
   localparam int COMMIT_GAP = 12;
 
+  // Cycles from a fragment's transfer to its result's, with no conflict, miss or back-pressure
+  localparam int RESULT_LATENCY = 14;
+
   typedef logic [ENTRY_BITS-1:0] entry_t;
 
   // Same hash as the reference model, in 32-bit wrap-around arithmetic

@@ -274,6 +274,10 @@ module shadow_sampler_tb;
     log_match[sequence_number] = mask;
     log_state[sequence_number] = ANSWERED;
     answered[lane]++;
+    if (entry[13] && cycle - log_cycle[sequence_number] != RESULT_LATENCY)
+      fail($sformatf("lane %0d fragment %0d (%h, taken in cycle %0d): result after %0d cycles, expected %0d",
+                     lane, log_index[sequence_number], entry[95:32], log_cycle[sequence_number],
+                     cycle - log_cycle[sequence_number], RESULT_LATENCY));
     if (entry[9]) begin
       answered_measured++;
       if (int'(cycle - log_cycle[sequence_number]) > latency_max)
@@ -515,7 +519,9 @@ module shadow_sampler_tb;
   // Checks at the ring ports: a byte comes out one ring cycle after it went in
   logic ring_checks_on = 1'b0;
   logic ring_synced = 1'b0;
+  logic node_idle_seen = 1'b0;
   logic previous_in_valid = 1'b0;
+  logic previous_in_open = 1'b0;
   logic [7:0] previous_in_data = '0;
   longint ring_bytes_forwarded = 0;
 
@@ -531,6 +537,8 @@ module shadow_sampler_tb;
         ring_bytes_forwarded++;
         if (!previous_in_valid || ring_out_data !== previous_in_data)
           fail($sformatf("ring sent %h that it did not take a cycle before", ring_out_data));
+        else if (!previous_in_open)
+          fail($sformatf("ring sent %h before the node saw an idle cycle after its reset", ring_out_data));
       end
       if (!quiet && ring_synced && ring_out_valid !== previous_in_valid)
         fail($sformatf("ring_out_valid %b, but the byte taken a cycle before had valid %b", ring_out_valid, previous_in_valid));
@@ -541,6 +549,15 @@ module shadow_sampler_tb;
       ring_synced = 1'b1;
     previous_in_valid = ring_rst_n && ring_release_edges >= 2 && ring_in_valid;
     previous_in_data = ring_in_data;
+    previous_in_open = node_idle_seen;
+
+    // The node logic leaves reset two ring edges after the port gating, so the first
+    // idle cycle that it can see is at the fifth edge after the release
+    if (!ring_rst_n)
+      node_idle_seen = 1'b0;
+    else if (ring_release_edges >= 4 && !ring_in_valid)
+      node_idle_seen = 1'b1;
+
     if (!ring_rst_n)
       ring_release_edges <= 0;
     else if (ring_release_edges < 100000)

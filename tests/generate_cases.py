@@ -30,6 +30,7 @@ GAP_BITS = 8
 BARRIER_BIT = 8
 MEASURE_BIT = 9
 COMMIT_SHIFT = 10
+TIMED_BIT = 13
 BARRIER_ID_SHIFT = 16
 FRAGMENT_SHIFT = 32
 RESULT_SHIFT = 96
@@ -87,6 +88,7 @@ class Entry:
     barrier: int = 0
     measure: bool = False
     commit: int = 0
+    timed: bool = False
 
 
 @dataclass
@@ -123,7 +125,7 @@ class Case:
         word = min(entry.gap, 255)
         if entry.barrier:
             word |= 1 << BARRIER_BIT | entry.barrier << BARRIER_ID_SHIFT
-        word |= entry.measure << MEASURE_BIT | entry.commit << COMMIT_SHIFT
+        word |= entry.measure << MEASURE_BIT | entry.commit << COMMIT_SHIFT | entry.timed << TIMED_BIT
         word |= ref.pack_fragment(entry.fragment) << FRAGMENT_SHIFT
         for index, config in enumerate(self.configs):
             word |= ref.sample(config, entry.fragment) << (RESULT_SHIFT + 16 * index)
@@ -161,19 +163,24 @@ class Case:
 # Tile lookup, as the miss handler is specified
 
 class TagTables:
-    """Tags and least-recently-used order of both groups, for cases run one batch at a time."""
+    """Tags and least-recently-used order of both groups, for cases run one batch at a time.
+
+    The order lists every slot, oldest first, as the core reset leaves it. A commit
+    invalidates the tags and keeps the order. Slots used in the same cycle keep their
+    earlier order among themselves.
+    """
 
     def __init__(self) -> None:
+        self.order = [list(range(ref.SLOTS)) for _ in range(ref.GROUPS)]
         self.clear()
 
     def clear(self) -> None:
         self.tags: list[list[int | None]] = [[None] * ref.SLOTS for _ in range(ref.GROUPS)]
-        self.used = [[-1] * ref.SLOTS for _ in range(ref.GROUPS)]
-        self.time = 0
 
-    def touch(self, group: int, slot: int) -> None:
-        self.time += 1
-        self.used[group][slot] = self.time
+    def touch(self, group: int, slots: list[int]) -> None:
+        order = self.order[group]
+        self.order[group] = ([slot for slot in order if slot not in slots]
+                             + [slot for slot in order if slot in slots])
 
     def batch(self, config, fragments: list[ref.Fragment]) -> list[int]:
         """Misses of fragments that enter the address stage together, in request order."""
@@ -191,22 +198,14 @@ class TagTables:
                 if invalid:
                     victim = invalid[0]
                 else:
-                    ages = sorted(self.used[need.group][slot] for slot in free)
-                    if len(ages) > 1 and ages[0] == ages[1]:
-                        raise AssertionError("victim choice rests on a tie in age")
-                    victim = min(free, key=lambda slot: self.used[need.group][slot])
+                    victim = next(slot for slot in self.order[need.group] if slot in free)
                 self.tags[need.group][victim] = need.tag
-                self.touch(need.group, victim)
+                self.touch(need.group, [victim])
                 requests.append(need.tag)
-        touched = []
-        for lane_needs in needs:
-            for need in lane_needs:
-                key = (need.group, self.tags[need.group].index(need.tag))
-                if key not in touched:
-                    touched.append(key)
-        self.time += 1
-        for group, slot in touched:
-            self.used[group][slot] = self.time
+        for group in range(ref.GROUPS):
+            touched = {self.tags[group].index(need.tag)
+                       for lane_needs in needs for need in lane_needs if need.group == group}
+            self.touch(group, sorted(touched))
         return requests
 
 
@@ -316,6 +315,31 @@ def directed(rng: random.Random) -> Case:
     points = [(rng.randrange(nested[1].x0, nested[1].x1), rng.randrange(nested[1].y0, nested[1].y1))
               for _ in range(160)]
     spread(case, points, biased, rng)
+
+    # Every field of every cascade with its own byte values, each bound read back from
+    # both sides. Cascades 0 to 2 are disjoint, so every bound decides a result.
+    distinct = [
+        cascade(0x1A5C3, 0x6B2D7, 0x2E48B, 0x7C3F1, band=0x1D96E, scale_x=0x9B7, scale_y=0xA3C,
+                offset_x=-0x07F3A6, offset_y=-0x0E4B27, bias=0x0B7D),
+        cascade(0x8E1A9, 0xD53B2, 0x3D76C, 0x9A4E5, band=0x13A57, scale_x=0x5E1, scale_y=0x6F2,
+                offset_x=-0x19C6E3, offset_y=-0x0D1F58, bias=-0x0964),
+        cascade(0x21AF4, 0x75E38, 0x8C2D5, 0xE79A6, band=0x16B2F, scale_x=0x7D4, scale_y=0x84E,
+                offset_x=-0x0821C7, offset_y=-0x2404B3, bias=0x06C1),
+        cascade(0x13C8A, 0xF6D29, 0x15E47, 0xF2B63, band=0x0F4E3, scale_x=0x2A9, scale_y=0x3C5,
+                offset_x=-0x01A2E5, offset_y=-0x029B6F, bias=-0x0E5A),
+    ]
+    case.configs.append(distinct)
+    case.junk.append(False)
+    case.barrier(range(MAX_LANES), commit=5)
+    points = []
+    for entry in distinct:
+        middle_x = (entry.x0 + entry.x1) // 2
+        middle_y = (entry.y0 + entry.y1) // 2
+        points += [(x, middle_y) for x in coordinate_marks(entry.x0, entry.x1, entry.band)]
+        points += [(middle_x, y) for y in coordinate_marks(entry.y0, entry.y1, entry.band)]
+        points += [(rng.randrange(entry.x0, entry.x1), rng.randrange(entry.y0, entry.y1))
+                   for _ in range(40)]
+    spread(case, points, distinct, rng)
     return case
 
 
@@ -335,7 +359,8 @@ def peak(rng: random.Random) -> Case:
         for step in range(len(lanes[0])):
             for lane in range(MAX_LANES):
                 x, y = lanes[lane][step]
-                case.add_after_barrier(lane, x, y, rng.randrange(0x10000), measure=measure)
+                case.add_after_barrier(lane, x, y, rng.randrange(0x10000), measure=measure,
+                                       timed=measure)
     return case
 
 
@@ -406,6 +431,25 @@ def conflict(rng: random.Random) -> Case:
                 if not odd[1] or odd[1] == odd[2] or even[1] != even[0] or even[2] != even[0]:
                     continue
             pair_step([lane0, lane1, lane2], config)
+
+    # One lane reads the word that every bank of its group read last while another lane
+    # reads a new word of each bank. Both issue together, so every result must come back
+    # at the nominal latency. The lanes take turns holding, from a drained pipeline.
+    halves = [cascade(0, 1 << 19, 0, ref.COORD_MAX), cascade(*WHOLE), EMPTY, EMPTY]
+    case.configs.append(halves)
+    for group, tile_base in enumerate((320, 2400)):
+        points = [(texel_x(tile_base + 4 * (step % 4) + 1, rng.randrange(256)),
+                   texel_x(tile_base + 4 * (step // 4 % 4) + 1, rng.randrange(256)))
+                  for step in range(9)]
+        case.barrier(range(MAX_LANES), commit=4 if group == 0 else 0)
+        for lane in range(MAX_LANES):
+            case.add_after_barrier(lane, *points[0], depth_near(halves, *points[0], rng))
+        for step in range(1, len(points)):
+            reader = 0 if step % 2 else 1
+            case.barrier(range(MAX_LANES))
+            for lane in range(MAX_LANES):
+                x, y = points[step] if lane == reader else points[step - 1]
+                case.add_after_barrier(lane, x, y, depth_near(halves, x, y, rng), timed=True)
     return case
 
 
@@ -432,7 +476,14 @@ def misses(rng: random.Random) -> Case:
     inner = 1 << 10
     lru = [cascade(0, inner), cascade(*WHOLE), EMPTY, EMPTY]
     edges = [cascade(1 << 18, 3 << 18, band=1 << 15), cascade(*WHOLE), EMPTY, EMPTY]
-    case = Case("miss", [lru, edges])
+    even = [cascade(*WHOLE), EMPTY, EMPTY, EMPTY]
+    # Cascade 0 covers the right half and reads one fixed tile, so that a fragment in its
+    # band reads cascade 1 across tile column 127 and 128 with nothing else missing
+    fixed = texel_x(16 * 10 + 7)
+    order = [cascade(1 << 19, ref.COORD_MAX, 0, ref.COORD_MAX, band=1 << 15, scale_x=0,
+                     offset_x=fixed),
+             cascade(*WHOLE), EMPTY, EMPTY]
+    case = Case("miss", [lru, edges, even, order])
     tables = TagTables()
     expected: list[int] = []
 
@@ -455,25 +506,25 @@ def misses(rng: random.Random) -> Case:
             fragments.append(ref.Fragment(x, y, fragment_depth))
         expected.extend(tables.batch(config, fragments))
 
-    # Least recently used victims, group 0 through cascade 0 and group 1 through cascade 1
+    # Least recently used victims of group 1, from two interleaved sets of tiles
     group0 = [(2 * index, 1) for index in range(18)]
     group1 = [(70 + index, 90) for index in range(18)]
-    order = list(range(16))
-    rng.shuffle(order)
+    shuffled = list(range(16))
+    rng.shuffle(shuffled)
     first = True
     for index in range(16):
         single(0, lru, *tile_center(*group0[index]), commit=1 if first else 0)
         first = False
         single(0, lru, *tile_center(*group1[index]))
-    for index in order:
+    for index in shuffled:
         single(0, lru, *tile_center(*group0[index]))
     single(0, lru, *tile_center(*group0[16]))
-    for index in order[1:4]:
+    for index in shuffled[1:4]:
         single(0, lru, *tile_center(*group0[index]))
         single(0, lru, *tile_center(*group1[index]))
     single(0, lru, *tile_center(*group0[17]))
     single(0, lru, *tile_center(*group1[16]))
-    for index in (order[0], order[4], order[5], order[2], order[4]):
+    for index in (shuffled[0], shuffled[4], shuffled[5], shuffled[2], shuffled[4]):
         single(0, lru, *tile_center(*group0[index]))
     single(0, lru, *tile_center(*group1[0]))
 
@@ -487,6 +538,76 @@ def misses(rng: random.Random) -> Case:
     single(1, edges, (3 << 18) - 9, texel_x(16 * 43 - 1, 9), commit=2)
     single(1, edges, texel_x(16 * 46 - 1), (3 << 18) - 20)
     together(edges, [(texel_x(16 * 46 - 1), (3 << 18) - 20), (texel_x(16 * 52 - 1), texel_x(16 * 52 - 1))])
+
+    # Least recently used victims of group 0: slots filled in order, touched in reverse,
+    # so that every victim is a higher slot than all the slots used after it
+    older = [(20 + 3 * index, 60) for index in range(16)]
+    for index, tile in enumerate(older):
+        single(0, even, *tile_center(*tile), commit=3 if index == 0 else 0)
+    for tile in reversed(older):
+        single(0, even, *tile_center(*tile))
+    for index in range(1, 16):
+        single(0, even, *tile_center(20 + 3 * index, 62))
+    for tile in [older[0]] + [(20 + 3 * index, 62) for index in range(1, 16)]:
+        single(0, even, *tile_center(*tile))
+
+    # Touches by every lane and bank of every slot of group 1. A corner fragment touches
+    # its four tiles while they are the oldest of the group, twelve new tiles then evict
+    # the rest, and the same corner read from the other lane finds all four only if
+    # every bank's touch was kept. Hits happen only in these reads, so a lost touch
+    # can never move the slots silently. Each epoch starts one slot further round.
+    fresh = iter((200 + index % 50, 200 + 2 * (index // 50)) for index in range(1000))
+
+    def fresh_tiles(count: int) -> None:
+        for index in range(count):
+            single(index % 2, lru, *tile_center(*next(fresh)))
+
+    for epoch in range(ref.SLOTS):
+        if epoch and epoch % 4 == 0:
+            fresh_tiles(1)
+        corner_x, corner_y = 100 + 3 * epoch, 150
+        corner = (texel_x(16 * corner_x + 15, rng.randrange(256)),
+                  texel_x(16 * corner_y + 15, rng.randrange(256)))
+        single(0, lru, *corner, commit=1 if epoch == 0 else 0)
+        for lane in (0, 1, 0):
+            fresh_tiles(ref.SLOTS - ref.BANKS)
+            single(lane, lru, *corner)
+
+    # Lane 1 with slot 0 holding the tile below its bank 3 tile, in the same column
+    single(1, order, *tile_center(40, 41), commit=4)
+    single(1, order, texel_x(16 * 40 + 15, 77), texel_x(16 * 40 + 15, 201))
+
+    # Lane 1 inside cascade 0 beyond its band reads no cascade 1 tile
+    single(1, order, (1 << 19) + 1000 * 256, (1 << 19) + 3000)
+    single(0, order, (1 << 19) + 1200 * 256, (1 << 19) + 7000)
+
+    # First missing tile of each lane, footprint and bank: the tiles of the lower banks
+    # are loaded first, and the higher banks miss after it
+    def first_missing(lane: int, footprint: int, bank: int, x: int, y: int) -> None:
+        shape = ref.evaluate(order, ref.Fragment(x, y, 0)).footprints[footprint]
+        for texel in shape.banks[:bank]:
+            single(lane, order, *tile_center(texel.tile_x, texel.tile_y))
+        start = len(expected)
+        single(lane, order, x, y)
+        texel = shape.banks[bank]
+        if expected[start:start + 1] != [ref.tag_entry(shape.cascade, texel.tile_x, texel.tile_y)]:
+            raise AssertionError(f"lane {lane} footprint {footprint} bank {bank} is not the first miss")
+
+    row = 20
+    for lane in range(2):
+        for bank in range(ref.BANKS):
+            column = 4 + 6 * bank + 30 * lane
+            first_missing(lane, 0, bank, texel_x(16 * column + 15, rng.randrange(256)),
+                          texel_x(16 * 69 + 15, rng.randrange(256)))
+            first_missing(lane, 1, bank, (1 << 19) + rng.randrange(128),
+                          texel_x(16 * row + 15, rng.randrange(256)))
+            row += 3
+
+    # Both lanes missing, then the selected cascade's tile before the next cascade's
+    together(order, [(texel_x(16 * 90 + 15), texel_x(16 * 90 + 15)),
+                     (texel_x(16 * 94 + 15), texel_x(16 * 94 + 15))])
+    single(0, order, (1 << 19) + 20, texel_x(16 * 100 + 15), commit=4)
+    single(1, order, (1 << 19) + 90, texel_x(16 * 104 + 15), commit=4)
     case.misses = expected
     case.miss_lanes = 2
     return case
