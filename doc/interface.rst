@@ -13,33 +13,33 @@ Ports
 ``LANES`` is a parameter from 1 to 3 (default 2). Lane buses are packed with lane 0
 in the low bits. ``SCAN_CHAINS`` is 24.
 
-================== ================ ========= ========== ===============================
-Port               Width            Direction Clock      Edge
-================== ================ ========= ========== ===============================
-``clk``            1                in                    west
-``rst_n``          1                in        async       west
-``frag_data``      64 x ``LANES``   in        ``clk``     west
-``frag_valid``     ``LANES``        in        ``clk``     west
-``frag_ready``     ``LANES``        out       ``clk``     west
-``res_data``       16 x ``LANES``   out       ``clk``     west
-``res_valid``      ``LANES``        out       ``clk``     west
-``res_ready``      ``LANES``        in        ``clk``     west
-``fill_data``      256              in        ``clk``     north
-``fill_valid``     1                in        ``clk``     north
-``fill_ready``     1                out       ``clk``     north
-``miss_data``      32               out       ``clk``     north
-``miss_valid``     1                out       ``clk``     north
-``miss_ready``     1                in        ``clk``     north
-``ring_clk``       1                in                    south
-``ring_rst_n``     1                in        async       south
+================== ================ ========= ============ ===============================
+Port               Width            Direction Clock        Edge
+================== ================ ========= ============ ===============================
+``clk``            1                in                     west
+``rst_n``          1                in        async        west
+``frag_data``      64 x ``LANES``   in        ``clk``      west
+``frag_valid``     ``LANES``        in        ``clk``      west
+``frag_ready``     ``LANES``        out       ``clk``      west
+``res_data``       16 x ``LANES``   out       ``clk``      west
+``res_valid``      ``LANES``        out       ``clk``      west
+``res_ready``      ``LANES``        in        ``clk``      west
+``fill_data``      256              in        ``clk``      north
+``fill_valid``     1                in        ``clk``      north
+``fill_ready``     1                out       ``clk``      north
+``miss_data``      32               out       ``clk``      north
+``miss_valid``     1                out       ``clk``      north
+``miss_ready``     1                in        ``clk``      north
+``ring_clk``       1                in                     south
+``ring_rst_n``     1                in        async        south
 ``ring_in_data``   8                in        ``ring_clk`` south
 ``ring_in_valid``  1                in        ``ring_clk`` south
 ``ring_out_data``  8                out       ``ring_clk`` south
 ``ring_out_valid`` 1                out       ``ring_clk`` south
-``scan_en``        1                in        static      south
-``scan_in``        ``SCAN_CHAINS``  in        see below   south
-``scan_out``       ``SCAN_CHAINS``  out       see below   south
-================== ================ ========= ========== ===============================
+``scan_en``        1                in        static       south
+``scan_in``        ``SCAN_CHAINS``  in        see below    south
+``scan_out``       ``SCAN_CHAINS``  out       see below    south
+================== ================ ========= ============ ===============================
 
 Words
 =====
@@ -143,11 +143,11 @@ Offset Field        Bytes Meaning
 29     reserved     3
 ====== ============ ===== ==================================================
 
-======= ========== =============================================
-Address Register   Meaning
-======= ========== =============================================
-``0x80`` commit    a write with any data commits the staging registers
-======= ========== =============================================
+======== ========== ====================================================
+Address  Register   Meaning
+======== ========== ====================================================
+``0x80`` commit     a write with any data commits the staging registers
+======== ========== ====================================================
 
 Configuration
 -------------
@@ -190,13 +190,13 @@ its clock after the release. While a domain is in reset its ports accept nothing
 ``ring_out_valid`` (ring) are low from the moment of the assertion, so no handshake
 completes at the edge after it, and no ring byte is taken or sent.
 
-========================== ==================== ============================================================================
-Reset                      Minimum low time      Clears
-========================== ==================== ============================================================================
-``rst_n`` alone            16 ``clk`` cycles    pipeline, result queues, miss handler, tags, held words, pending and active configuration
-``ring_rst_n`` alone       4 ``ring_clk`` cycles ring node and staging registers; the core keeps its active configuration
-both together              both minimums        everything
-========================== ==================== ============================================================================
+======================= ======================= ==========================================================================================
+Reset                   Minimum low time        Clears
+======================= ======================= ==========================================================================================
+``rst_n`` alone         16 ``clk`` cycles       pipeline, result queues, miss handler, tags, held words, pending and active configuration
+``ring_rst_n`` alone    4 ``ring_clk`` cycles   ring node and staging registers; the core keeps its active configuration
+both together           both minimums           everything
+======================= ======================= ==========================================================================================
 
 A core reset cancels an outstanding miss request: the L1 resets its side of the miss
 and fill channels with ``rst_n``, drops ``fill_valid`` before ``rst_n`` rises, and never

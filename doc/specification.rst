@@ -29,21 +29,21 @@ Arithmetic
 Formats
 -------
 
-========================= ======== =============================================
-Quantity                  Bits     Format
-========================= ======== =============================================
-fragment ``x``, ``y``     20       unsigned 0.20, in the outermost cascade's space
-fragment ``depth``        16       unsigned D16
-cascade bounds            20       unsigned 0.20, ``x0 <= x < x1``, ``y0 <= y < y1``
-band width ``band``       20       unsigned 0.20
-band reciprocal ``recip`` 16       unsigned, ``255 * 2^16 / band`` rounded down
-``scale_x``, ``scale_y``  12       unsigned, in steps of 8 texels per unit
-``offset_x``, ``offset_y`` 24      signed 16.8 texels, two's complement
-``bias``                  16       signed, two's complement
-texel coordinate          20       unsigned 12.8 after clamping
-blend weight              8        0 to 255
-result ``lit``            8        0 (shadowed) to 255 (lit)
-========================= ======== =============================================
+============================ ===== ==================================================
+Quantity                     Bits  Format
+============================ ===== ==================================================
+fragment ``x``, ``y``        20    unsigned 0.20, in the outermost cascade's space
+fragment ``depth``           16    unsigned D16
+cascade bounds               20    unsigned 0.20, ``x0 <= x < x1``, ``y0 <= y < y1``
+band width ``band``          20    unsigned 0.20
+band reciprocal ``recip``    16    unsigned, ``255 * 2^16 / band`` rounded down
+``scale_x``, ``scale_y``     12    unsigned, in steps of 8 texels per unit
+``offset_x``, ``offset_y``   24    signed 16.8 texels, two's complement
+``bias``                     16    signed, two's complement
+texel coordinate             20    unsigned 12.8 after clamping
+blend weight                 8     0 to 255
+result ``lit``               8     0 (shadowed) to 255 (lit)
+============================ ===== ==================================================
 
 Cascade selection
 -----------------
@@ -157,24 +157,24 @@ Every lane moves through the same stages, in lockstep up to the bank read. A sta
 of a lane may hold a bubble. Cycle numbers count from the cycle in which the
 fragment sits in the input register.
 
-===== ======== ===========================================================================
-Cycle Stage    Work
-===== ======== ===========================================================================
-1     ``IN``   two-entry skid buffer; ``frag_ready`` comes from a register, and the buffer is written by the port handshake alone
-2     ``SEL1`` sixteen 20-bit bound compares
-3     ``SEL2`` selected cascade, its bounds, the four edge distances
-4     ``XF1``  scales and offsets of ``s`` and ``n``, partial products of the four 20x12 multiplies, minimum edge distance
-5     ``XF2``  products summed and truncated, offsets added, coordinates clamped, blend weight
-6     ``FP``   footprint origins and fractions, tile and word of each bank's texel, bilinear weights, biased references
-7     ``TAG``  tag compare against the group's 16 entries, written into the address register
-8     ``ADDR`` registered bank addresses: held words, served set, miss, result credit; SRAM address and enable
-9     ``RD``   SRAM access
-10    ``RDQ``  read word and held word of each bank registered at the channel mouths; texel select per lane
-11    ``XBAR`` group swap and parity alignment into the two footprints of each lane, depth compares
-12    ``CMP``  lit sums per cascade, blend shares ``a`` and ``256 - a``
+===== ========= ===========================================================================
+Cycle Stage     Work
+===== ========= ===========================================================================
+1     ``IN``    two-entry skid buffer; ``frag_ready`` comes from a register, and the buffer is written by the port handshake alone
+2     ``SEL1``  sixteen 20-bit bound compares
+3     ``SEL2``  selected cascade, its bounds, the four edge distances
+4     ``XF1``   scales and offsets of ``s`` and ``n``, partial products of the four 20x12 multiplies, minimum edge distance
+5     ``XF2``   products summed and truncated, offsets added, coordinates clamped, blend weight
+6     ``FP``    footprint origins and fractions, tile and word of each bank's texel, bilinear weights, biased references
+7     ``TAG``   tag compare against the group's 16 entries, written into the address register
+8     ``ADDR``  registered bank addresses: held words, served set, miss, result credit; SRAM address and enable
+9     ``RD``    SRAM access
+10    ``RDQ``   read word and held word of each bank registered at the channel mouths; texel select per lane
+11    ``XBAR``  group swap and parity alignment into the two footprints of each lane, depth compares
+12    ``CMP``   lit sums per cascade, blend shares ``a`` and ``256 - a``
 13    ``BLEND`` blend of the two cascades and rounding
-14    ``OUT``  result queue and output register
-===== ======== ===========================================================================
+14    ``OUT``   result queue and output register
+===== ========= ===========================================================================
 
 A fragment taken in cycle 0 by the port handshake shows its result at the port in
 cycle 14, when nothing conflicts or misses and ``res_ready`` is high. The bound is
@@ -318,12 +318,12 @@ byte of a commit, before it writes the next byte to the node, is derived below.
 Clocks, resets and modes
 ========================
 
-=========== ========== ======================= =========================================
-Clock       Period     Setup / hold uncertainty Domain
-=========== ========== ======================= =========================================
-``clk``     1.0 ns     30 / 10 ps              everything but the ring node and staging
-``ring_clk`` 5.0 ns    150 / 10 ps             ring node and staging registers
-=========== ========== ======================= =========================================
+============ ========== ========================== =========================================
+Clock        Period     Setup / hold uncertainty   Domain
+============ ========== ========================== =========================================
+``clk``      1.0 ns     30 / 10 ps                 everything but the ring node and staging
+``ring_clk`` 5.0 ns     150 / 10 ps                ring node and staging registers
+============ ========== ========================== =========================================
 
 The clocks are asynchronous to each other. ``rst_n`` and ``ring_rst_n`` are asserted
 asynchronously and released through two-flop synchronizers built from
@@ -417,13 +417,13 @@ Lane count
 
 ``LANES`` is 2. The first synthesis at each value (*Cell counts* in ``runs/``) gave:
 
-======= ========== ======== ============================= ==========================
-LANES   Std cells  Flops    Cycle model, per lane per cycle Nearest 50,000 when placed
-======= ========== ======== ============================= ==========================
-1       27,013     7,603    0.974                          no
-2       43,138     10,515   0.922                          yes
-3       59,716     13,427   0.862                          no
-======= ========== ======== ============================= ==========================
+======= ========== ======== ================================ ============================
+LANES   Std cells  Flops    Cycle model, per lane per cycle  Nearest 50,000 when placed
+======= ========== ======== ================================ ============================
+1       27,013     7,603    0.974                            no
+2       43,138     10,515   0.922                            yes
+3       59,716     13,427   0.862                            no
+======= ========== ======== ================================ ============================
 
 Placement adds taps, buffers, the clock tree and repair cells, so two lanes land
 nearest the planned 50,000 placed cells, and the cycle model gives them 0.922
