@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/shadow_sampler.toml
 include tools/synthesis.mk
 include tools/simulation.mk
 include tools/layout.mk
+include tools/checks.mk
 include model/murphi/model.mk
 
 .PHONY: ci model-test function equiv-placed early floorplan-check

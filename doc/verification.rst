@@ -349,3 +349,188 @@ about 25 s. The mutant check catches all 30 mutants of its general draw (one mor
 proved equivalent and replaced) and all 20 of its control draw, against bars of 26 of
 30 and 14 of 20. Before the cases above it caught 26 and 16. Gate-level runs and
 coverage are left to the sign-off command and have not been run with these cases.
+
+Layout checks and hand-off views
+================================
+
+The sign-off command does not look at the reserved M7 tracks, the Vt mix, the scan
+chains or the control outputs after reset, so the project checks these with scripts of
+its own. ``make own-checks`` runs the four checks below, prints each report and ends with
+a count of passed and failed checks. It fails when any check fails. A check also fails
+when it cannot read its input, or when its run ends without its verdict line.
+
+The checks read the final DEF and netlist of the layout once they exist, and the placed
+ones before that. ``CHECKS_DEF``, ``CHECKS_NETLIST`` and ``SCAN_CHAIN_REPORT`` name other
+inputs, for example copies of a database taken while the flow runs.
+
+================== =================================== =============================================
+Target             Script or testbench                 Fails when
+================== =================================== =============================================
+``m7-tracks``      ``scripts/m7_tracks.py DEF [LEF]``  a shape on M7 covers a reserved track
+``design-figures`` ``scripts/design_figures.py DEF``   the SLVT share is over ``SLVT_BUDGET`` (28%)
+``scan-shift``     ``tb/scan_shift_tb.sv``             a chain does not deliver its input
+``reset-x``        ``tb/reset_x_tb.sv``                a control output is unknown after reset
+================== =================================== =============================================
+
+Reserved M7 tracks
+------------------
+
+The top level routes over the block on every third M7 track, counted from the first
+track of the DEF's vertical M7 grid (``TRACKS X 16 DO 2967 STEP 64 LAYER M7``). The
+reserved tracks therefore lie at x = 0.016 + 0.192 k um, 989 of the 2,967. A shape
+covers a reserved track when it overlaps the 0.032 um wire that the top level would
+draw there.
+
+The script reads every wire, via, pin, special wire and fill shape of the DEF, and every
+pin and obstruction shape of the LEF when one is given. Vias take their metal from the
+DEF's own via definitions or from the technology LEF. Regular wires reach half a width
+past their end points and special wires end flush, as DEF defines them. The M7
+blockages that the floorplan puts over the reserved tracks are counted in the report but
+not judged, since they are there to keep the router off those tracks. The report gives
+the tracks checked, the shapes on M7 by kind and the number of reserved tracks that are
+free, and lists the first 20 shapes that cover one. The script stops with a failure on
+any DEF statement or LEF construct that it does not read.
+
+We compared the script's shapes with KLayout's reading of the same routed DEF. Every
+metal layer, M7 included, came out with the same area and an empty difference, and a
+KLayout count of M7 metal on the reserved tracks agreed with the script on the routed
+DEF and on the faulty copy below.
+
+Design figures
+--------------
+
+The SLVT share is the number of SLVT cells over all standard cells that have a logic
+function, so taps, fill and decap cells are left out of both counts. The utilization is
+the area of the standard cells, taps and macros over the core, taken as the box around
+the rows (26,301 um2). It counts every cell at its own size as the DEF holds it, scan
+flops, repair buffers and the clock tree included, so it lies above the 46% of the
+floorplan. The floorplan check of CI holds that figure on the netlist as synthesized.
+The utilization and the cell count against the planned 50,000 are reported and not
+judged.
+
+Scan shift
+----------
+
+The testbench runs the layout netlist in shift mode: ``scan_en`` high, both clocks at
+10 ns and in phase, both resets high and every other input low. It takes the length and
+clock of each chain from the stitching report of the layout flow, ``scan_chains.txt``
+(a line such as ``chain 0 clk 439 flops``). A chain that is missing from the report,
+listed twice, or on another clock than the *Shadow sampler interface* gives it fails.
+
+Every chain gets its own random bits, one a cycle, for the length of the longest chain
+plus 64 cycles. Each link runs from a flop's QN to the next flop's SI, so after edge n a
+chain of L flops shows at ``scan_out`` the bit that entered before edge n - L + 1,
+inverted when L is odd. Buffers and inverter pairs that repair puts on a link do not
+change this. The outputs are sampled at the falling edge, and every chain is compared on
+at least 64 bits once it is full. The line of a failing chain tells what the chain does
+deliver: its input after some other number of flops, inverted or not, or no shifted copy
+at all.
+
+The netlist runs in four states, without the cells' timing. The kit's cell models are
+RVT only, so copies made at run time in ``build/scripts/cells/`` take the LVT and SLVT
+names. The SRAMs use the model of ``tb/``. The kit's clock gate model opens on
+``scan_en`` as it should, so no model of our own was needed.
+
+Control outputs after reset
+---------------------------
+
+The testbench starts with every register and every data input unknown, the valid
+inputs low, the ready inputs high and ``scan_en`` low. Both resets start unknown, are
+asserted 0.2 ns into the run, are held for their minimum lengths of the *Shadow sampler
+interface* and are released 0.3 of a period after a clock edge. ``frag_ready``,
+``res_valid``, ``fill_ready`` and ``miss_valid`` must be low at every falling ``clk``
+edge while ``rst_n`` is low, and ``ring_out_valid`` likewise while ``ring_rst_n`` is
+low. After the release, all five must be known from the edges that the known controls
+rule above gives, for 40 ``clk`` cycles and 8 ``ring_clk`` cycles. The same testbench runs
+on the RTL with the kit-cell and SRAM models of ``tb/``, and on the layout netlist with
+the models of the scan shift.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final database into ``build/views/``. It reads
+``build/layout/final/6_final.odb`` with the DEF and GDS beside it, unless ``VIEWS_DB``,
+``VIEWS_DEF`` and ``VIEWS_GDS`` name others.
+
+============================ ==================================================================
+File                         Contents
+============================ ==================================================================
+``shadow_sampler.gds``       the final GDS, copied
+``shadow_sampler.lef``       abstract with the reserved M7 tracks open
+``shadow_sampler_slow.lib``  timing model at SS, functional mode
+``shadow_sampler_fast.lib``  timing model at FF, functional mode
+``shadow_sampler_slow.spef`` parasitics for the SS model
+``shadow_sampler_fast.spef`` parasitics for the FF model
+``shadow_sampler.v``         final netlist without taps, fill and decap cells
+``shadow_sampler_func.sdc``  functional constraints, as in ``constraints/``
+``shadow_sampler_shift.sdc`` shift constraints, as in ``constraints/``
+``m7_tracks.txt``            M7 track report of the final DEF and this LEF
+============================ ==================================================================
+
+Each timing model is written in a session of its own that loads only that corner's
+Liberty. With both corners loaded, the fast model would take the slow clock-to-output
+and hide hold misses at the top level. On the routed database the arc from ``clk`` to
+``res_valid[0]`` starts at 399 ps in the slow model and at 224 ps in the fast one. The
+models are written from a copy of the functional constraints without the
+``set_driving_cell`` lines, with propagated clocks and no source latency, so that no arc
+counts the port driver. Both corners are extracted with the platform's one set of
+rules, and the two SPEF files differ only in the last digits of 183 lines.
+
+The LEF is written after ``flow/release_tracks.tcl`` has removed the 989 M7 obstructions,
+and every shape keeps its own outline. Any growth of the shapes closes reserved tracks,
+as the table shows for the routed database, so the LEF is large (80 MB).
+
+====================================================== =====================================
+Abstract                                               Reserved tracks free
+====================================================== =====================================
+Shapes at their own outline (bloat factor 0)           989 of 989
+Shapes grown to merge, bloat factor 1                  fails, 1,891 shapes over a track
+Shapes grown to merge, default bloat factor            fails, 1,593 shapes over a track
+Stock abstract, every used layer blocked               fails, 0 of 989
+====================================================== =====================================
+
+The target fails when a file is missing or the M7 track report fails. It does not
+compare the timing models with flat timing of the layout, and the shift mode has no
+model.
+
+Seen to fail
+------------
+
+Each check was run once on a bad input made from a copy in ``build/scripts/``.
+
+=================== ================================================================ ==========================================
+Check               Bad input                                                        Result
+=================== ================================================================ ==========================================
+M7 tracks           routed DEF with one M7 wire of net ``_00019_`` moved by one       fails, 988 of 989 free, the wire listed
+                    track, from x 175.568 to 175.504 um
+M7 tracks           routed DEF with the stock abstract                               fails, 0 of 989 free
+M7 tracks           routed DEF cut off after 30 MB                                   fails, no ``END DESIGN``
+Design figures      routed DEF with every LVT cell renamed to its SLVT twin          fails, SLVT share 100.0%
+Scan shift          placed netlist with the SI of one flop of chain 2 tied low       fails on chain 2 alone, 27 mismatches
+Control outputs     RTL with the reset of the result queue's ``out_valid`` removed   fails, ``res_valid`` unknown from edge 4
+=================== ================================================================ ==========================================
+
+Results of the layout checks
+----------------------------
+
+The checks were run on the placed database and on the first routed database of the
+layout flow, which has the clock tree, repair and fill.
+
+========================= ========================================= ==========================================
+Check                     Placed                                    Routed
+========================= ========================================= ==========================================
+Reserved M7 tracks        989 of 989 free, 14,040 via and 1,755     989 of 989 free, 4,395 wire, 21,633 via
+                          special wire shapes on M7                 and 1,755 special wire shapes on M7, and
+                                                                    4,959 obstruction shapes in the LEF
+SLVT share                11.9% (5,467 of 45,928 cells)             7.2% (3,685 of 51,504 cells)
+Utilization               51.0%                                     53.0%
+Standard cells            45,928 (92% of the plan)                  51,504 (103% of the plan)
+Scan shift                24 chains deliver                         24 chains deliver
+Control outputs           known on the RTL and the netlist          known on the RTL and the netlist
+========================= ========================================= ==========================================
+
+The 22 core chains hold 439 or 440 flops and the two ring chains 420 each. The four
+checks take about a minute on the routed database and the views a minute and a half.
+The runs from reset cover both resets together only. Each reset alone and resets in
+mid-traffic are left to the bench on the RTL. The scan shift does not exercise capture,
+and neither netlist run has timing.
