@@ -16,6 +16,10 @@ LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/shadow_sampler/base
 # DFFHQx4 has no scan twin, and RVT cells serve only as the port driver of the constraints.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it. A bound of 3% of
+# the core period keeps the port registers near the mean arrival and the hold repair small.
+LAYOUT_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
   WORK_HOME=$(LAYOUT_WORK) \
@@ -24,6 +28,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
@@ -36,7 +41,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 
 LAYOUT_INPUTS := $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place route final layout-clean
+.PHONY: floorplan place cts grt route eco final layout-clean
 floorplan: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) floorplan
 	$(LAYOUT_FLOW) 2_floorplan.odb.def
@@ -47,8 +52,22 @@ place: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) 3_place.odb.def
 	cp $(LAYOUT_RESULTS)/3_place.odb.def $(LAYOUT_WORK)/shadow_sampler_placed.def
 
+# Clock tree and global route, each kept as a database of its own to restart from
+cts: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) cts
+
+grt: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) grt
+
 route: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) route
+	$(LAYOUT_FLOW) 5_route.odb.def
+	cp $(LAYOUT_RESULTS)/5_route.odb.def $(LAYOUT_WORK)/shadow_sampler_routed.def
+
+# Timing ECO on the router's database (5_3_fillcell.odb). It writes 5_route.odb, which the
+# final stage takes, so the sequence is route, eco, final.
+eco: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(LAYOUT_FLOW) 5_route.odb.def
 	cp $(LAYOUT_RESULTS)/5_route.odb.def $(LAYOUT_WORK)/shadow_sampler_routed.def
 
