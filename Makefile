@@ -9,7 +9,7 @@ include tools/layout.mk
 include tools/checks.mk
 include model/murphi/model.mk
 
-.PHONY: ci model-test function equiv-placed early floorplan-check
+.PHONY: ci model-test function equiv-placed early floorplan-check layout signoff
 
 # Reference model
 model-test:
@@ -43,3 +43,19 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Every stage from synthesis to the GDS, the timing ECO included
+LAYOUT_STAGES := floorplan place cts grt route eco final
+
+layout:
+	$(MAKE) --no-print-directory synth
+	for stage in $(LAYOUT_STAGES); do $(MAKE) --no-print-directory $$stage || exit 1; done
+
+# The whole build, the hand-off views, the project's own checks and the sign-off command
+signoff:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory views
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \
+	exit $$status

@@ -52,8 +52,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Times are in ps on this platform.
-export HOLD_SLACK_MARGIN = 15
+# Times are in ps on this platform. Sign-off times hold at the fast corner with the 10 ps
+# uncertainty of the constraints already in, so the repair keeps only 5 ps for the change
+# from estimated to extracted wires.
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# Filler and decap cells go in before detailed routing, so that no cell lands under a
+# finished wire.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
+
+# ECO
+# The ECO times extracted wires, so its hold margin only covers the rerouted nets.
+export ECO_HOLD_MARGIN = 2
 
 # Final reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layers.tcl

@@ -14,7 +14,14 @@ synthesis, 1 lane       05fcaf0  synthesis    -60   n/a    n/a    n/a      n/a  
 synthesis, 2 lanes      05fcaf0  synthesis    -65   n/a    n/a    n/a      n/a   6,615      43,138    *Cell counts*
 synthesis, 3 lanes      05fcaf0  synthesis    -107  n/a    n/a    n/a      n/a   8,974      59,716    *Cell counts*
 placement 1, 2 lanes    b2a9588  placement    +22   0      -5.6   0        n/a   12,119 \*  43,146    *Placement 1*
+clock tree 1            9fe84fb  clock tree   +37   0      +6.2   n/a      n/a   13,722     50,479    *Clock tree 1*
+route 1, global         9fe84fb  global route +38   0      +7.2   0        n/a   13,807     51,504    *Route 1*
+route 1, sign-off       9fe84fb  final        +49   0      -1.3   0        0     13,807     51,504    *Route 1*
+ECO 1, sign-off         9fe84fb  ECO, final   +50   0      +7.7   0        0     13,831     52,030    *ECO 1*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
 ideal clocks and fan-out wire loads, before any repair.
+
+From *Clock tree 1* on, area is the placed cells and the SRAMs, and the runs used the flow
+as committed with their record, on top of the commit named.

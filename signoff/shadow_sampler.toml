@@ -22,7 +22,37 @@ model = ["tb/fakeram_256x64_model.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location in the layout flow"
+reason = "scan flops are swapped in after the floorplan, stitched by location after the first placement and ordered by clock-tree leaf after the tree is built"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request", "u_commit.commit_acknowledge"]
+reason = "commit request and acknowledge, single bits through two-flop synchronizers (Shadow sampler specification, Crossing bounds)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_stage0", "u_core_reset.u_stage1"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer (Shadow sampler specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_stage0", "u_ring_reset.u_stage1"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer (Shadow sampler specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.staging"]
+to = ["u_commit.pending"]
+reason = "staging is stable from a ring cycle before the request rises until the acknowledge drops, and pending loads only in the cycle after the synchronized request rises (Shadow sampler specification, Commit and Crossing bounds)"
+
+[[allow]]
+what = "constant_output"
+names = ["miss_data[18]", "miss_data[19]", "miss_data[20]", "miss_data[21]", "miss_data[22]", "miss_data[23]", "miss_data[24]", "miss_data[25]", "miss_data[26]", "miss_data[27]", "miss_data[28]", "miss_data[29]", "miss_data[30]", "miss_data[31]"]
+reason = "the miss request format holds bits 31 to 18 at zero (Shadow sampler interface, Words)"
 
 [power]
 workload = "test=workload"
