@@ -497,7 +497,25 @@ Each clock domain is cut into vertical stripes of equal flop count, one per chai
 the order of the scan pins along the south edge, and a chain runs up one half of its
 stripe and down the other. At two lanes the core has 9,675 flops in 22 chains of 439 or
 440, and the ring domain 840 flops in 2 chains of 420. No chain ends on a flop that
-captures from the other domain within three gates.
+captures from the other domain within three gates. Once the clock tree is built, each
+chain is ordered again leaf by leaf, keeping its flops, its ports and its last flop, so
+that most links join two flops under one clock buffer. A link is a bare ``QN`` to
+``SI`` wire, so a link between two leaves loses the skew and the derated part of the
+unshared clock path, about 15 ps, and would need a hold buffer.
+
+Clock trees
+-----------
+
+Each clock has its own tree from its west or south pin. The SRAMs' clock pins hang on
+the register tree, each behind a leaf buffer of its own, so that a bank's clock arrives
+inside the range of the registers around it (153 to 159 ps against 131 to 160 ps at the
+fast corner). The ``clk`` tree is bounded to 30 ps of skew, 3% of the period, because
+the port budgets count from the mean clock arrival and a tree that trades skew for
+slack moves the port registers away from it. Its latency is 250 to 272 ps at the slow
+corner. The ring tree has 842 sinks at 175 to 178 ps. The hold margin of the repair is
+5 ps before routing and 2 ps in the timing ECO, because sign-off already times hold with
+the 10 ps uncertainty of the constraints. The figures are from *Clock tree 1* and
+*ECO 1* in ``runs/``.
 
 Timing budget
 =============
