@@ -116,6 +116,30 @@ and ``ring_clk`` at 5.0 ns, starting 1.37 ns late so that the edges of the two c
 never meet. The random run stretches the ring period by up to 0.04 ns (under 1%) to
 move the crossing phases.
 
+Input and reset timing
+----------------------
+
+Every input that the bench drives changes 0.02 ns after the rising edge that launches
+it and is taken at the next one. This holds for the fragments, ``res_ready``, the
+fill words, ``miss_ready`` and the ring bytes, while ``scan_en`` and ``scan_in`` stay
+low for the whole run. The skew is needed because the gate-level runs have no delays.
+An input that changed in the time step of an edge could then be taken at that edge by
+some flops and at the next by others, depending only on the simulator's order of
+events. The ring bytes, which the ring master sent from a task, showed it. In the RTL
+runs the ring node and the bench's ring check both took each byte at the edge that
+sent it, so they agreed. On the final netlist the node took it at the next edge, as
+intended, while the check still took it at the sending edge, and every byte looked one
+ring cycle late. On the synthesized netlist one gate of the node's input logic saw the
+old ``ring_in_valid`` and the next gate the new one, so a byte came out before the node
+had seen an idle cycle.
+
+Resets are asserted and released a fraction of a cycle away from the rising edges of
+their own clock, as given under Resets above. A reset that changes in the same time
+step as such an edge fails the run, whichever of the two comes first. The reset in
+each phase of a handshake is asserted 0.3 or 0.8 of a cycle after the edge, once the
+inputs for the next edge are in place, so that edge is the first to see the reset in
+that phase.
+
 Checks in every run
 ===================
 
@@ -134,6 +158,7 @@ Fill ready                               ``fill_ready`` low while no request is 
 Ring forwarding                          every byte sent was taken one ring cycle before, and once the node has seen an idle cycle after reset, every byte taken is sent
 Ring start                               no byte is sent that was taken before the node saw an idle cycle after its reset (see below)
 Nominal latency                          a timed entry's result moves exactly 14 cycles after the fragment
+Reset timing                             neither reset changes in the time step of a rising edge of its own clock
 Watchdog                                 the run ends within its time limit, and some result moves at least once every 20,000 cycles while fragments are outstanding
 ======================================== ==================================================================
 
@@ -347,8 +372,13 @@ Run                          Time (s)  Figures and notes
 The twelve runs take 4.3 s together in the sign-off bench check, after a build of
 about 25 s. The mutant check catches all 30 mutants of its general draw (one more was
 proved equivalent and replaced) and all 20 of its control draw, against bars of 26 of
-30 and 14 of 20. Before the cases above it caught 26 and 16. Gate-level runs and
-coverage are left to the sign-off command and have not been run with these cases.
+30 and 14 of 20. Before the cases above it caught 26 and 16.
+
+The sign-off gate-level check repeats the twelve runs on the synthesized and on the
+final netlist, each from three random starts and from all ones, and all 96 pass.
+Before the input skew, every run failed on the final netlist at the first ring check
+(73.870 ns), and the ring reset run failed on the synthesized netlist at 11343.870 ns.
+Coverage has not been run with the skew.
 
 Layout checks and hand-off views
 ================================

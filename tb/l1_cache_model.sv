@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 // L1 side of the miss and fill channels
 module l1_cache_model import sampler_tb_pkg::*; (
   input  logic         clk,
@@ -60,7 +62,7 @@ module l1_cache_model import sampler_tb_pkg::*; (
       beat = 0;
       hold_miss = 1'b0;
       release_edges = 0;
-      fill_valid <= 1'b0;
+      fill_valid <= #(INPUT_SKEW_NS) 1'b0;
     end else begin
       if (hold_miss && !reset_seen && (miss_valid !== 1'b1 || miss_data !== held_miss))
         fail($sformatf("miss request %h withdrawn or changed to %h before its transfer", held_miss, miss_data));
@@ -98,10 +100,10 @@ module l1_cache_model import sampler_tb_pkg::*; (
       // A word stays on the channel until it moves
       if (!(fill_valid && !fill_move)) begin
         if (outstanding && beat < FILL_BEATS && countdown <= 0 && !chance(random_state, gap_percent)) begin
-          fill_valid <= 1'b1;
-          fill_data <= fill_beat(request, beat);
+          fill_valid <= #(INPUT_SKEW_NS) 1'b1;
+          fill_data <= #(INPUT_SKEW_NS) fill_beat(request, beat);
         end else begin
-          fill_valid <= 1'b0;
+          fill_valid <= #(INPUT_SKEW_NS) 1'b0;
           if (countdown > 0)
             countdown--;
         end
@@ -112,7 +114,7 @@ module l1_cache_model import sampler_tb_pkg::*; (
     end
 
     reset_seen = !rst_n;
-    miss_ready <= !chance(random_state, stall_percent);
+    miss_ready <= #(INPUT_SKEW_NS) !chance(random_state, stall_percent);
   end
 
 endmodule

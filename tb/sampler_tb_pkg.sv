@@ -16,6 +16,10 @@ package sampler_tb_pkg;
   // Cycles from a fragment's transfer to its result's, with no conflict, miss or back-pressure
   localparam int RESULT_LATENCY = 14;
 
+  // Every driven input changes this long after the edge that launches it. A netlist
+  // without delays could otherwise take the new value at that same edge.
+  localparam real INPUT_SKEW_NS = 0.02;
+
   typedef logic [ENTRY_BITS-1:0] entry_t;
 
   // Same hash as the reference model, in 32-bit wrap-around arithmetic

@@ -379,7 +379,7 @@ module shadow_sampler_tb;
         accept(lane, next_index[lane]);
         next_index[lane]++;
         presenting = 1'b0;
-        lane_valid[lane] <= 1'b0;
+        lane_valid[lane] <= #(INPUT_SKEW_NS) 1'b0;
       end
 
       if (streams_on && !presenting) begin
@@ -399,8 +399,8 @@ module shadow_sampler_tb;
             if (gap_left > 0) begin
               gap_left--;
             end else begin
-              lane_valid[lane] <= 1'b1;
-              lane_data[lane] <= entry[95:32];
+              lane_valid[lane] <= #(INPUT_SKEW_NS) 1'b1;
+              lane_data[lane] <= #(INPUT_SKEW_NS) entry[95:32];
               presenting = 1'b1;
               gap_left = -1;
               at_barrier[lane] = 1'b0;
@@ -410,7 +410,7 @@ module shadow_sampler_tb;
         end
       end
 
-      lane_res_ready[lane] <= !res_hold_low[lane] && !chance(ready_state, res_stall_percent);
+      lane_res_ready[lane] <= #(INPUT_SKEW_NS) !res_hold_low[lane] && !chance(ready_state, res_stall_percent);
     end
 
     always @(posedge clk)
@@ -582,8 +582,8 @@ module shadow_sampler_tb;
 
   task automatic ring_cycle(logic valid, logic [7:0] data);
     @(posedge ring_clk);
-    ring_in_valid <= valid;
-    ring_in_data <= valid ? data : 8'(next_random(ring_random));
+    ring_in_valid <= #(INPUT_SKEW_NS) valid;
+    ring_in_data <= #(INPUT_SKEW_NS) valid ? data : 8'(next_random(ring_random));
     ring_cycles++;
   endtask
 
@@ -688,6 +688,37 @@ module shadow_sampler_tb;
       for (int address = 0; address < IMAGE_BYTES; address++)
         staged[address] = 8'h00;
     end
+
+  // A reset that changes in the time step of a rising edge of its own clock races with
+  // the synchronizer cells of a netlist without delays, so either order fails the run
+  realtime clk_rise_time = -1.0;
+  realtime ring_rise_time = -1.0;
+  realtime rst_change_time = -1.0;
+  realtime ring_rst_change_time = -1.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (rst_change_time == $realtime)
+      fail("rst_n changed at a clk edge");
+  end
+
+  always @(rst_n) begin
+    rst_change_time = $realtime;
+    if (clk_rise_time == $realtime)
+      fail("rst_n changed at a clk edge");
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rise_time = $realtime;
+    if (ring_rst_change_time == $realtime)
+      fail("ring_rst_n changed at a ring_clk edge");
+  end
+
+  always @(ring_rst_n) begin
+    ring_rst_change_time = $realtime;
+    if (ring_rise_time == $realtime)
+      fail("ring_rst_n changed at a ring_clk edge");
+  end
 
   // Resets at their minimum lengths, asserted a fraction of a cycle after an edge
   task automatic core_reset(real offset, int cycles = CORE_RESET_CYCLES);
