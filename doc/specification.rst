@@ -439,8 +439,12 @@ Outline
 At two lanes the standard cells take 6,501 um2 and the eight SRAMs 5,618 um2 (16.72 x
 42 um each), 12,119 um2 together. At 46% starting utilization the core needs 26,345
 um2, which is 185.5 x 141.8 um at 1.3 to 1 on the row and site grid (0.27 and 0.054 um).
-With a 2.16 um margin for the pins the die is 189.864 x 146.070 um. The outline is fixed
-at RTL freeze.
+With a 2.16 um margin for the pins the die is 189.864 x 146.070 um.
+
+The RTL is frozen at commit a2f9deb, the last commit that changed ``rtl/``, with this
+outline: a die of 189.864 x 146.070 um and a core of 185.544 x 141.750 um at 46%
+starting utilization. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
 SRAMs and channels
 ------------------
