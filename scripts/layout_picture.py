@@ -20,5 +20,15 @@ config.produce_cell_outlines = True
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# Signal layers only: the fill cells' outlines, the Vt layers and the supply straps
+# would cover the rest.
+shown = {"M2", "M3", "M4", "M5", "M6", "M7", "M4.PIN", "M4.OBS"}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = properties.source_name in shown
+    layer.next()
+
 view.zoom_fit()
 view.save_image(png_file, 900, int(900 / 1.3))
