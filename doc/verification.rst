@@ -564,3 +564,15 @@ checks take about a minute on the routed database and the views a minute and a h
 The runs from reset cover both resets together only. Each reset alone and resets in
 mid-traffic are left to the bench on the RTL. The scan shift does not exercise capture,
 and neither netlist run has timing.
+
+Listed survivor
+===============
+
+*Sign-off 1* in ``runs/`` left one mutant alive in its draw (29 of 30 caught, against a
+bar of 26): the victim's tag in group 0 is never cleared when the miss handler starts
+(``miss_group == 0`` read as false for the clear enable). We list it rather than test it,
+because no legal port activity can see it. The handler clears the victim's tag, writes
+all 16 beats and then writes the new tag, and while it works the whole front is held, so
+no lookup reads the table between the clear and the write. A core reset during the fill
+clears every tag anyway. The clear keeps the table honest if that order ever changes,
+so it stays in the design.

@@ -18,6 +18,7 @@ clock tree 1            9fe84fb  clock tree   +37   0      +6.2   n/a      n/a  
 route 1, global         9fe84fb  global route +38   0      +7.2   0        n/a   13,807     51,504    *Route 1*
 route 1, sign-off       9fe84fb  final        +49   0      -1.3   0        0     13,807     51,504    *Route 1*
 ECO 1, sign-off         9fe84fb  ECO, final   +50   0      +7.7   0        0     13,831     52,030    *ECO 1*
+sign-off 1, clean build 6c34252  sign-off     +50   0      +7.7   0        0     13,831     52,030    *Sign-off 1*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
