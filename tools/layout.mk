@@ -91,3 +91,10 @@ placed-checks:
 	@if grep -E "not found|does nothing" $(LAYOUT_LOGS)/placed_checks.log; then \
 	  echo "placed checks: a constraint matches nothing"; exit 1; fi
 	@grep -q "placed checks: passed" $(LAYOUT_LOGS)/placed_checks.log
+
+# Clock insertion delay and skew of the routed block, over every register and at the port
+# registers, into the reports folder
+.PHONY: clock-report
+clock-report:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+	@test -s $(LAYOUT_WORK)/reports/asap7/shadow_sampler/base/clock_report.txt
