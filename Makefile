@@ -55,6 +55,7 @@ layout:
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory clock-report
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \

@@ -1,0 +1,49 @@
+# Clock insertion delay and skew of the routed block, over every register and at the port registers
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# Port registers
+# A register is a port register when a data input reaches its data pin, or its output
+# reaches an output, through logic alone. Scan and reset ports are left out.
+set data_inputs [get_ports {frag_data* frag_valid* res_ready* fill_data* fill_valid miss_ready ring_in_*}]
+set data_outputs [get_ports {frag_ready* res_data* res_valid* fill_ready miss_data* miss_valid ring_out_*}]
+set port_cells {}
+foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+  dict set port_cells [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to $data_outputs -startpoints_only -only_cells] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
+# Arrivals at the clock pins, late at the slow corner and early at the fast one
+set report [open $::env(REPORTS_DIR)/clock_report.txt w]
+puts $report [format "%-9s %-10s %-6s %7s %9s %9s %9s %9s" clock registers arrival pins min_ps max_ps mean_ps skew_ps]
+foreach clock {clk ring_clk} {
+  foreach kind {late early} {
+    set property [expr {$kind eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]
+    foreach set {all port} {
+      set values {}
+      foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock==1"] {
+        if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0} {
+          continue
+        }
+        if {$set eq "port" && ![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+          continue
+        }
+        lappend values [get_property $pin $property]
+      }
+      if {[llength $values] == 0} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $report [format "%-9s %-10s %-6s %7d %9.1f %9.1f %9.1f %9.1f" $clock $set $kind \
+        [llength $values] $low $high $mean [expr {$high - $low}]]
+    }
+  }
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/clock_report.txt]
