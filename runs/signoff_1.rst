@@ -73,6 +73,20 @@ The project's own checks ran in the same target and passed (``4 passed, 0 failed
 7.1% of the placed cells, every scan chain delivering in shift, and no control output
 unknown after reset.
 
+Reserved M7 tracks
+==================
+
+The track report of the hand-off views (``make views``), on the final DEF and the LEF
+written after the track obstructions were released::
+
+    M7 track report of 6_final.def and shadow_sampler.lef
+      M7 tracks in the die: 2967 from x 0.016 um, pitch 0.064 um
+      tracks checked: 989 reserved (every third from the first), wire width 0.032 um
+      shapes on M7: 4390 wire, 21623 via, 0 pin, 1755 special wire, 0 fill, 0 LEF pin, 4954 LEF obstruction
+      M7 blockages in the DEF: 0, 0 of them on reserved tracks
+      reserved tracks free: 989 of 989
+    M7 TRACKS PASS
+
 Clock trees
 ===========
 
