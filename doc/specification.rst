@@ -227,10 +227,11 @@ no cascade leaves the selector as cascade 3 with ``in_cascade`` low.
 Result credit
 -------------
 
-Each lane has an eight-entry result queue (seven entries and the output register). A credit counter per lane starts at 8,
-falls when a valid fragment of the lane issues from ``ADDR`` and rises when a result
-leaves the output register. A lane issues only with a credit above zero, so
-``res_ready`` low stalls the front through the same decision as a conflict.
+Each lane has an eight-entry result queue (seven entries and the output register). A
+credit counter per lane starts at 8, falls when a valid fragment of the lane issues
+from ``ADDR`` and rises when a result leaves the output register. A lane issues only
+with a credit above zero, so ``res_ready`` low stalls the front through the same
+decision as a conflict.
 
 Tile lookup and misses
 ======================
@@ -266,9 +267,9 @@ The handler repeats until no valid lane in ``ADDR`` misses. The lanes move into
 ``ADDR`` together, so its entries use at most four slots of a group per lane. With 16
 slots a group always has a victim for ``LANES`` up to 3, and any change that lets
 lanes enter one at a time, or adds a fourth lane, must keep at least ``4 * LANES``
-slots per group. One request is
-outstanding at a time. No read is issued while a fill writes, because the whole front
-is held, and every read issued before the miss has already completed.
+slots per group. One request is outstanding at a time. No read is issued while a fill
+writes, because the whole front is held, and every read issued before the miss has
+already completed.
 
 Configuration ring
 ==================
