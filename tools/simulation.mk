@@ -26,3 +26,22 @@ sim:
 lanes:
 	$(call sim_run,lanes1,+define+BENCH_LANES=1)
 	$(call sim_run,lanes3,+define+BENCH_LANES=3)
+
+# The reset runs from a random start state of the design, three draws each. The
+# simulator runs the design in two states from the drawn values and checks the results
+# against its four-state run.
+SIM_RESET_RUNS := core_reset ring_reset both_resets
+SIM_RANDOM_SEEDS := 1 2 3
+
+.PHONY: sim-random
+sim-random:
+	@mkdir -p $(SIM_DIR)/random
+	@failed=0; for run in $(SIM_RESET_RUNS); do for seed in $(SIM_RANDOM_SEEDS); do \
+	  log=$(SIM_DIR)/random/$$run.$$seed.log; \
+	  timeout 300 poppy sim --top shadow_sampler_tb --seed $$seed \
+	    --two-state=random:$$seed --two-state-module shadow_sampler \
+	    $(SIM_MODELS) $(RTL_FILES) $(SIM_BENCH) +test=$$run $(SIM_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v '^[0-9.]* s$$' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "pass $$run from random start $$seed"; \
+	  else echo "FAIL $$run from random start $$seed: $$last"; failed=1; fi; \
+	done; done; exit $$failed
