@@ -32,7 +32,7 @@ floorplan-check:
 	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/shadow_sampler_placed.def
 
 # Every check of a landing, in order; the last line counts them.
-CI_STEPS := model-test function lanes synth floorplan place placed-checks equiv-placed early floorplan-check
+CI_STEPS := model-test function lanes sim-random synth floorplan place placed-checks equiv-placed early floorplan-check
 
 ci:
 	@passed=0; failed=0; \

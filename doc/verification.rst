@@ -576,3 +576,12 @@ all 16 beats and then writes the new tag, and while it works the whole front is 
 no lookup reads the table between the clear and the write. A core reset during the fill
 clears every tag anyway. The clear keeps the table honest if that order ever changes,
 so it stays in the design.
+
+Resets from a random start
+==========================
+
+``make sim-random`` (part of ``make ci``) runs the three reset runs (``core_reset``,
+``ring_reset`` and ``both_resets``) in the simulator with the design started from three
+random draws of its state, at the minimum reset lengths, and checks each against its
+four-state run. All nine pass. The sign-off command's gate-level runs add three random
+starts and an all-ones start of every run on both netlists.
