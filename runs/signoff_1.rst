@@ -110,6 +110,15 @@ The core tree stays inside its 30 ps bound, and the port registers sit within 9 
 the mean arrival of all registers, so the port budgets, which count from that mean, hold
 at the ports as they do inside.
 
+Release bars
+============
+
+``signoff run signoff/shadow_sampler.toml --release`` on the same build, at commit
+ad4e8f4 with no change to the design, its constraints or the flow, took 15.3 minutes and
+ended with the same verdict::
+
+    SIGNOFF PASS shadow_sampler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not checked
 ====================
 

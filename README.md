@@ -19,7 +19,8 @@ front ends in the west.
 The block is **signed off**: `make signoff` from an empty build folder at commit
 6c34252 ended with `SIGNOFF PASS shadow_sampler: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`, and the project's own checks passed in the same run
-(*Sign-off 1* in `runs/`). The RTL is frozen at a2f9deb. `signoff/pending` is empty.
+(*Sign-off 1* in `runs/`). A `--release` run on the same build at ad4e8f4 passed as
+well. The RTL is frozen at a2f9deb. `signoff/pending` is empty.
 
 | Target | Required | Measured |
 |---|---|---|
