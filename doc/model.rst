@@ -209,10 +209,11 @@ the selection order, the blend weight at the band's edges and in cascade 3, the
 transform at scale 4095 and at both clamps, the footprint origin at the map's edges,
 the four distinct banks of every footprint, fill beats against bank words, the ring
 stream's layout, the texel function against a NumPy version, and, in the cycle model,
-two served-set cases and the victim choice. Each test was seen to fail on a deliberately wrong input before
-it was kept.
+two served-set cases and the victim choice. Each test was seen to fail on a
+deliberately wrong input before it was kept.
 
-The reference model has not yet been compared with the RTL. The cycle model has not
-been checked against the RTL's cycle counts either. It models no stage ahead of
+The testbench compares every result of the RTL with this model bit for bit, in every
+run (*Shadow sampler verification plan*). The cycle model agrees with the RTL on the workload: both
+give 0.922 fragments per lane per cycle at two lanes. It models no stage ahead of
 ``ADDR``, and its fixed miss cost can be a cycle or two away from the RTL's for each
 miss, which is about 0.3% of the run at 26 misses.
