@@ -104,6 +104,16 @@ The biased reference of cascade ``c`` is
 ``texel >= ref``. The lit sum of a cascade is the sum of the weights of its lit
 texels, ``L`` from 0 to 65,536.
 
+Release 1.1 adds a compare direction to each cascade, for shadow maps rendered with
+reversed depth, where the near plane has the largest depth code. With
+``compare[c] = 1`` a texel is lit when ``texel <= ref``. With ``compare[c] = 0``, the
+reset value, the compare is 1.0's. A texel equal to the reference is lit in both
+directions, and the bias and its clamping do not change. Each footprint is compared
+in its own cascade's direction, so the selected and the next cascade of one fragment
+may compare in opposite directions inside the blend band. For example, with
+``ref = 1000`` a texel of 1000 is lit in both directions, one of 1200 only with
+``compare = 0``, and one of 800 only with ``compare = 1``.
+
 Blend
 -----
 
@@ -286,8 +296,8 @@ Register map
 
 The staging registers and the commit register are listed in the *Shadow sampler
 interface*, section Configuration registers. Each cascade has 29 bytes of fields in a
-32-byte window, and the commit register sits at ``0x80``. A reset clears every
-staging register to zero.
+32-byte window, and the commit register sits at ``0x80``. Release 1.1 adds the
+``compare`` bit at offset 29. A reset clears every staging register to zero.
 
 Commit
 ------

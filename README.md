@@ -22,7 +22,7 @@ results travel back to the west edge.
 
 ## Status
 
-**Release 1.0** is commit 2ef8213 (tag `v1.0`). A clean clone of it with an empty build
+**Release 1.0** is commit 2ef8213. A clean clone of it with an empty build
 folder passed `make signoff`, which ended with `SIGNOFF PASS shadow_sampler: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults` with the project's own checks
 and the check of the hand-off views passing in the same run, and `signoff run
