@@ -161,8 +161,8 @@ a few core cycles of the commit's data byte, whatever the core's traffic. From t
 on ``frag_ready`` is low on every lane. Once no fragment remains between the input
 register and the blend, the pending copy becomes active, every tile and held word in
 the block is invalidated, and ``frag_ready`` rises again. Each fragment is therefore
-filtered under exactly one configuration: fragments taken before the commit use the
-old one, and fragments taken after ``frag_ready`` rises use the new one, the
+filtered under exactly one configuration: fragments taken before ``frag_ready``
+falls use the old one, and fragments taken after it rises use the new one, the
 ``compare`` bits of release 1.1 included. Results
 already in the queues leave as usual. The first fragments after a commit miss on
 every tile.
@@ -181,7 +181,7 @@ A miss and a fragment hit in the same cycle          no lane issues until every 
 A fill beat and a fragment's read                    never in the same cycle: reads wait for the fill
 A result queue full and a conflict                   the same stall; the order of results is unchanged
 A commit during traffic                              see Configuration
-A commit that flips a cascade's ``compare`` bit       fragments taken before it compare in the old direction, those taken after ``frag_ready`` rises in the new one (release 1.1)
+A commit that flips a cascade's ``compare`` bit       fragments taken before ``frag_ready`` falls compare in the old direction, those taken after ``frag_ready`` rises in the new one (release 1.1)
 Selected and next cascade with opposite directions   each footprint is compared in its own cascade's direction (release 1.1)
 Two commits closer than the minimum gap              not allowed; the outcome is undefined
 A staging write between a commit and its gap's end   not allowed; the pending copy may hold either value

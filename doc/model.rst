@@ -27,9 +27,10 @@ Reference model
 
 A configuration is a list of four ``CascadeConfig`` objects, cascade 0 first, with the
 fields of the register map. ``offset_x``, ``offset_y`` and ``bias`` are signed Python
-integers. A ``Fragment`` has ``x``, ``y``, ``depth`` and ``tag``. A texel source is any
-function ``texel(cascade, tx, ty)`` that returns a 16-bit depth, and ``texel_depth``
-(below) is the default. For example:
+integers. ``compare`` is the direction of release 1.1, 0 by default, so a
+configuration written for 1.0 compares as 1.0 did. A ``Fragment`` has ``x``, ``y``,
+``depth`` and ``tag``. A texel source is any function ``texel(cascade, tx, ty)`` that
+returns a 16-bit depth, and ``texel_depth`` (below) is the default. For example:
 
 .. code-block:: python
 
@@ -43,9 +44,9 @@ function ``texel(cascade, tx, ty)`` that returns a 16-bit depth, and ``texel_dep
 
 ``sample`` returns the 16-bit result word. ``evaluate`` returns every intermediate
 value of the same fragment (selected cascade, edge distance, blend weight and, per
-cascade read, ``u``, ``v``, origin, fractions, weights, reference, the texel of each
-bank and the lit sum), which is what we print when a result does not match. Each stage
-is its own function:
+cascade read, ``u``, ``v``, origin, fractions, weights, reference, direction, the texel
+of each bank and the lit sum), which is what we print when a result does not match.
+Each stage is its own function:
 
 =================== ====================================================================
 Stage               Functions
@@ -54,7 +55,7 @@ selection           ``select_cascade``, ``edge_distance``, ``blend_weight``, ``n
 transform           ``transform``
 footprint           ``footprint_axis``, ``footprint_texels``, ``bilinear_weights``
 bank texels         ``bank_of``, ``tile_of``, ``block_of``, ``texel_index``, ``word_address``, ``bank_texels``, ``footprint_tiles``
-compare             ``biased_reference``, ``lit_sum``
+compare             ``biased_reference``, ``texel_lit``, ``lit_sum``
 blend               ``blend``
 =================== ====================================================================
 
@@ -62,10 +63,18 @@ The port words are packed and unpacked by ``pack_fragment``, ``pack_result``,
 ``pack_miss`` and ``pack_fill_beat`` and their ``unpack_`` partners. ``fill_beats``
 gives the 16 beats that answer a miss request, and ``bank_word`` the 64-bit word that
 one beat writes into one bank. ``ring_stream`` gives the configuration as
-``(address, data)`` pairs, 29 per cascade in address order with the reserved bytes
-left out, followed by the commit pair ``(0x80, data)``. The idle cycles that the ring
-master must leave are not part of the list. ``decode_ring_stream`` applies pairs to
-staging registers as a node does.
+``(address, data)`` pairs in address order with the reserved bytes left out, followed by
+the commit pair ``(0x80, data)``. The idle cycles that the ring master must leave are not
+part of the list. ``decode_ring_stream`` applies pairs to staging registers as a node
+does.
+
+The register map differs between the releases, so ``register_map``, ``check_config``,
+``ring_stream`` and ``decode_ring_stream`` take a ``release`` argument, ``"1.1"`` by
+default. Release 1.1 has 30 bytes of fields per cascade, offsets 0 to 29, and
+``ring_stream`` gives 30 pairs per cascade. Release 1.0 has 29 and reserves offset 29,
+so its decoder drops writes there and ``check_config`` refuses a ``compare`` of 1. The
+vector generator passes ``release="1.0"`` for ``tests/cases`` and ``"1.1"`` for
+``tests/cases_1_1`` (``--release 1.1``).
 
 Texel source
 ------------
@@ -208,9 +217,12 @@ The tests (``python3 -m pytest tests/test_model.py``) cover the worked blend exa
 the selection order, the blend weight at the band's edges and in cascade 3, the
 transform at scale 4095 and at both clamps, the footprint origin at the map's edges,
 the four distinct banks of every footprint, fill beats against bank words, the ring
-stream's layout, the texel function against a NumPy version, and, in the cycle model,
-two served-set cases and the victim choice. Each test was seen to fail on a
-deliberately wrong input before it was kept.
+stream's layout in both releases, the texel function against a NumPy version, and, in
+the cycle model, two served-set cases and the victim choice. For release 1.1 they add
+equality in both directions, clamped references in both directions, a selected and a
+next cascade of opposite directions, the decode of offset 29 (bit 0 only, ignored by
+release 1.0) and a check that ``compare = 0`` gives the 1.0 results. Each test was seen
+to fail on a deliberately wrong input before it was kept.
 
 The testbench compares every result of the RTL with this model bit for bit, in every
 run (*Shadow sampler verification plan*). The cycle model agrees with the RTL on the workload: both

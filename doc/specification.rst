@@ -296,8 +296,9 @@ Register map
 
 The staging registers and the commit register are listed in the *Shadow sampler
 interface*, section Configuration registers. Each cascade has 29 bytes of fields in a
-32-byte window, and the commit register sits at ``0x80``. Release 1.1 adds the
-``compare`` bit at offset 29. A reset clears every staging register to zero.
+32-byte window in release 1.0 and 30 in release 1.1, whose ``compare`` bit sits at
+offset 29. The commit register sits at ``0x80``. A reset clears every staging
+register to zero.
 
 Commit
 ------

@@ -8,7 +8,8 @@ like the L1, configures the block over the ring, asserts both resets, and compar
 every result bit for bit with the Python reference model. It never looks inside the
 design. The rules that it checks come from the *Shadow sampler interface* and the
 *Shadow sampler specification*, and each review finding of the *Design review* that
-needs a test has a run below.
+needs a test has a run below. Release 1.1 runs a patched copy of the testbench, which
+is described under Release 1.1 at the end of the bench sections.
 
 Testbench
 =========
@@ -381,6 +382,269 @@ Before the input skew, every run failed on the final netlist at the first ring c
 (73.870 ns), and the ring reset run failed on the synthesized netlist at 11343.870 ns.
 With the skew, the coverage check of *Sign-off 1* in ``runs/`` reached 99.8% of the
 lines and 99.6% of the branches.
+
+Release 1.1
+===========
+
+Release 1.1 gives each cascade a compare direction, the ``compare`` bit at offset 29
+(*Shadow sampler specification*, Compare and filter). The change is an ECO, so the 1.0
+RTL and testbench stay as they are and both changes are patches in ``eco/``.
+``make eco-src`` copies ``rtl/`` and ``tb/`` into ``build/eco/src`` and applies
+``eco/rtl.patch`` and ``eco/tb.patch``, and it fails when a patch needs an offset or
+fuzz. ``make eco-sim`` then runs every run of ``eco/design.json`` on that copy in the
+simulator (``ECO_SIM_DIR`` names the log folder). ``tb/`` and ``tests/cases`` are not
+touched, so the 1.0 testbench still judges the 1.0 RTL with the rules above.
+
+Runs and vectors
+----------------
+
+The sign-off command allows twelve runs per testbench, and 1.0 already uses all of
+them. A new test therefore follows a 1.0 test in the same run, named by
+``+then=NAME``. When the first test is done, the bench asserts both resets as at the
+start of a run, loads the vectors of the second test and runs it. The order check of
+the configurations covers both tests, and the summary line counts their results
+together. ``+cases=FOLDER`` names the vector folder, ``tests/cases_1_1`` by default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Run
+     - What the second test covers
+     - Finding
+   * - ``+test=directed +then=direction``
+     - each cascade reversed alone, all four reversed and none, at bounds, band and
+       random points of every cascade. Every configuration is written in full and
+       followed by pairs to ``0x9D``, ``0xBD``, ``0xDD`` and ``0xFD`` whose bit 0 is the
+       opposite of the cascade's staged ``compare``, which the node must ignore. The
+       last configuration writes ``0xFE`` to offset 29 (compare 0, bits 7:1 set).
+     - E8, E11
+   * - ``+test=conflict +then=mixed``
+     - the selected and the next cascade with opposite directions inside the blend
+       band, in four plans
+     -
+   * - ``+test=stall +then=equality``
+     - references equal to the heaviest texel of a footprint, in both directions and
+       every cascade, where that texel decides the result
+     -
+   * - ``+test=backpressure +then=clamp``
+     - biases of -32,768 and +32,767 (and of -1 and +1) over texels of 0, 1, 65,534 and
+       65,535 in the selected and the next footprint, in both directions
+     - E12
+   * - ``+test=commit +then=flip``
+     - the commit test's sequence over configurations that differ only in their
+       directions. Two of its commits reverse every cascade with both lanes streaming.
+     - E5
+   * - ``+test=ring_reset +then=compare_reset``
+     - the directions through a ring reset, a core reset and both (see Directions
+       through resets below)
+     - E6, E7
+
+The other six runs (``peak``, ``miss``, ``core_reset``, ``both_resets``, ``workload``
+and ``random``) run a 1.0 test alone. ``tests/generate_cases.py --release 1.1`` writes
+every set, those of the 1.0 tests included, into ``tests/cases_1_1``. The 1.0 tests
+keep their fragments there, and six of them get directions for their configurations
+(cascades 0 to 3):
+
+================================================= ============ ============ ============ ============ ============
+Run                                               1            2            3            4            5
+================================================= ============ ============ ============ ============ ============
+``directed``                                      0, 1, 0, 1   1, 0, 0, 1   1, 0, 0, 0   1, 1, 0, 0   1, 0, 1, 1
+``commit``, ``core_reset``, ``ring_reset``,       0, 1, 1, 0   1, 0, 0, 1   1, 1, 0, 0   0, 0, 1, 1
+``both_resets``
+``random``                                        0, 1, 1, 0   1, 0, 0, 1   1, 1, 0, 0
+================================================= ============ ============ ============ ============ ============
+
+The fragments of ``commit``, ``core_reset``, ``ring_reset`` and ``both_resets`` come
+from the workload and read cascades 0 and 1 only, and each commit of these runs changes
+one of those two directions along with the biases. The peak, miss and workload runs keep
+every direction at 0, and give the same figures as in 1.0.
+
+The junk images of the directed and random runs write ``0xFE`` to offset 29 with the
+configuration's bit 0, where the 1.0 files have ``0xA5``. A decode that takes bit 7, or
+any other bit, then differs from the configuration. The master writes some
+configuration of each run in full, with the pair to offset 31 and data ``0x80`` after
+each cascade, and the generator stops unless one of those holds both directions. A
+decode that lets offset 30 or 31 reach the bit then shows as well.
+
+Configuration bounds
+--------------------
+
+The 1.1 bench bounds each fragment's configuration more tightly than the window of
+Configurations above, and it does so in every run. At each commit it notes, per lane,
+the newest configuration entry before it. A fragment that the lane takes before its
+``frag_ready`` is first seen low after the commit's data byte may use only that entry
+or an older one, as the interface says. A lane that was stalled anyway closes this
+range early, which loosens the check but cannot fail a correct block.
+
+The core has copied a commit three ring cycles after the master drives its data
+byte, and ``frag_ready`` then stays low until the copy is applied. So once
+``frag_ready`` is seen high later than three ring cycles and two core cycles after the
+data byte, every fragment taken must use the new entry. A ring reset during the commit
+cancels this second rule for it, and a core reset cancels both and closes every range
+as before.
+
+Directions through resets
+-------------------------
+
+The ``compare_reset`` test reads 300 fragments in each cascade, each cascade from one
+tile, so that the refill after a commit costs four misses. With traffic running
+throughout, the master goes through four steps.
+
+#. It writes configuration 1 (directions 1, 0, 1, 0) in full, then commits
+   configuration 2 with every direction at 1.
+#. It asserts the ring reset, after which fragments must keep configuration 2. It then
+   writes every register of configuration 3 except offset 29 and commits, and every
+   direction must read 0.
+#. It commits configuration 2 again and asserts the core reset, after which every
+   fragment gets ``lit = 255``. It then commits configuration 4, which differs from 2
+   only in its biases, so offset 29 is not written and the directions of 1 that staging
+   kept must come back.
+#. It asserts both resets and writes configuration 5 (0, 1, 0, 1) without its zero
+   bytes, so cascades 0 and 2 must read 0 after the ring reset.
+
+In the ring reset test the commit that each reset cuts always carries configuration 1,
+whose cascade 1 is reversed. A block that clears the direction bits ahead of the rest
+of staging would copy them as 0 with the other new fields, and most results show it.
+
+Generator checks
+----------------
+
+The generator stops when a case cannot tell a wrong direction from a right one:
+
+=================== ====================================================================
+Case                Requirement
+=================== ====================================================================
+``direction``       per lane, 20 results that reversing each single cascade changes
+``mixed``           per plan, 60 results apart from the next footprint in the selected
+                    cascade's direction and from all directions equal
+``equality``        every entry's result changes when the texel equal to its reference
+                    is left unlit
+``clamp``           per configuration, 12 results decided by a texel equal to a reference
+                    of 0 or 65,535, and under the biases of -32,768 and +32,767 at least
+                    24 for each clamped reference and direction
+``flip``            every commit of the commit test changes a quarter of the results
+``compare_reset``   per cascade and reset, a third of the results change if staging keeps
+                    the bits that it must clear, or clears those that it must keep
+written in full     one configuration that the bench writes in full holds both directions
+=================== ====================================================================
+
+The clamp case found 28 and 26 results at a reference of 0 (directions 0 and 1) and 42
+in each direction at 65,535. A texel equal to a clamped reference is what tells
+``texel <= ref`` from ``texel < ref``, so these results catch a compare that drops
+equality.
+
+Hand mutants
+------------
+
+``tests/eco_mutants.py`` makes small changes to the patched sources of
+``build/eco/src`` and runs every test of ``eco/design.json`` as a run of its own (18
+tests), four simulations at a time. It fails when a change does not match exactly once,
+when the unchanged sources fail a test or when a mutant survives. Run it after
+``make eco-src``, with ``--work`` for its scratch folder. All 17 mutants are caught, in
+about 90 s:
+
+=========================== ================================================================ =====================================
+Mutant                      Change                                                           Caught by (among others)
+=========================== ================================================================ =====================================
+``select_inverted``         compare select inverted in the filter                            every test
+``equality_lost``           ``<=`` becomes ``<`` (direction 1)                               ``equality``, ``clamp``
+``forward_strict``          ``>=`` becomes ``>`` (direction 0)                               ``equality``, ``clamp``, ``directed``
+``offset_30``               the bit decoded at offset 30                                     ``direction``
+``bit_7``                   the bit taken from bit 7 of offset 29                            ``direction``, ``directed``
+``address_7_ignored``       writes to ``0x9D`` to ``0xFD`` taken as offset 29                ``direction`` only
+``staging_reset_one``       staging reset to 1                                               ``compare_reset``
+``staging_reset_lost``      staging kept through a ring reset                                ``compare_reset``
+``pending_not_loaded``      the pending copy keeps its old bits                              ``flip``, ``ring_reset``
+``active_from_staging``     apply takes staging instead of the pending copy                  ``commit``, ``flip``
+``active_at_load``          the direction applied at the copy instead of at apply            ``flip``, ``both_resets``
+``stuck_forward``           every footprint's direction stuck at 0                           ``direction``
+``cascade_0``               every footprint takes cascade 0's direction                      ``direction``, ``mixed``
+``pair_swapped``            each footprint takes the other cascade of its pair               ``direction``, ``mixed``
+``next_from_selected``      the next footprint takes the selected cascade's direction        ``mixed``
+``next_dropped_in_lookup``  the tag stage passes the selected direction to both footprints   ``mixed``
+``lane_0_in_crossbar``      every lane's crossbar takes lane 0's direction                   ``direction``, ``mixed``
+=========================== ================================================================ =====================================
+
+Without its reset the staging bit stays unknown in the four-state simulator until offset
+29 is written, so ``staging_reset_lost`` also fails the runs that never write it. The
+sign-off simulator starts from zeros, and there only ``compare_reset`` catches it (see
+``eco_staging_without_reset`` below).
+
+Fault patches
+-------------
+
+Each file ``tests/faults/eco_*.patch`` changes one added line of ``eco/rtl.patch``, and
+its first line says that it is a deliberate test bug. Each was applied with
+``patch -p1`` to a copy of the repository, ``make eco-src`` built the sources, and the
+bench of the sign-off command failed the runs below. The unchanged copy passes all
+twelve.
+
+=================================== ============================================================= ==============================================================
+Patch                               Fault                                                         Failing runs
+=================================== ============================================================= ==============================================================
+``eco_equality_lost``               ``<=`` becomes ``<``                                          8 of 12, ``backpressure`` (its ``clamp`` part) among them
+``eco_reverse_ignored``             direction 1 compares with ``>=``                              9 of 12
+``eco_next_from_selected``          the next footprint takes the selected cascade's direction     9 of 12
+``eco_decode_without_address7``     offset 29 decoded without address bit 7                       ``directed`` alone
+``eco_active_at_load``              ``active_compare`` loaded at the copy instead of at apply     ``commit``, ``core_reset``, ``ring_reset``, ``both_resets``,
+                                                                                                  ``random``
+``eco_reset_undelayed``             ``staging_compare`` also cleared by the undelayed ring enable ``ring_reset`` alone
+``eco_staging_without_reset``       ``staging_compare`` without reset                             ``ring_reset`` alone (its ``compare_reset`` part)
+=================================== ============================================================= ==============================================================
+
+New checks seen to fail
+-----------------------
+
+================================ ============================================================ =========================================================
+Check                            Bad input                                                    Result
+================================ ============================================================ =========================================================
+old range closed by              ``eco_active_at_load``                                       ``flip`` fails with 12 errors, one of them (a fragment
+``frag_ready``                                                                                taken just before the copy) only with this rule
+new range after                  RTL that applies the direction 8 cycles after ``apply``      ``flip`` fails with 25 errors, 12 of them only with this
+``frag_ready`` rises                                                                          rule
+pairs above ``0x80``             ``eco_decode_without_address7``                              ``directed`` fails, and passes without the pairs
+cut commit in the ring reset     ``eco_reset_undelayed``                                      ``ring_reset`` fails, and passed while the cut commit
+test                                                                                          carried a configuration with cascade 1 at 0
+clamp counts                     ``clamp`` with no configuration of bias +32,767 and          the generator stops, 9 results for 65,535 in direction 1
+                                 direction 1 on every cascade
+written in full                  ``commit`` with configuration 1 reversed on every cascade    the generator stops
+================================ ============================================================ =========================================================
+
+A direction applied one cycle late is not a fault at the ports, because the first
+fragment after ``apply`` reaches the footprint stage five cycles later. Both of the
+new configuration rules pass on it, as they should.
+
+Results of release 1.1
+----------------------
+
+Every run passes on the patched RTL in the sign-off simulator (Verilator) and in the
+four-state simulator, and at ``LANES`` 1 and 3 and random seeds 2 to 7 in the latter.
+The peak run gives ``peak_fragments_per_lane_cycle`` 1.000 and ``latency_cycles`` 14,
+and the workload ``fragments_per_lane_cycle`` 0.922, as in 1.0.
+
+================================================= =========
+Run                                               CPU (s)
+================================================= =========
+``+test=directed +then=direction``                2.04
+``+test=peak``                                    0.04
+``+test=conflict +then=mixed``                    1.02
+``+test=stall +then=equality``                    1.06
+``+test=miss``                                    0.63
+``+test=backpressure +then=clamp``                1.59
+``+test=commit +then=flip``                       0.20
+``+test=core_reset``                              0.94
+``+test=ring_reset +then=compare_reset``          1.15
+``+test=both_resets``                             0.65
+``+test=workload``                                0.43
+``+test=random +seed=1``                          0.52
+================================================= =========
+
+The times are from the bench check of the sign-off command on the patched sources. The
+twelve runs take 10.2 s of CPU together, against 5.6 s in 1.0, and the check 56 s with
+its build. ``make eco-sim`` takes about 12 s. The gate-level runs, the
+coverage and mutant checks of the sign-off command and its fault check have not yet
+been run on the release 1.1 configuration. No 1.1 case has vectors for lane 2.
 
 Layout checks and hand-off views
 ================================

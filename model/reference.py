@@ -18,6 +18,8 @@ WEIGHT_FULL = 255
 LIT_FULL = 255
 WINDOW_BYTES = 32
 COMMIT_ADDRESS = 0x80
+RELEASES = ("1.0", "1.1")
+RELEASE = "1.1"
 
 TexelSource = Callable[[int, int, int], int]
 
@@ -37,6 +39,7 @@ class CascadeConfig:
     offset_x: int = 0
     offset_y: int = 0
     bias: int = 0
+    compare: int = 0
 
 
 @dataclass(frozen=True)
@@ -58,7 +61,7 @@ def band_reciprocal(band: int) -> int:
 
 
 # Register map: field name, byte offset, bytes, width, signed
-REGISTER_MAP = (
+REGISTER_MAP_1_0 = (
     ("x0", 0, 3, 20, False),
     ("x1", 3, 3, 20, False),
     ("y0", 6, 3, 20, False),
@@ -71,19 +74,33 @@ REGISTER_MAP = (
     ("offset_y", 24, 3, 24, True),
     ("bias", 27, 2, 16, True),
 )
+REGISTER_MAP = REGISTER_MAP_1_0 + (("compare", 29, 1, 1, False),)
 
 
-def check_config(config: Sequence[CascadeConfig]) -> None:
-    """Raise ValueError when a field does not fit its register."""
+def register_map(release: str = RELEASE) -> tuple:
+    """The fields of one cascade's window in a release. Release 1.0 reserves offset 29."""
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release!r}")
+    return REGISTER_MAP_1_0 if release == "1.0" else REGISTER_MAP
+
+
+def check_config(config: Sequence[CascadeConfig], release: str = RELEASE) -> None:
+    """Raise ValueError when a field does not fit its register.
+
+    Release 1.0 has no ``compare`` field, so it must be 0 there.
+    """
     if len(config) != CASCADES:
         raise ValueError(f"expected {CASCADES} cascades, got {len(config)}")
+    fields = register_map(release)
     for cascade, entry in enumerate(config):
-        for name, _, _, width, signed in REGISTER_MAP:
+        for name, _, _, width, signed in fields:
             value = getattr(entry, name)
             low, high = ((-(1 << (width - 1)), (1 << (width - 1)) - 1) if signed
                          else (0, (1 << width) - 1))
             if not low <= value <= high:
                 raise ValueError(f"cascade {cascade} {name} = {value} outside {low}..{high}")
+        if release == "1.0" and entry.compare:
+            raise ValueError(f"cascade {cascade} compare = {entry.compare}, but release 1.0 has no such field")
 
 
 # Words at the ports
@@ -169,13 +186,14 @@ def fill_beats(cascade: int, tile_x: int, tile_y: int,
 
 # Configuration ring
 
-def ring_stream(config: Sequence[CascadeConfig], commit_data: int = 0) -> list[tuple[int, int]]:
+def ring_stream(config: Sequence[CascadeConfig], commit_data: int = 0,
+                release: str = RELEASE) -> list[tuple[int, int]]:
     """(address, data) pairs that write every field of every cascade, then the commit."""
-    check_config(config)
+    check_config(config, release)
     pairs = []
     for cascade, entry in enumerate(config):
         base = WINDOW_BYTES * cascade
-        for name, offset, size, width, _ in REGISTER_MAP:
+        for name, offset, size, width, _ in register_map(release):
             value = getattr(entry, name) & ((1 << width) - 1)
             for index in range(size):
                 pairs.append((base + offset + index, (value >> (8 * index)) & 0xFF))
@@ -184,20 +202,21 @@ def ring_stream(config: Sequence[CascadeConfig], commit_data: int = 0) -> list[t
 
 
 def decode_ring_stream(pairs: Sequence[tuple[int, int]],
-                       staging: Sequence[CascadeConfig] | None = None
-                       ) -> tuple[list[CascadeConfig], int]:
-    """Apply pairs to staging registers as a node does.
+                       staging: Sequence[CascadeConfig] | None = None,
+                       release: str = RELEASE) -> tuple[list[CascadeConfig], int]:
+    """Apply pairs to staging registers as a node of the given release does.
 
     Returns the staging contents after the last pair and the number of commits seen.
     Staging starts from reset (all zero) unless given.
     """
+    fields = register_map(release)
     raw = [bytearray(WINDOW_BYTES) for _ in range(CASCADES)]
     if staging is not None:
         for cascade, entry in enumerate(staging):
-            for name, offset, size, width, _ in REGISTER_MAP:
+            for name, offset, size, width, _ in fields:
                 value = getattr(entry, name) & ((1 << width) - 1)
                 raw[cascade][offset:offset + size] = value.to_bytes(size, "little")
-    writable = {offset + index for _, offset, size, _, _ in REGISTER_MAP for index in range(size)}
+    writable = {offset + index for _, offset, size, _, _ in fields for index in range(size)}
     commits = 0
     for address, data in pairs:
         if address == COMMIT_ADDRESS:
@@ -207,7 +226,7 @@ def decode_ring_stream(pairs: Sequence[tuple[int, int]],
     config = []
     for cascade in range(CASCADES):
         values = {}
-        for name, offset, size, width, signed in REGISTER_MAP:
+        for name, offset, size, width, signed in fields:
             value = int.from_bytes(raw[cascade][offset:offset + size], "little")
             value &= (1 << width) - 1
             if signed and value >> (width - 1):
@@ -357,9 +376,16 @@ def biased_reference(depth: int, bias: int) -> int:
     return max(0, min(DEPTH_MAX, depth + bias))
 
 
-def lit_sum(depths: Sequence[int], weights: Sequence[int], reference: int) -> int:
+def texel_lit(depth: int, reference: int, compare: int = 0) -> bool:
+    """Compare 0 lights texels at or behind the reference, compare 1 those at or before it."""
+    return depth <= reference if compare else depth >= reference
+
+
+def lit_sum(depths: Sequence[int], weights: Sequence[int], reference: int,
+            compare: int = 0) -> int:
     """Sum of the weights of lit texels, both in footprint order."""
-    return sum(weight for depth, weight in zip(depths, weights) if depth >= reference)
+    return sum(weight for depth, weight in zip(depths, weights)
+               if texel_lit(depth, reference, compare))
 
 
 # Blend
@@ -383,6 +409,7 @@ class Footprint:
     fv: int
     weights: tuple[int, int, int, int]
     reference: int
+    compare: int
     banks: list[BankTexel]
     depths: list[int]
     lit_sum: int
@@ -415,8 +442,9 @@ def footprint(entry: CascadeConfig, cascade: int, fragment: Fragment,
     weights = bilinear_weights(fu, fv)
     reference = biased_reference(fragment.depth, entry.bias)
     depths = [texel(cascade, tx, ty) for tx, ty in footprint_texels(ox, oy)]
-    return Footprint(cascade, u, v, ox, oy, fu, fv, weights, reference,
-                     bank_texels(ox, oy), depths, lit_sum(depths, weights, reference))
+    return Footprint(cascade, u, v, ox, oy, fu, fv, weights, reference, entry.compare,
+                     bank_texels(ox, oy), depths,
+                     lit_sum(depths, weights, reference, entry.compare))
 
 
 def evaluate(config: Sequence[CascadeConfig], fragment: Fragment,

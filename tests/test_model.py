@@ -1,6 +1,7 @@
 """Directed tests of the reference model against the specification."""
 
 import itertools
+from dataclasses import replace
 
 import numpy as np
 import pytest
@@ -244,6 +245,79 @@ def test_texel_equal_to_reference_is_lit():
     assert ref.lit_sum([500, 499, 501, 0], (1, 2, 4, 8), 500) == 5
 
 
+def test_texel_equal_to_reference_is_lit_in_reverse():
+    assert ref.lit_sum([500, 499, 501, 0], (1, 2, 4, 8), 500, compare=1) == 11
+
+
+@pytest.mark.parametrize("depth, bias, compare, lit_weights", [
+    # Reference clamped to 0: every texel at or behind it, only a zero texel before it
+    (30, -64, 0, 15),
+    (30, -64, 1, 1),
+    (0, -32768, 1, 1),
+    # Reference clamped to 65535: only a full texel behind it, every texel before it
+    (65500, 100, 0, 8),
+    (65535, 32767, 0, 8),
+    (65500, 100, 1, 15),
+])
+def test_clamped_reference_in_both_directions(depth, bias, compare, lit_weights):
+    reference = ref.biased_reference(depth, bias)
+    assert reference in (0, 65535)
+    texels = [0, 1, 65534, 65535]
+    assert ref.lit_sum(texels, (1, 2, 4, 8), reference, compare) == lit_weights
+
+
+def one_cascade(**fields):
+    entry = CascadeConfig(x0=0, x1=FULL, y0=0, y1=FULL, scale_x=512, scale_y=512, **fields)
+    return [entry] + [CascadeConfig()] * (ref.CASCADES - 1)
+
+
+@pytest.mark.parametrize("compare, lit_texels, lit", [(0, 32768, 128), (1, 49152, 191)])
+def test_compare_end_to_end(compare, lit_texels, lit):
+    # Texels 100 to 400 at fu = fv = 128, and the texel of 300 equal to the reference
+    depths = {(10, 20): 100, (11, 20): 200, (10, 21): 300, (11, 21): 400}
+
+    def texel(cascade, tx, ty):
+        return depths[(tx, ty)]
+
+    config = one_cascade(bias=-5, compare=compare)
+    fragment = Fragment(x=11 * 256, y=21 * 256, depth=305, tag=0x21)
+    (footprint,) = ref.evaluate(config, fragment, texel).footprints
+    assert (footprint.reference, footprint.compare) == (300, compare)
+    assert footprint.lit_sum == lit_texels
+    assert ref.sample(config, fragment, texel) == 0x2100 | lit
+
+
+def test_directions_of_selected_and_next_cascade_differ():
+    # Cascade 0 covers the left half with a band, cascade 1 the whole space. A fragment
+    # in the band reads both, and each footprint takes its own cascade's direction.
+    band = 1 << 12
+    selected = CascadeConfig(x0=0, x1=1 << 19, y0=0, y1=FULL, band=band,
+                             recip=ref.band_reciprocal(band), scale_x=512, scale_y=512)
+    whole = CascadeConfig(x0=0, x1=FULL, y0=0, y1=FULL, scale_x=512, scale_y=512)
+
+    def texel(cascade, tx, ty):
+        return 1000 if cascade == 0 else 3000
+
+    fragment = Fragment(x=(1 << 19) - 1 - band // 2, y=1 << 18, depth=2000, tag=7)
+    results = {}
+    for first, second in itertools.product((0, 1), repeat=2):
+        config = [replace(selected, compare=first), replace(whole, compare=second),
+                  CascadeConfig(), CascadeConfig()]
+        sample = ref.evaluate(config, fragment, texel)
+        assert [footprint.cascade for footprint in sample.footprints] == [0, 1]
+        assert [footprint.compare for footprint in sample.footprints] == [first, second]
+        assert 0 < sample.weight < 255
+        lit_selected = 65536 if first else 0
+        lit_next = 0 if second else 65536
+        assert [footprint.lit_sum for footprint in sample.footprints] == [lit_selected, lit_next]
+        assert sample.lit == ref.blend(lit_selected, lit_next, sample.weight)
+        results[first, second] = sample.lit
+    assert results[0, 0] == 255 - results[1, 1]
+    assert results[1, 0] == 255
+    assert results[0, 1] == 0
+    assert len(set(results.values())) == 4
+
+
 # Words
 
 def test_fragment_word_layout():
@@ -297,12 +371,12 @@ def test_fill_beat_texel_order():
 
 # Configuration ring
 
-def test_ring_stream_layout():
+def test_ring_stream_layout_of_release_1_0():
     config = [CascadeConfig() for _ in range(ref.CASCADES)]
     config[2] = CascadeConfig(x0=0x12345, x1=0xFFFFF, y0=1, y1=0x80000, band=0x00ABC,
                               recip=0xBEEF, scale_x=0xFFF, scale_y=0x123,
                               offset_x=-2, offset_y=0x7FFFFF, bias=-32768)
-    pairs = ref.ring_stream(config, commit_data=0x5A)
+    pairs = ref.ring_stream(config, commit_data=0x5A, release="1.0")
     assert len(pairs) == 4 * 29 + 1
     assert pairs[-1] == (0x80, 0x5A)
     written = dict(pairs[:-1])
@@ -322,19 +396,82 @@ def test_ring_stream_layout():
         0xFF, 0xFF, 0x7F,
         0x00, 0x80,
     ]
+    decoded, commits = ref.decode_ring_stream(pairs, release="1.0")
+    assert decoded == config
+    assert commits == 1
+
+
+def test_ring_stream_layout():
+    config = [CascadeConfig() for _ in range(ref.CASCADES)]
+    config[1] = CascadeConfig(x0=0x12345, bias=-2, compare=1)
+    config[3] = CascadeConfig(y1=0x80000, compare=1)
+    pairs = ref.ring_stream(config, commit_data=0x33)
+    assert len(pairs) == 4 * 30 + 1
+    assert pairs[-1] == (0x80, 0x33)
+    written = dict(pairs[:-1])
+    assert sorted(written) == [32 * cascade + offset for cascade in range(4)
+                               for offset in range(30)]
+    assert [written[32 * cascade + 29] for cascade in range(4)] == [0, 1, 0, 1]
+    assert [written[32 + 27], written[32 + 28]] == [0xFE, 0xFF]
     decoded, commits = ref.decode_ring_stream(pairs)
     assert decoded == config
     assert commits == 1
 
 
 def test_ring_decode_ignores_spare_bits_and_addresses():
-    pairs = [(2, 0xFF), (18, 0xF1), (29, 0x55), (0x81, 0x77), (0xFF, 0x01), (28, 0xFF)]
+    pairs = [(2, 0xFF), (18, 0xF1), (29, 0x54), (0x81, 0x77), (0xFF, 0x01), (28, 0xFF),
+             (30, 0xFF), (31, 0xFF)]
     decoded, commits = ref.decode_ring_stream(pairs)
     assert decoded[0].x0 == 0xF0000
     assert decoded[0].scale_x == 0x100
     assert decoded[0].bias == -256
+    assert decoded[0].compare == 0
     assert decoded[1:] == [CascadeConfig()] * 3
     assert commits == 0
+
+
+@pytest.mark.parametrize("data, compare", [(0x01, 1), (0xA5, 1), (0xFE, 0), (0x80, 0)])
+def test_ring_decode_takes_bit_0_of_offset_29(data, compare):
+    pairs = [(32 * cascade + 29, data) for cascade in range(4)]
+    decoded, _ = ref.decode_ring_stream(pairs)
+    assert [entry.compare for entry in decoded] == [compare] * 4
+
+
+def test_release_1_0_ignores_offset_29():
+    pairs = [(32 * cascade + offset, 0xA5) for cascade in range(4) for offset in (29, 30, 31)]
+    pairs += [(64 + 27, 0x10)]
+    decoded, _ = ref.decode_ring_stream(pairs, release="1.0")
+    assert [entry.compare for entry in decoded] == [0] * 4
+    assert decoded[2].bias == 0x10
+    decoded, _ = ref.decode_ring_stream(pairs, release="1.1")
+    assert [entry.compare for entry in decoded] == [1] * 4
+
+
+def test_release_1_0_has_no_compare_field():
+    config = [CascadeConfig(compare=1)] + [CascadeConfig()] * 3
+    with pytest.raises(ValueError):
+        ref.ring_stream(config, release="1.0")
+    ref.ring_stream(config, release="1.1")
+    with pytest.raises(ValueError):
+        ref.ring_stream([CascadeConfig(compare=2)] * 4)
+    with pytest.raises(ValueError):
+        ref.register_map("1.2")
+
+
+def test_compare_defaults_to_release_1_0_arithmetic():
+    config = nested_config()
+    reverse = [replace(entry, compare=1) for entry in config]
+    center = 1 << 19
+    differ = 0
+    for step in range(200):
+        fragment = Fragment(x=center + 997 * step, y=center - 613 * step, depth=(step * 331) & 0xFFFF)
+        sample = ref.evaluate(config, fragment)
+        assert all(footprint.compare == 0 for footprint in sample.footprints)
+        lit_sum = [ref.lit_sum(footprint.depths, footprint.weights, footprint.reference)
+                   for footprint in sample.footprints]
+        assert [footprint.lit_sum for footprint in sample.footprints] == lit_sum
+        differ += ref.sample(reverse, fragment) != ref.sample(config, fragment)
+    assert differ > 150
 
 
 def test_ring_stream_rejects_wide_field():
