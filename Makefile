@@ -7,6 +7,7 @@ include tools/synthesis.mk
 include tools/simulation.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/eco.mk
 include eco/eco.mk
 include model/murphi/model.mk
 
