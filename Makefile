@@ -33,8 +33,21 @@ early:
 floorplan-check:
 	$(call floorplan_check,$(CHECKS_DIR)/floorplan_check.txt,$(LAYOUT_WORK)/shadow_sampler_placed.def)
 
+# Release 1.1's bench, coverage and mutants on the patched sources
+ECO_CONFIG := signoff/shadow_sampler_eco.toml
+
+.PHONY: eco-function eco-mutants
+
+eco-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_function
+
+# Hand mutants of the new logic, each of which some 1.1 run must catch
+eco-mutants: eco-src
+	python3 tests/eco_mutants.py
+
 # Every check of a landing, in order; the last line counts them.
-CI_STEPS := model-test function lanes sim-random synth floorplan place placed-checks equiv-placed early floorplan-check
+CI_STEPS := model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
+  placed-checks equiv-placed early floorplan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -53,14 +66,41 @@ layout:
 	$(MAKE) --no-print-directory synth
 	for stage in $(LAYOUT_STAGES); do $(MAKE) --no-print-directory $$stage || exit 1; done
 
-# The whole build, the hand-off views, the project's own checks and the sign-off command
+# Views and own checks of the release 1.1 ECO: its final database, chain report and
+# patched RTL in place of 1.0's
+ECO_FINAL := build/eco/layout/final
+ECO_CHECKS_VARS = VIEWS_DIR=build/eco/views VIEWS_DB=$(ECO_FINAL)/6_final.odb \
+  VIEWS_DEF=$(ECO_FINAL)/6_final.def VIEWS_GDS=$(ECO_FINAL)/6_final.gds \
+  CHECKS_DIR=build/eco/checks CHECKS_DEF=$(ECO_FINAL)/6_final.def CHECKS_NETLIST=$(ECO_FINAL)/6_final.v \
+  SCAN_CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.txt RTL_FILES="$(ECO_SIM_RTL)"
+
+.PHONY: eco-views eco-own-checks signoff-eco
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_CHECKS_VARS)
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS_VARS)
+
+# The whole build of release 1.0 and of the 1.1 ECO on it, the hand-off views of both,
+# the project's own checks and the sign-off command on both configurations
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory eco-all
+	$(MAKE) --no-print-directory eco-views
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# The ECO's own checks and sign-off, once 1.0 and the ECO are built
+signoff-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/shadow_sampler_eco || status=1; \
 	exit $$status
 
 # Floorplan picture for the README, from the final DEF unless told otherwise. The run

@@ -113,3 +113,108 @@ in this project's own work, by the protocol models and the tests.
      - serious
      - The core looks at the request only once its synchronizer has refilled, and acknowledges a request high at that look without a copy.
      - protocol model ``commit``; bench run ``test=core_reset``
+
+Release 1.1
+===========
+
+The plan of the release 1.1 ECO (*Release 1.1 ECO plan*) was reviewed before the
+change was made, by a reader with no part in it who had the requirements, the
+specification with the release 1.1 text and the plan. The cases worked were a commit
+that flips the direction in mid-traffic, ring and core resets during a commit, the new
+bits' crossing, the reset value, scan of the new flops and the names that the ECO must
+match. Findings E1 to E17 held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A ``compare`` field added to the packed footprint renumbers the 708 FP flops of both lanes, which the ECO then replaces and the frozen check fails.
+     - serious
+     - No packed struct or vector is widened. Every new bit has a register and port of its own, named with ``compare``.
+     - cone script of the ECO stage, which stops unless it finds exactly the 36 new registers and the 16 changed ``lit`` registers; sign-off ``frozen`` on the ECO configuration
+   * - E2
+     - Copying the whole fan-in cone of each ``lit`` register copies the crossbar's texel selects too, about 1,250 cells placed and routed again in the crossbar.
+     - moderate
+     - Registers are compared by function over same-named leaves, and a cone is cut where a net of the 1.0 block already gives the same function.
+     - ECO record (cone sizes before the layout); sign-off ``equiv``, ``frozen`` and ``goals`` on the ECO configuration
+   * - E3
+     - The plan derives no setup margin, and a setup repair over the whole block resized 13,517 cells in the first 1.0 timing ECO.
+     - moderate
+     - Setup is repaired with a margin of 0 and on new cells only, hold with the timing ECO's 2 ps on failing ends only. Every start cell is held in place.
+     - ECO record (setup and hold before and after, cells resized and moved)
+   * - E4
+     - A new staging bit named outside the constraint patterns is timed as a synchronous crossing, and the exceptions check still passes on the 816 old pins.
+     - moderate
+     - The bits are ``u_ring_node.staging_compare`` and ``u_commit.pending_compare``. The ECO stage counts 820 pins on each pattern and fails otherwise, and the ECO configuration lists the crossing.
+     - pin count in the ECO stage; sign-off ``crossings``, ``exceptions`` and ``constrained`` on the ECO configuration
+   * - E5
+     - A direction applied at ``load`` instead of ``apply`` passes, because the bench accepts either configuration for fragments taken inside the commit's gap.
+     - moderate
+     - The interface states that fragments taken before ``frag_ready`` falls use the old configuration, and the 1.1 bench checks it per lane at every commit.
+     - ``+test=commit +then=flip``; fault ``eco_active_at_load``
+   * - E6
+     - A staging bit that is reset from the undelayed enable, or not at all, passes, because the master rewrites every register after a ring reset.
+     - moderate
+     - The bit is reset with the rest of staging. The bench commits without writing offset 29 after a ring reset, and a commit cut by a ring reset carries a reversed cascade.
+     - ``+test=ring_reset +then=compare_reset``; faults ``eco_reset_undelayed`` and ``eco_staging_without_reset``
+   * - E7
+     - After a core reset the direction cannot be seen at the ports.
+     - minor
+     - None in the design. The bench checks ``lit = 255`` after the core reset and that a recommit without offset 29 takes the direction that staging kept.
+     - ``+test=ring_reset +then=compare_reset``
+   * - E8
+     - The 1.0 junk byte ``0xA5`` at offset 29 sets ``compare`` under 1.1 and cannot show that bits 7:1 are ignored.
+     - moderate
+     - The 1.1 cases write ``0xFE`` with the configuration's bit 0. 1.0's cases are unchanged.
+     - ``+test=directed +then=direction``, ``+test=random``
+   * - E9
+     - The bench already has the twelve runs that sign-off allows, and the plan does not say where the 1.1 vectors live or which design description the ECO configuration names.
+     - moderate
+     - New tests follow a 1.0 test in the same run (``+then``). The 1.1 vectors are in ``tests/cases_1_1``, and ``eco/design.json`` names the patched copies. The ECO configuration repeats 1.0's entries.
+     - sign-off ``design`` and ``bench`` on both configurations
+   * - E10
+     - The mutant draw mostly repeats 1.0's and may never reach the new logic.
+     - moderate
+     - Seven fault patches on the RTL patch, and seventeen hand mutants of the new lines.
+     - sign-off ``faults`` on the ECO configuration; ``tests/eco_mutants.py``
+   * - E11
+     - A decode without ``address[7]`` stores writes to ``0x9D`` and above.
+     - minor
+     - The bit is decoded under the register write. The bench writes ``0x9D``, ``0xBD``, ``0xDD`` and ``0xFD`` with the opposite bit.
+     - ``+test=directed +then=direction``; fault ``eco_decode_without_address7``
+   * - E12
+     - Clamped references tell ``<=`` from ``<`` only where a texel equals 0 or 65,535, which hashed texels seldom give.
+     - minor
+     - The clamp cases aim footprints at such texels, and the generator requires 24 deciding results per reference and direction.
+     - ``+test=backpressure +then=clamp``; fault ``eco_equality_lost``
+   * - E13
+     - A new flop first in a chain or on a link across clock leaves can miss hold, and the plan gives new stage bits no place.
+     - minor
+     - New flops go between two chain flops, preferably of their own leaf, never first or last. Cells are placed at the mean of their connected pins.
+     - scan shift run on the ECO netlist; sign-off ``slack`` (hold in both modes) on the ECO configuration
+   * - E14
+     - The plan does not say where the new chain lengths are written or what reads them.
+     - minor
+     - The ECO writes its own chain report, which the scan shift run reads, and the integration notes give the new lengths.
+     - scan shift run on the ECO netlist with the ECO's report
+   * - E15
+     - Goals from the cones alone leave out repair buffers and nets that the router moves.
+     - minor
+     - The bounds add an allowance for each, stated with the derivation in the ECO record.
+     - sign-off ``goals`` on the ECO configuration
+   * - E16
+     - The specification says 29 bytes of fields per cascade, which is 30 in 1.1.
+     - minor
+     - Corrected.
+     - none (document)
+   * - E17
+     - ``eco`` already names the 1.0 timing ECO.
+     - minor
+     - The functional ECO is ``make eco-all`` with stages ``eco-synth``, ``eco-layout`` and ``eco-final``, and its record is *ECO 1.1*.
+     - ``make signoff`` from a clean checkout builds both
