@@ -13,6 +13,7 @@ ECO_LOGS = $(ECO_WORK)/logs/asap7/shadow_sampler/base
 # The released block that the ECO starts from
 ECO_BASE_NETLIST ?= build/synth/$(DESIGN_TOP).v
 ECO_BASE_RESULTS ?= $(LAYOUT_ROOT)/build/layout/results/asap7/shadow_sampler/base
+ECO_BASE_LAYOUT_NETLIST ?= $(ECO_BASE_RESULTS)/6_final.v
 
 # Registers that the patch is meant to change
 ECO_EXPECT := '*compare*' 'u_back.g_lane[*].u_filter.lit[*]'
@@ -22,7 +23,7 @@ ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 # The release's layout flow already has a target eco, its timing ECO, so the whole
 # functional ECO goes by eco-all.
-.PHONY: eco-all eco-synth eco-cones eco-layout eco-edit eco-route eco-final
+.PHONY: eco-all eco-synth eco-cones eco-layout eco-edit eco-route eco-final eco-except
 
 eco-all:
 	$(MAKE) --no-print-directory eco-src
@@ -43,7 +44,8 @@ eco-cones:
 	@test -f $(ECO_NETLIST) || { echo "eco-cones: no netlist $(ECO_NETLIST) (make eco-synth)"; exit 1; }
 	mkdir -p $(ECO_WORK)
 	python3 scripts/eco_cones.py --old $(ECO_BASE_NETLIST) --new $(ECO_NETLIST) --lef $(ECO_LEFS) \
-	  --liberty $(ASAP7_CELL_LIBS) $(addprefix --expect ,$(ECO_EXPECT)) --tcl $(ECO_CONES) \
+	  --liberty $(ASAP7_CELL_LIBS) $(addprefix --expect ,$(ECO_EXPECT)) --layout $(ECO_BASE_LAYOUT_NETLIST) \
+	  --tcl $(ECO_CONES) \
 	  --report $(ECO_WORK)/eco_cones.txt
 
 # The setup repair of laypnr moves cells along late paths unless told not to, and the ECO
@@ -86,7 +88,7 @@ eco-route:
 	@test -f $(ECO_RESULTS)/5_route.odb || { echo "eco-route: the session did not finish"; exit 1; }
 
 # Final stage of the ECO variant: fill, reports, DEF, netlist and GDS, then the reserved
-# tracks on the final DEF
+# tracks on the final DEF and the frozen table's except list against the run
 eco-final:
 	$(ECO_FLOW) do-finish
 	$(ECO_FLOW) do-gds
@@ -94,3 +96,13 @@ eco-final:
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb \
 	  $(ECO_RESULTS)/6_final.v $(ECO_WORK)/final/
 	$(call m7_tracks,$(ECO_WORK)/checks/m7_tracks.txt,$(ECO_WORK)/final/6_final.def,)
+	python3 scripts/eco_except.py --check $(ECO_EXCEPT_LISTS)
+
+# The except list names the run's new registers and swept gates. eco-except writes it into
+# the sign-off configuration, between its two marker comments.
+ECO_TOML ?= signoff/shadow_sampler_eco.toml
+ECO_EXCEPT_LISTS = --toml $(ECO_TOML) --registers $(ECO_REPORTS)/eco_registers_added.txt \
+  --swept $(ECO_REPORTS)/eco_cells_swept.txt
+
+eco-except:
+	python3 scripts/eco_except.py $(ECO_EXCEPT_LISTS)
