@@ -16,12 +16,28 @@ proc eco_timing {label spef} {
     dict set figures setup_$corner [worst_slack -max -corner $corner]
     dict set figures hold_$corner [worst_slack -min -corner $corner]
   }
+  # Worst setup at the lit registers, whose cones the patch changes
+  set lit [get_pins u_back.g_lane*.u_filter.lit*/D]
+  foreach corner {slow fast} {
+    set worst ""
+    foreach end [find_timing_paths -to $lit -path_delay max -corner $corner -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      utl::error FLW 1005 "No timed path ends at the lit registers at the $corner corner."
+    }
+    dict set figures lit_$corner $worst
+  }
   dict set figures tns_setup [total_negative_slack -max]
   dict set figures tns_hold [total_negative_slack -min]
   utl::info FLW 1000 [format "ECO timing %s: setup %.2f ps slow, %.2f ps fast; hold %.2f ps slow,\
-    %.2f ps fast; TNS setup %.2f, hold %.2f" $label [dict get $figures setup_slow] \
-    [dict get $figures setup_fast] [dict get $figures hold_slow] [dict get $figures hold_fast] \
-    [dict get $figures tns_setup] [dict get $figures tns_hold]]
+    %.2f ps fast; TNS setup %.2f, hold %.2f; lit setup %.2f ps slow, %.2f ps fast" $label \
+    [dict get $figures setup_slow] [dict get $figures setup_fast] [dict get $figures hold_slow] \
+    [dict get $figures hold_fast] [dict get $figures tns_setup] [dict get $figures tns_hold] \
+    [dict get $figures lit_slow] [dict get $figures lit_fast]]
   return $figures
 }
 
@@ -362,6 +378,13 @@ proc eco_start_faults {block start swept} {
 }
 
 # Lists, one name a line
+proc eco_read_list {file} {
+  set handle [open $file]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  return [lsearch -all -inline -not -exact $names ""]
+}
+
 proc eco_write_list {file names} {
   set handle [open $file w]
   foreach name [lsort $names] {

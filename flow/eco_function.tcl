@@ -405,12 +405,13 @@ foreach entry $new_flops {
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
 }
 
-# Scan links: each new flop goes into the link of a chain of its own clock that costs the
-# least wire. A link between two flops on its own clock leaf is worth 20 um of wire, because
-# a link across leaves may need a hold buffer. A new flop never ends a chain, so one that
-# captures from the other domain never does either.
-set leaf_bonus 20000
+# Scan links: each new flop goes between two flops of a chain of its own clock, never first
+# or last, so that no new flop meets a scan port and one that captures from the other domain
+# never ends a chain. A link between two flops on the leaf that the new flop joins is taken
+# whenever one exists, because a link across leaves loses about 15 ps of hold and may need a
+# buffer. Among equals the least extra wire wins.
 set chains [eco_scan_chains $block]
+set across 0
 foreach entry [lsort -index 0 [lmap entry $new_flops {list [[lindex $entry 0] getName] [lindex $entry 0]}]] {
   lassign $entry name inst
   set here [eco_center $inst]
@@ -422,19 +423,19 @@ foreach entry [lsort -index 0 [lmap entry $new_flops {list [[lindex $entry 0] ge
     if {$clock ne $domain} {
       continue
     }
-    set previous_point [lrange [[$block findBTerm "scan_in\[$index\]"] getFirstPinLocation] 1 2]
-    set previous_leaf ""
-    for {set link 0} {$link < [llength $order]} {incr link} {
+    set previous_point [eco_center [lindex $order 0]]
+    set previous_leaf [[[[lindex $order 0] findITerm CLK] getNet] getName]
+    for {set link 1} {$link < [llength $order]} {incr link} {
       set next [lindex $order $link]
       set next_point [eco_center $next]
       set next_leaf [[[$next findITerm CLK] getNet] getName]
       set detour [expr {[eco_distance $previous_point $here] + [eco_distance $here $next_point] \
         - [eco_distance $previous_point $next_point]}]
       set shared [expr {$previous_leaf eq $leaf && $next_leaf eq $leaf}]
-      set cost [expr {$detour - ($shared ? $leaf_bonus : 0)}]
-      if {$best eq "" || $cost < [lindex $best_cost 0]} {
+      if {$best eq "" || $shared > [lindex $best_cost 0] ||
+          ($shared == [lindex $best_cost 0] && $detour < [lindex $best_cost 1])} {
         set best [list $index $link]
-        set best_cost [list $cost $shared $detour]
+        set best_cost [list $shared $detour]
       }
       set previous_point $next_point
       set previous_leaf $next_leaf
@@ -453,18 +454,35 @@ foreach entry [lsort -index 0 [lmap entry $new_flops {list [[lindex $entry 0] ge
   [$next findITerm SI] connect [[$inst findITerm QN] getNet]
   set order [linsert $order $link $inst]
   lset chains $chain_at [list $index $clock $order]
+  if {![lindex $best_cost 0]} {
+    incr across
+  }
   utl::info FLW 1023 "$name: chain $index before [$next getName],\
-    [expr {[lindex $best_cost 1] ? "on its own leaf" : "across leaves"}], [expr {[lindex $best_cost 2] / 1000.0}] um more wire."
+    [expr {[lindex $best_cost 0] ? "on its own leaf" : "across leaves"}], [expr {[lindex $best_cost 1] / 1000.0}] um more wire."
 }
 set chained [eco_write_chains $block $::env(REPORTS_DIR)/scan_chains.txt]
-utl::info FLW 1024 "Chains hold $chained scan flops."
+utl::info FLW 1024 "Chains hold $chained scan flops; [expr {[llength $new_flops] - $across}] new flops sit\
+  between two flops of their own leaf, $across next to another leaf."
+eco_write_list $::env(REPORTS_DIR)/eco_registers_added.txt [lmap entry $new_flops {[lindex $entry 0] getName}]
+
+# The constraints name registers by pattern, so they are read again now that the new ones
+# are clocked.
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+
+# The crossing's exceptions reach the new staging bits only through these two patterns, so
+# each must match the 816 pins of the release and the 4 of the compare bits.
+set crossing_pins 820
+foreach pattern {u_ring_node.staging*/CLK u_commit.pending*/D} {
+  set count [llength [get_pins $pattern]]
+  if {$count != $crossing_pins} {
+    utl::error FLW 1028 "get_pins $pattern matches $count pins, not $crossing_pins."
+  }
+  utl::info FLW 1029 "get_pins $pattern matches $count pins."
+}
 
 # Slew, load, fanout and setup of the new cells
-# The constraints name registers by pattern, so they are read again now that the new ones
-# are clocked. The patched netlist leaves the buffering of high fanout to layout, as
-# synthesis did for the release, and the cones now load the registers that they read on
-# top of their old loads.
-read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+# The patched netlist leaves the buffering of high fanout to layout, as synthesis did for
+# the release, and the cones now load the nets that they read on top of their old loads.
 eco_hold_start_cells $block $cells_before 1
 estimate_parasitics -placement
 repair_design

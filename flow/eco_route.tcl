@@ -99,6 +99,64 @@ if {[llength $faults] > 0} {
   utl::error FLW 1034 "[llength $faults] start cells changed beyond the sweep."
 }
 
+# New scan links: no new flop at a chain's end, and the hold at the fast corner of every link
+# that joins two clock leaves
+set new_flops [dict create]
+foreach name [eco_read_list $::env(REPORTS_DIR)/eco_registers_added.txt] {
+  dict set new_flops $name 1
+}
+set links {}
+foreach chain [eco_scan_chains $block] {
+  lassign $chain index clock order
+  foreach end [list [lindex $order 0] [lindex $order end]] {
+    if {[dict exists $new_flops [$end getName]]} {
+      utl::error FLW 1035 "New flop [$end getName] is at an end of chain $index."
+    }
+  }
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set from [lindex $order [expr {$position - 1}]]
+    set to [lindex $order $position]
+    if {[dict exists $new_flops [$from getName]] || [dict exists $new_flops [$to getName]]} {
+      lappend links [list $index $from $to]
+    }
+  }
+}
+set handle [open $::env(REPORTS_DIR)/eco_scan_links.txt w]
+set across 0
+set across_hold ""
+set worst_hold ""
+foreach link $links {
+  lassign $link index from to
+  set from_leaf [[[$from findITerm CLK] getNet] getName]
+  set to_leaf [[[$to findITerm CLK] getNet] getName]
+  set hold ""
+  foreach end [find_timing_paths -to [get_pins "[$to getName]/SI"] -path_delay min -corner fast] {
+    set hold [get_property $end slack]
+  }
+  if {$hold eq ""} {
+    utl::error FLW 1036 "No hold path ends at [$to getName]/SI."
+  }
+  if {$worst_hold eq "" || $hold < $worst_hold} {
+    set worst_hold $hold
+  }
+  set shared [expr {$from_leaf eq $to_leaf}]
+  if {!$shared} {
+    incr across
+    if {$across_hold eq "" || $hold < $across_hold} {
+      set across_hold $hold
+    }
+  }
+  puts $handle [format "chain %2d %-60s -> %-60s %-6s hold fast %7.2f ps" $index [$from getName] \
+    [$to getName] [expr {$shared ? "leaf" : "across"}] $hold]
+}
+close $handle
+set scan_links [format "new scan links %d, worst hold at the fast corner %.2f ps; across leaves %d" \
+  [llength $links] $worst_hold $across]
+if {$across > 0} {
+  append scan_links [format ", worst hold of those %.2f ps" $across_hold]
+}
+utl::info FLW 1037 $scan_links
+
 # Chains, supplies, placement and the routed database
 eco_write_chains $block $::env(REPORTS_DIR)/scan_chains.txt
 global_connect
@@ -154,10 +212,11 @@ puts $figures "cells removed [llength $removed], of them gates swept\
 puts $figures "cells moved [llength $moved], resized [llength $resized]"
 puts $figures "cells changed by the repair [llength $repaired]"
 puts $figures "nets rerouted [llength $rerouted]"
+puts $figures $scan_links
 foreach {label values} $timing {
-  puts $figures [format "%-8s setup slow %8.2f fast %8.2f  hold slow %8.2f fast %8.2f ps" $label \
-    [dict get $values setup_slow] [dict get $values setup_fast] [dict get $values hold_slow] \
-    [dict get $values hold_fast]]
+  puts $figures [format "%-8s setup slow %8.2f fast %8.2f  hold slow %8.2f fast %8.2f  lit setup slow %8.2f fast %8.2f ps" \
+    $label [dict get $values setup_slow] [dict get $values setup_fast] [dict get $values hold_slow] \
+    [dict get $values hold_fast] [dict get $values lit_slow] [dict get $values lit_fast]]
 }
 close $figures
 puts [eco_read $::env(REPORTS_DIR)/eco_figures.txt]

@@ -414,6 +414,23 @@ class Simulation:
         return self.memo[net]
 
 
+class Exhaustive(Simulation):
+    """Every assignment of the given leaves, for cones of a few leaves."""
+
+    def __init__(self, netlist, functions, leaves, compiled):
+        super().__init__(netlist, functions, 1 << len(leaves))
+        self.compiled = compiled
+        self.values = {}
+        width = 1 << len(leaves)
+        for index, key in enumerate(sorted(leaves)):
+            period = 1 << (index + 1)
+            block = ((1 << (period >> 1)) - 1) << (period >> 1)
+            self.values[key] = block * (((1 << width) - 1) // ((1 << period) - 1))
+
+    def leaf_value(self, key):
+        return self.values[key]
+
+
 def clock_source(netlist, instance):
     net = netlist.pins[instance].get("CLK")
     while net is not None and net in netlist.driver:
@@ -427,7 +444,7 @@ def clock_source(netlist, instance):
     return ("none",)
 
 
-def cone(netlist, net):
+def cone(netlist, net, cut=None):
     cells = set()
     stack = [net]
     seen = set()
@@ -436,6 +453,8 @@ def cone(netlist, net):
         if current in seen or current.startswith("1'b") or current not in netlist.driver:
             continue
         seen.add(current)
+        if cut is not None and cut(current):
+            continue
         instance, pin = netlist.driver[current]
         if instance is None or netlist.is_boundary(instance):
             continue
@@ -444,6 +463,31 @@ def cone(netlist, net):
             if netlist.direction(instance, name) != "OUTPUT":
                 stack.append(value)
     return cells
+
+
+def support(netlist, signatures, net, memo):
+    """Leaves that a net's cone reads, as signature keys."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        leaf = signatures.leaf(current)
+        if leaf is not None:
+            memo[current] = frozenset() if leaf[0] == "const" else frozenset([leaf])
+            stack.pop()
+            continue
+        instance, pin = netlist.driver[current]
+        inputs = [value for name, value in netlist.pins[instance].items()
+                  if netlist.direction(instance, name) != "OUTPUT"]
+        missing = [value for value in inputs if value not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        memo[current] = frozenset().union(*(memo[value] for value in inputs))
+        stack.pop()
+    return memo[net]
 
 
 # Tcl output
@@ -465,8 +509,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files, for the functions")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns of the functional comparison")
+    parser.add_argument("--exhaustive", type=int, default=20,
+                        help="most leaves of a net that the cones may reuse, all of whose assignments are compared")
     parser.add_argument("--expect", action="append", default=[],
                         help="register names (base names, * as wildcard) that the patch may change")
+    parser.add_argument("--layout", required=True, help="netlist of the routed release, whose nets the cones may read")
     parser.add_argument("--tcl", required=True, help="edit for the layout")
     parser.add_argument("--report", required=True, help="list of changed registers and cone sizes")
     args = parser.parse_args()
@@ -542,11 +589,74 @@ def main():
                   if not any(expect.match(name) for expect in expectations)]
     changed_set = set(added) | set(changed)
 
-    # Cones in the new netlist
+    # Cut points: nets of the routed release that the new cones read instead of copying
+    # their logic. A candidate is found by its random-pattern value in the release's
+    # synthesis netlist, and its gate must still be in the routed block under the same name
+    # and function. It is reused only if the net on that gate's pin in the routed block has
+    # the same leaves as the new net and agrees with it on every assignment of them. Random
+    # patterns alone matched decodes and compares that differ in a few rare assignments, and
+    # the release's repair has flipped the polarity of some gates' outputs, so a net of more
+    # leaves than can be enumerated is copied. Complements and constants are not matched.
+    layout = Netlist(args.layout, masters)
+    layout_cells = layout.cells
+    layout_signatures = Signatures(layout)
+    layout_support = {}
+    candidates = defaultdict(list)
+    for net, (instance, pin) in old.driver.items():
+        if instance is None or old.is_boundary(instance):
+            continue
+        master = old.cells[instance]
+        if instance not in layout_cells or function(layout_cells[instance]) != function(master):
+            continue
+        value = old_simulation.of(net, old_signatures)
+        if value in (0, old_simulation.mask):
+            continue
+        candidates[value].append((transparent(master), instance, pin, net))
+    layout_simulation = Simulation(layout, functions, args.patterns)
+    new_support = {}
+    reused = {}
+
+    def reusable(net):
+        if net in reused:
+            return reused[net] is not None
+        reused[net] = None
+        driver = new.driver.get(net)
+        if driver is None or driver[0] is None or new.is_boundary(driver[0]):
+            return False
+        value = new_simulation.of(net, new_signatures)
+        if value not in candidates:
+            return False
+        leaves = support(new, new_signatures, net, new_support)
+        if len(leaves) > args.exhaustive:
+            return False
+        new_value = None
+        for _, instance, pin, old_net in sorted(candidates[value]):
+            layout_net = layout.pins[instance].get(pin)
+            if layout_net is None or support(layout, layout_signatures, layout_net, layout_support) != leaves:
+                continue
+            if new_value is None:
+                new_value = Exhaustive(new, functions, leaves, new_simulation.compiled).of(net, new_signatures)
+            if Exhaustive(layout, functions, leaves, layout_simulation.compiled).of(
+                    layout_net, layout_signatures) == new_value:
+                reused[net] = (instance, pin, old_net)
+                return True
+        return False
+
+    # Cones in the new netlist, cut at the first reusable net on every path from the register
     cones = {}
     for name in sorted(changed_set):
-        cones[name] = cone(new, new.pins[new_registers[name]]["D"])
+        cones[name] = cone(new, new.pins[new_registers[name]]["D"], reusable)
     union = set().union(*cones.values()) if cones else set()
+    cut_nets = {net: value for net, value in reused.items() if value is not None}
+    read_nets = set()
+    for instance in union:
+        for pin, net in new.pins[instance].items():
+            if new.direction(instance, pin) != "OUTPUT":
+                read_nets.add(net)
+    for name in sorted(changed_set):
+        read_nets.add(new.pins[new_registers[name]]["D"])
+    cut_nets = {net: value for net, value in cut_nets.items() if net in read_nets}
+    kept_nets = {old_net for _, _, old_net in cut_nets.values()}
 
     # Gates of the release that only the changed registers read, which the layout sweeps
     old_union = set()
@@ -560,7 +670,8 @@ def main():
             for pin, net in old.pins[instance].items():
                 if old.direction(instance, pin) != "OUTPUT":
                     continue
-                if any(load not in changed_d and load[0] not in swept for load in old.loads[net]):
+                if net in kept_nets or any(load not in changed_d and load[0] not in swept
+                                           for load in old.loads[net]):
                     keep.add(instance)
                     break
         if not keep:
@@ -601,6 +712,9 @@ def main():
             net_names[net] = unique("eco_" + sanitize(net))
 
     def reference(net):
+        if net in cut_nets:
+            instance, pin, _ = cut_nets[net]
+            return f"pin {tcl_word(instance)} {tcl_word(pin)}"
         if net in net_names:
             return "net " + tcl_word(net_names[net])
         if net.startswith("1'b"):
@@ -683,7 +797,8 @@ def main():
               f"registers removed: {len(removed)}",
               f"cone cells: {len(union)} in the union, {sum(cone_cells(name) for name in cones)} summed over registers",
               f"cone nets: {len(net_names)}",
-              f"nets of the release that the cones read: {len(leaves)}",
+              f"nets of the release that the cones read: {len(leaves)}, of them {len(cut_nets)} cut points"
+              f" inside the release's logic",
               f"gates of the release that only the changed registers read: {len(swept)},"
               f" reading {len(swept_inputs)} other nets",
               "cone cells by function: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())),
