@@ -42,20 +42,30 @@ ECO steps
    copy under ``build/eco/src`` and leaves ``rtl/`` and ``tb/`` as they are, so the 1.0
    database is still built from the committed files.
 2. The patched copy is synthesized with 1.0's script and settings.
-3. The two synthesized netlists are compared register by register. Each new register
-   and each register whose next-state cone differs has its whole fan-in cone copied
-   into the routed 1.0 database as new cells. Cone leaves are joined to the nets of the
-   same-named registers, ports and macros. Gates of the old cones that no longer drive
-   anything are removed.
-4. New cells are placed in free sites near their loads while every unchanged cell is
-   held in place. Only the filler cells that stand in the way are removed.
-5. New flops become scan flops and are inserted into existing chains of their own
-   clock, never at a chain's end. The chain lengths are written again.
+3. The two synthesized netlists are compared register by register, by function over
+   same-named register, port and macro leaves, because synthesis renumbers every gate
+   and rebuilds cones that did not change. The comparison must find exactly the 36 new
+   registers and the 16 ``lit`` registers, or the stage stops. The fan-in cone of each
+   is copied into the routed 1.0 database as new cells, up to the first net that the
+   routed 1.0 block already computes. Such a net is reused only when its 1.0 gate is
+   still in the routed netlist under its name and agrees with the new net on every
+   combination of its leaves. Gates of the old cones that no longer drive anything are
+   removed.
+4. New cells are placed at the mean of their connected pins and legalized in free
+   sites while every unchanged cell is held in place. Only the filler cells that stand
+   in the way are removed.
+5. New flops become scan flops and are inserted between two flops of their own clock
+   and, where there is one, of their own clock leaf, never first or last in a chain.
+   The chain lengths are written again.
 6. Each new flop's clock pin is joined to a nearby leaf of the tree below its own
-   clock gate or clock root.
-7. Setup and hold are repaired only at ends below the margins of the timing ECO
-   (*Shadow sampler specification*, Clock trees). The changed nets are routed again
-   with every reserved M7 track kept empty, and the block is filled and streamed out.
+   clock gate or clock root, and its scan enable to a leaf of the ``scan_en`` tree.
+7. Slew, capacitance and fanout are repaired on the new nets. Setup is repaired with a
+   margin of 0 and hold with the timing ECO's 2 ps
+   (*Shadow sampler specification*, Clock trees), both only at failing ends and only on
+   new cells, so that no start cell is moved or resized. The stage checks that the
+   crossing constraints still match 820 staging and pending pins. The changed nets are
+   routed again with every reserved M7 track kept empty, and the block is filled and
+   streamed out.
 
 Sign-off
 --------
@@ -65,4 +75,7 @@ and adds a frozen table on the 1.0 layout: ports, pins, pin order, outline, plac
 and clock tree are kept, except for the cells that the ECO adds or removes, and the
 power grid's M8 and M9 with their vias are unchanged. The equivalence and RTL checks
 judge the ECO layout against the resynthesized patched netlist and the patched RTL.
-Goals bound the cells added, removed and moved and the nets routed again.
+Goals bound the cells added, removed and moved and the nets routed again. The frozen
+table's exceptions are written from the ECO's own lists of new registers and removed
+gates (``scripts/eco_except.py``), and the ECO stage fails when the committed list
+differs from the run. The record of the ECO is *ECO 1.1* in ``runs/``.

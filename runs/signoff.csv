@@ -15,3 +15,19 @@ shadow_sampler,setup_slack_ns,0.049379
 shadow_sampler,synth_cells,43138
 shadow_sampler,timed_endpoints,43592
 shadow_sampler,wire_length_um,384268
+shadow_sampler_eco,bench_fragments_per_lane_cycle,0.922
+shadow_sampler_eco,bench_latency_cycles,14
+shadow_sampler_eco,bench_peak_fragments_per_lane_cycle,1
+shadow_sampler_eco,cell_area_um2,8214.07
+shadow_sampler_eco,core_area_um2,26300.9
+shadow_sampler_eco,die_area_um2,27733.4
+shadow_sampler_eco,excepted_endpoints,3304
+shadow_sampler_eco,exceptions,18
+shadow_sampler_eco,hold_slack_ns,0.003774
+shadow_sampler_eco,max_delays_ns,1
+shadow_sampler_eco,period_ns,1
+shadow_sampler_eco,power_mw,67.602
+shadow_sampler_eco,setup_slack_ns,0.013197
+shadow_sampler_eco,synth_cells,43645
+shadow_sampler_eco,timed_endpoints,43736
+shadow_sampler_eco,wire_length_um,388361

@@ -161,3 +161,57 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2200
+
+# Faults of the new logic. Each patch changes one added line of eco/rtl.patch, and the
+# bench of the patched sources must fail.
+
+# <= becomes <, so a texel equal to the reference stays unlit in direction 1.
+# Fails 8 of 12 runs, the clamp and equality cases among them.
+[[fault]]
+patch = "tests/faults/eco_equality_lost.patch"
+build = "make eco-src"
+fails = "bench"
+
+# Direction 1 compares with >= like direction 0. Fails 9 of 12 runs.
+[[fault]]
+patch = "tests/faults/eco_reverse_ignored.patch"
+build = "make eco-src"
+fails = "bench"
+
+# The next footprint takes the selected cascade's direction. Fails 9 of 12 runs,
+# the mixed case among them.
+[[fault]]
+patch = "tests/faults/eco_next_from_selected.patch"
+build = "make eco-src"
+fails = "bench"
+
+# Offset 29 decoded without address bit 7, so writes to 0x9D, 0xBD, 0xDD and 0xFD set
+# compare. Fails the directed run only, through the pairs that its direction case
+# writes above 0x80.
+[[fault]]
+patch = "tests/faults/eco_decode_without_address7.patch"
+build = "make eco-src"
+fails = "bench"
+
+# active_compare loaded at the copy instead of at apply, so fragments taken before
+# frag_ready falls compare in the new direction. Fails the commit, core_reset,
+# ring_reset, both_resets and random runs.
+[[fault]]
+patch = "tests/faults/eco_active_at_load.patch"
+build = "make eco-src"
+fails = "bench"
+
+# staging_compare also cleared by the undelayed ring enable, two ring edges before the
+# rest of staging, so a commit cut by a ring reset is copied with compare 0 and the
+# other new fields. Fails the ring_reset run only.
+[[fault]]
+patch = "tests/faults/eco_reset_undelayed.patch"
+build = "make eco-src"
+fails = "bench"
+
+# staging_compare without reset, so a direction of 1 outlives a ring reset. Fails the
+# ring_reset run only, in its compare_reset part.
+[[fault]]
+patch = "tests/faults/eco_staging_without_reset.patch"
+build = "make eco-src"
+fails = "bench"
