@@ -326,6 +326,72 @@ drop up to those pins, so if a cell inside the block is to stay within the same 
 the top may lose at most 1.19% (8.3 mV) to the ``VSS`` pins and 1.23% (8.6 mV) to the
 ``VDD`` pins of each copy.
 
+Release 1.1
+===========
+
+Release 1.1 is the same block with a compare direction per cascade, made as an ECO on
+the routed 1.0 database (*ECO 1.1* in ``runs/``). Its sign-off kept the ports, pins,
+pin order, outline, placement, clock tree and the M8 and M9 grid of 1.0 unchanged, so a
+top level built around 1.0 takes 1.1 by exchanging the views, with no change to the
+placement of the copies or to the top's wiring. ``make eco-views`` writes them into
+``build/eco/views/``, with the same files as above.
+
+Register
+--------
+
+Offset 29 of each cascade holds ``compare`` in bit 0 (*Shadow sampler interface*,
+Configuration registers). Its reset value 0 gives 1.0's compare, so a master that never
+writes it sees no change. A master that writes every register, as after a ring reset,
+must now give offset 29 the direction it wants, where 1.0 ignored the byte.
+
+Chains
+------
+
+The 36 new flops joined existing chains of their own clock, so the chain count and the
+scan ports are unchanged. From the ECO's stitching report:
+
+======================= ============ ========= ====================
+Chains                  Clock        Flops     ``scan_out`` shows
+======================= ============ ========= ====================
+0, 8, 17                ``clk``      439 each  its input, inverted
+1 to 3, 13 to 16,       ``clk``      440 each  its input
+18 to 21
+4                       ``clk``      441       its input, inverted
+6, 12                   ``clk``      442 each  its input
+11                      ``clk``      443       its input, inverted
+10                      ``clk``      444       its input
+5, 7, 9                 ``clk``      446 each  its input
+22                      ``ring_clk`` 420       its input
+23                      ``ring_clk`` 424       its input
+======================= ============ ========= ====================
+
+The chains hold 10,551 flops in all. Joined through six copies, the longest core chain
+holds 2,676 flops, which takes 26.8 us a load at 100 MHz. Against 1.0, chain 11 now
+inverts and chain 13 no longer does, which a top that checks its shift patterns must
+take into account.
+
+Timing and power
+----------------
+
+The port arcs of the 1.1 views differ from those of 1.0 by at most 2.4 ps at SS
+(``res_ready[1]`` setup, ``fill_ready`` output) and 1.2 ps at FF, and the scan arcs by
+at most 0.15 ps, in the flat timing that the views check measures. The views check
+passed with every Liberty arc within 1.00 ps of flat timing. The top's budgets hold as
+before, and the chain-join margins above move by no more than those 0.15 ps. The ECO's worst setup end inside the block is the
+new compare at +13.2 ps at SS, and hold at FF is +3.8 ps.
+
+================================ ============ ============
+Figure (TT, workload)            1.0          1.1
+================================ ============ ============
+Power of one copy                67.5 mW      67.6 mW
+Leakage of one copy              1.13 mW      1.13 mW
+Static drop on ``VDD``           0.77%        0.79%
+Static drop on ``VSS``           0.81%        0.81%
+================================ ============ ============
+
+The drop allowance for the top's grid given under Power shrinks by 0.02 points on
+``VDD`` to 1.21% (8.5 mV).
+
 Estimates and unchecked items
 =============================
 

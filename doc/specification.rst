@@ -523,7 +523,9 @@ Scan chains
 Each clock domain is cut into vertical stripes of equal flop count, one per chain, in
 the order of the scan pins along the south edge, and a chain runs up one half of its
 stripe and down the other. At two lanes the core has 9,675 flops in 22 chains of 439 or
-440, and the ring domain 840 flops in 2 chains of 420. No chain ends on a flop that
+440, and the ring domain 840 flops in 2 chains of 420. Release 1.1 inserts its 32 core
+and 4 ring flops into existing links of their own clock leaf, which gives core chains
+of 439 to 446 and ring chains of 420 and 424 (*ECO 1.1* in ``runs/``). No chain ends on a flop that
 captures from the other domain within two gates. Once the clock tree is built, each
 chain is ordered again leaf by leaf, keeping its flops, its ports and its last flop, so
 that most links join two flops under one clock buffer. A link is a bare ``QN`` to

@@ -21,10 +21,15 @@ ECO 1, sign-off         9fe84fb  ECO, final   +50   0      +7.7   0        0    
 sign-off 1, clean build 6c34252  sign-off     +50   0      +7.7   0        0     13,831     52,030    *Sign-off 1*
 sign-off 2, clean build 8664f00  sign-off     +49   0      +4.5   0        0     13,807     51,504    *Sign-off 2*
 release 1.0, clean      2ef8213  sign-off     +49   0      +4.5   0        0     13,807     51,504    *Release 1.0*
+ECO 1.1, whole cones    147d2e5  --only \*\*   +50   0      +3.5   n/a      n/a   n/a        51,667    *ECO 1.1*
+ECO 1.1, sign-off       7e6094f  sign-off     +13   0      +3.8   0        0     13,832     51,647    *ECO 1.1*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
 ideal clocks and fan-out wire loads, before any repair.
+
+\*\* Sign-off's ``slack``, ``frozen`` and ``equiv`` checks alone (``--only``), on the first
+ECO, which copied every changed cone whole.
 
 From *Clock tree 1* on, area is the placed cells and the SRAMs, and the runs used the flow
 as committed with their record, on top of the commit named.

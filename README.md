@@ -22,46 +22,64 @@ results travel back to the west edge.
 
 ## Status
 
-**Release 1.0** is commit 2ef8213. A clean clone of it with an empty build
-folder passed `make signoff`, which ended with `SIGNOFF PASS shadow_sampler: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults` with the project's own checks
-and the check of the hand-off views passing in the same run, and `signoff run
+**Release 1.1** adds a compare direction to each cascade (offset 29, bit 0), for shadow
+maps rendered with reversed depth. It is a functional ECO on the routed 1.0 database:
+`make eco-all` applies the patches in `eco/` to a copy of the RTL and bench, synthesizes
+it, cuts the changed cones into 1.0's routed block and streams it out. Its sign-off
+configuration (`signoff/shadow_sampler_eco.toml`) keeps 1.0's ports, pins, pin order,
+outline, placement, clock tree and M8/M9 grid frozen. *ECO 1.1* in `runs/` (commit
+7e6094f) ended with `SIGNOFF PASS shadow_sampler_eco: 30 passed`, with frozen, equiv,
+rtl, goals and the seven faults of the new logic passing. The release run of 1.1 from a
+clean clone follows as *Release 1.1*; until it has landed, 1.1 is signed off by
+*ECO 1.1* alone.
+
+**Release 1.0** is commit 2ef8213, and the same checkout still builds it: `rtl/` and
+`tb/` are 1.0's, `make layout views` builds it into `build/`, and
+`signoff run signoff/shadow_sampler.toml` judges it. `make signoff` builds and judges
+1.0 first and then the ECO on it. A clean clone of 2ef8213 with an empty build folder
+passed `make signoff`, which ended with `SIGNOFF PASS shadow_sampler: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults` with the project's own checks and
+the check of the hand-off views passing in the same run, and `signoff run
 signoff/shadow_sampler.toml --release` on that build passed as well (*Release 1.0* in
-`runs/`). The same design and flow passed as *Sign-off 2* at commit 8664f00, with the
-goals on throughput, latency and the frozen outline met. The RTL is frozen at a2f9deb.
-`signoff/pending` is empty, so nothing is open against the targets; what was not checked
-is listed below the table.
+`runs/`). `signoff/pending` is empty, so nothing is open against the targets; what was
+not checked is listed below the table.
 
-| Target | Required | Measured |
-|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.4 ps (func, SS) |
-| Hold | met at FF, 10 ps uncertainty | +4.5 ps (func and shift, FF) |
-| Peak throughput | 1.0 fragment per lane per cycle | 1.000 |
-| Sustained throughput, workload | at least 0.8 | 0.922 |
-| Latency | at most 18 cycles | 14 |
-| Placed cells | about 50,000 | 51,504 (43,138 at synthesis) |
-| Utilization | 46% at the floorplan | 46.5% at the floorplan, 53.0% routed |
-| Outline | 1.3 to 1, fixed at RTL freeze | 189.864 x 146.070 um die (27,733 um2) |
-| SLVT share | at most 28% | 7.2% |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 0.81% (5.7 mV) |
-| Reserved M7 tracks | every third track empty | 989 of 989 free in the DEF and the LEF |
-| Scan | full scan, two modes | 24 chains deliver in shift; shift timing met |
-| Hand-off views | usable by the top level alone | SDC read back with the views alone; Liberty within 1.0 ps of flat timing |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Required | 1.0 | 1.1 |
+|---|---|---|---|
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps |
+| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps |
+| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 |
+| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 |
+| Latency | at most 18 cycles | 14 | 14 |
+| Placed cells | about 50,000 | 51,504 | 51,647 |
+| Outline | 1.3 to 1, fixed at RTL freeze | 189.864 x 146.070 um | unchanged (frozen) |
+| SLVT share | at most 28% | 7.2% | 7.2% |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 0.81% | 0.81% |
+| Power, workload (TT) | reported | 67.5 mW | 67.6 mW |
+| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free |
+| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths |
+| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing |
+| ECO changes | ports, pins, outline, placement and tree frozen | n/a | 467 cells added, 324 removed, none moved |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Every figure is from the release run of 2ef8213 and equals that of *Sign-off 2*. Paths
-into and out of the SRAMs rest on their typical-only timing view with a 10% derate, so
-those slacks are estimates. The worst setup paths are the blend multiplies' carry chains,
-and the worst hold ends are the SRAM write data at FF (*Closure 1* in `runs/`). Not
-checked: the DRC deck ran on 57 of the die's 285 windows, and ASAP7 has no antenna rules
+The 1.0 figures are from the release run of 2ef8213 and equal those of *Sign-off 2*; the
+1.1 figures are from *ECO 1.1* at 7e6094f. In 1.1 the worst setup end is the new compare
+at the `lit` registers, which reads 1.0's alignment selects instead of copying them
+(*ECO 1.1*, Setup at the compare), and the worst hold end a link between two new
+direction registers. In 1.0 the worst setup paths are the blend multiplies' carry chains
+and the worst hold ends the SRAM write data at FF (*Closure 1* in `runs/`). Paths into
+and out of the SRAMs rest on their typical-only timing view with a 10% derate, so those
+slacks are estimates. Not checked: the DRC deck ran on 57 of the die's 285 windows, and ASAP7 has no antenna rules
 and no device-level LVS deck.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: model tests, the bench with coverage and mutants, short runs at one and three lanes, reset runs from random starts, synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | every stage from synthesis to the GDS with the timing ECO, the hand-off views with their checks, the project's own checks and the sign-off command |
+| `make ci` | the checks of every landing: model tests, the bench with coverage and mutants for 1.0 and for 1.1, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make signoff` | every stage of 1.0 from synthesis to the GDS with the timing ECO, then the 1.1 ECO on it, the hand-off views of both with their checks, the project's own checks and the sign-off command on both configurations |
+| `make eco-all` | release 1.1: the patched sources, their synthesis and the ECO on 1.0's routed database, into `build/eco/` |
+| `make eco-sim`, `make eco-views`, `make eco-own-checks` | the 1.1 bench runs, and the views and own checks of the ECO |
 | `make synth`, `make floorplan place cts grt route eco final` | single stages into `build/` |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC per mode and corner into `build/views/`, read back and checked, with the M7 track report |
 | `make own-checks` | the M7 track report, the Vt share, the scan shift run and the reset run |
@@ -74,7 +92,8 @@ and no device-level LVS deck.
 
 The project needs the installed tools named in `tools/README.rst`, OpenROAD-flow-scripts
 with its ASAP7 platform, KLayout for the picture, and the sign-off command `signoff`,
-which judges the block (`signoff run signoff/shadow_sampler.toml`). Which tool runs each
+which judges the block (`signoff run signoff/shadow_sampler.toml` for 1.0 and
+`signoff/shadow_sampler_eco.toml` for 1.1). Which tool runs each
 step is described in `tools/`. `build/` may be a link to a cache folder; every result
 rebuilds from the committed files.
 
@@ -83,7 +102,8 @@ rebuilds from the committed files.
 - `doc/specification.rst`: arithmetic, pipeline, buffers, ring, clocks, resets, floorplan and the derived sizes
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/integration.rst`: pins, halo, reserved tracks, clocks, port budgets, hand-off constraints, ring, resets, scan and power for the top level
-- `doc/release_1.0.rst`: what release 1.0 contains, its figures and its known limits
+- `doc/release_1.0.rst`, `doc/release_1.1.rst`: what each release contains, its figures and its known limits
+- `doc/eco_1.1.rst`: the plan of the release 1.1 ECO
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/verification.rst`: the test plan and the project's own checks
 - `doc/model.rst`, `doc/protocol_models.rst`: the reference model and the protocol models
