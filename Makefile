@@ -109,7 +109,18 @@ signoff-eco:
 PICTURE_DEF ?= $(LAYOUT_WORK)/final/6_final.def
 PICTURE ?= doc/images/floorplan.png
 
+PICTURE_HIGHLIGHT ?=
+PICTURE_HIGHLIGHT_LABEL ?=
+
 picture:
 	@test -n "$(PICTURE_RUN)" || { echo "picture: set PICTURE_RUN to the run that made $(PICTURE_DEF)"; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py \
-	  -rd layout=$(PICTURE_DEF) -rd picture=$(PICTURE) -rd "run=$(PICTURE_RUN)"
+	  -rd layout=$(PICTURE_DEF) -rd picture=$(PICTURE) -rd "run=$(PICTURE_RUN)" \
+	  $(if $(PICTURE_HIGHLIGHT),-rd 'highlight=$(PICTURE_HIGHLIGHT)' -rd 'highlight_label=$(PICTURE_HIGHLIGHT_LABEL)')
+
+# The release 1.1 ECO drawn over the same floorplan, with its new cells and registers
+# marked (filler cells aside)
+eco-picture:
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_FINAL)/6_final.def PICTURE=doc/images/floorplan_1_1.png \
+	  PICTURE_RUN="$(PICTURE_RUN)" PICTURE_HIGHLIGHT='(eco_(?!fill)|.*compare)' \
+	  PICTURE_HIGHLIGHT_LABEL="cells added by the 1.1 ECO"

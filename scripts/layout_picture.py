@@ -24,6 +24,8 @@ def fail(message):
 layout_file = globals().get("layout")
 picture_file = globals().get("picture")
 run_name = globals().get("run")
+highlight = globals().get("highlight")
+highlight_label = globals().get("highlight_label") or "highlighted cells"
 if not (layout_file and picture_file and run_name):
     fail("usage: klayout -z -nc -rx -r layout_picture.py "
          "-rd layout=DEF -rd picture=PNG -rd run=NAME")
@@ -89,11 +91,15 @@ cell_area = [[0.0] * columns for _ in range(rows)]
 unit_area = [[[0.0] * len(units) for _ in range(columns)] for _ in range(rows)]
 srams = []
 
+highlight_pattern = re.compile(highlight) if highlight else None
+marked = []
 for instance in top.each_inst():
     name = instance.property("name")
     if name is None:
         continue
     box = instance.bbox()
+    if highlight_pattern and highlight_pattern.match(name):
+        marked.append(box.center())
     if instance.cell.name.startswith("fakeram"):
         found = re.search(r"g_group\[(\d+)\]\.g_bank\[(\d+)\]", name)
         if not found:
@@ -114,6 +120,8 @@ for instance in top.each_inst():
 
 if len(srams) != 8:
     fail(f"expected eight SRAMs, found {len(srams)}")
+if highlight_pattern and not marked:
+    fail(f"no instance matches the highlight pattern {highlight}")
 
 # A bin takes the unit that owns most register area within two bins of it. Most logic
 # cells carry no hierarchical name after synthesis, so only registers and clock gates
@@ -182,7 +190,7 @@ right = 16
 scale = (width - left - right) / die_width
 top_margin = 78
 legend_top = top_margin + die_height * scale + 74
-legend_rows = (len(units) + 3 + 2) // 3
+legend_rows = (len(units) + 3 + (1 if highlight else 0) + 2) // 3
 height = int(legend_top + legend_rows * 34 + 30)
 
 
@@ -286,6 +294,12 @@ for group, bank, box, mirrored in sorted(srams):
     text_at(centre.x, centre.y - 9, "group %d" % group, 12, "centre", bold=True)
     text_at(centre.x, centre.y + 9, "bank %d" % bank, 12, "centre", bold=True)
 
+# Highlighted cells as dots over the density
+painter.setPen(pya.Qt.NoPen)
+painter.setBrush(pya.QBrush(pya.QColor("#111111")))
+for centre in marked:
+    painter.drawEllipse(pya.QPointF(px(centre.x / micron), py(centre.y / micron)), 1.6, 1.6)
+
 # Die outline
 painter.setBrush(pya.Qt.NoBrush)
 painter.setPen(pen("#222222", 1.5))
@@ -356,15 +370,21 @@ entries.append(("SRAM fakeram_256x64", "heavy edge: pins", "#e9e9e4", "sram"))
 entries.append(("pin channel", "soft placement blockage", "#dde6ee", "channel"))
 if grey_bins:
     entries.append(("no named register nearby", "", "#999999", "unit"))
+if marked:
+    entries.append((highlight_label, "%d cells" % len(marked), "#111111", "dot"))
 column_width = (width - 2 * 20) / 3
 for index, (name, prefix, shade, kind) in enumerate(entries):
     x = 20 + (index % 3) * column_width
     y = legend_top + (index // 3) * 34
     swatch = pya.QRectF(x, y - 7, 22, 14)
     painter.setPen(pen("#555555", 0.8))
-    painter.setBrush(pya.QBrush(pya.QColor(shade)))
+    painter.setBrush(pya.QBrush(pya.QColor("#ffffff" if kind == "dot" else shade)))
     painter.drawRect(swatch)
-    if kind == "sram":
+    if kind == "dot":
+        painter.setPen(pya.Qt.NoPen)
+        painter.setBrush(pya.QBrush(pya.QColor(shade)))
+        painter.drawEllipse(swatch.center(), 2.5, 2.5)
+    elif kind == "sram":
         painter.setPen(pen("#333333", 3))
         painter.drawLine(pya.QPointF(swatch.right - 1.5, swatch.top),
                          pya.QPointF(swatch.right - 1.5, swatch.bottom))

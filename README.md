@@ -33,6 +33,13 @@ rtl, goals and the seven faults of the new logic passing. The release run of 1.1
 clean clone follows as *Release 1.1*; until it has landed, 1.1 is signed off by
 *ECO 1.1* alone.
 
+![Cells added by the release 1.1 ECO](doc/images/floorplan_1_1.png)
+
+The ECO's final DEF of *ECO 1.1*, drawn by `make eco-picture` with the 467 cells that
+the ECO added marked as dots. The new compares sit between their inputs, 1.0's
+alignment selects on the centre band, and the `lit` registers of each lane's filter;
+the direction registers sit beside the reference registers of their stages.
+
 **Release 1.0** is commit 2ef8213, and the same checkout still builds it: `rtl/` and
 `tb/` are 1.0's, `make layout views` builds it into `build/`, and
 `signoff run signoff/shadow_sampler.toml` judges it. `make signoff` builds and judges
