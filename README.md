@@ -38,7 +38,7 @@ clean clone follows as *Release 1.1*; until it has landed, 1.1 is signed off by
 The ECO's final DEF of *ECO 1.1*, drawn by `make eco-picture` with the 467 cells that
 the ECO added marked as dots. The new compares sit between their inputs, 1.0's
 alignment selects on the centre band, and the `lit` registers of each lane's filter;
-the direction registers sit beside the reference registers of their stages.
+the new direction registers lie near the pipeline stages that they join.
 
 **Release 1.0** is commit 2ef8213, and the same checkout still builds it: `rtl/` and
 `tb/` are 1.0's, `make layout views` builds it into `build/`, and
