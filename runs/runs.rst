@@ -23,6 +23,7 @@ sign-off 2, clean build 8664f00  sign-off     +49   0      +4.5   0        0    
 release 1.0, clean      2ef8213  sign-off     +49   0      +4.5   0        0     13,807     51,504    *Release 1.0*
 ECO 1.1, whole cones    147d2e5  --only \*\*   +50   0      +3.5   n/a      n/a   n/a        51,667    *ECO 1.1*
 ECO 1.1, sign-off       7e6094f  sign-off     +13   0      +3.8   0        0     13,832     51,647    *ECO 1.1*
+release 1.1, clean      2439d97  sign-off     +13   0      +3.8   0        0     13,832     51,647    *Release 1.1*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with

@@ -22,16 +22,18 @@ results travel back to the west edge.
 
 ## Status
 
-**Release 1.1** adds a compare direction to each cascade (offset 29, bit 0), for shadow
-maps rendered with reversed depth. It is a functional ECO on the routed 1.0 database:
-`make eco-all` applies the patches in `eco/` to a copy of the RTL and bench, synthesizes
-it, cuts the changed cones into 1.0's routed block and streams it out. Its sign-off
-configuration (`signoff/shadow_sampler_eco.toml`) keeps 1.0's ports, pins, pin order,
-outline, placement, clock tree and M8/M9 grid frozen. *ECO 1.1* in `runs/` (commit
-7e6094f) ended with `SIGNOFF PASS shadow_sampler_eco: 30 passed`, with frozen, equiv,
-rtl, goals and the seven faults of the new logic passing. The release run of 1.1 from a
-clean clone follows as *Release 1.1*; until it has landed, 1.1 is signed off by
-*ECO 1.1* alone.
+**Release 1.1** is commit 2439d97. It adds a compare direction to each cascade (offset
+29, bit 0), for shadow maps rendered with reversed depth, as a functional ECO on the
+routed 1.0 database: `make eco-all` applies the patches in `eco/` to a copy of the RTL
+and bench, synthesizes it, cuts the changed cones into 1.0's routed block and streams it
+out. Its sign-off configuration (`signoff/shadow_sampler_eco.toml`) keeps 1.0's ports,
+pins, pin order, outline, placement, clock tree and M8/M9 grid frozen. A clean clone of
+2439d97 with an empty build folder passed `make signoff`, which ended with `SIGNOFF PASS
+shadow_sampler: 29 passed` for 1.0 and `SIGNOFF PASS shadow_sampler_eco: 31 passed;
+not applicable: antenna, rebuilt, levels` for 1.1, with frozen, equiv, rtl, goals, the
+seven faults of the new logic and the record passing and the own checks and views
+checks of both passing in the same run. `signoff run signoff/shadow_sampler_eco.toml
+--release` on that build passed as well (*Release 1.1* in `runs/`).
 
 ![Cells added by the release 1.1 ECO](doc/images/floorplan_1_1.png)
 
@@ -70,7 +72,7 @@ not checked is listed below the table.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The 1.0 figures are from the release run of 2ef8213 and equal those of *Sign-off 2*; the
-1.1 figures are from *ECO 1.1* at 7e6094f. In 1.1 the worst setup end is the new compare
+1.1 figures are from the release run of 2439d97 and equal those of *ECO 1.1*. In 1.1 the worst setup end is the new compare
 at the `lit` registers, which reads 1.0's alignment selects instead of copying them
 (*ECO 1.1*, Setup at the compare), and the worst hold end a link between two new
 direction registers. In 1.0 the worst setup paths are the blend multiplies' carry chains
