@@ -67,8 +67,9 @@ Registers                                10,519           10,555
 Setup, func, SS                          +49.4 ps         +13.2 ps
 Setup, shift, SS                         +824.0 ps        +824.0 ps
 Setup, func, FF                          +258.0 ps        +257.0 ps
+Setup, shift, FF                         +909.4 ps        +909.4 ps
 Hold, func and shift, FF                 +4.5 ps          +3.8 ps
-Hold, func, SS                           +21.6 ps         +20.3 ps
+Hold, func and shift, SS                 +21.6 ps         +20.3 ps
 Power, TT, workload                      67.5 mW          67.6 mW
 Leakage                                  1.13 mW          1.13 mW
 Static drop, VDD and VSS                 0.77%, 0.81%     0.79%, 0.81%
