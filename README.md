@@ -93,7 +93,7 @@ and no device-level LVS deck.
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC per mode and corner into `build/views/`, read back and checked, with the M7 track report |
 | `make own-checks` | the M7 track report, the Vt share, the scan shift run and the reset run |
 | `make closure-tables` | worst paths by class and the named risks of a sign-off run |
-| `make picture PICTURE_RUN=NAME` | the floorplan picture above, from the final DEF |
+| `make picture PICTURE_RUN=NAME`, `make eco-picture PICTURE_RUN=NAME` | the floorplan pictures above, from the final DEF of 1.0 and of the ECO |
 | `make sim`, `make lanes` | every bench run in the simulator, four-state, at two lanes and at one and three |
 | `make model` | the protocol models (needs the Debian package rumur; not in CI) |
 
