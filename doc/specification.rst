@@ -545,7 +545,10 @@ trades skew for slack moves the port registers away from it. In the routed block
 arrival), and the 842 sinks of the ring tree at 174 to 179 ps. The hold margin of the
 repair is 5 ps before routing and 2 ps in the timing ECO, because sign-off already times
 hold with the 10 ps uncertainty of the constraints (*Clock tree 1* and *ECO 1* in
-``runs/``).
+``runs/``). A functional ECO on the routed block, as in release 1.1, repairs hold with
+the same 2 ps and setup with a margin of 0, because sign-off times setup with the 30 ps
+uncertainty and the 5% derate already in. Both repairs act only at failing ends and on
+the ECO's own cells, so that every cell of the routed block keeps its place and size.
 
 Timing budget
 =============
