@@ -9,6 +9,7 @@ LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/shadow_sampler.v)
 LAYOUT_SDC ?= constraints/shadow_sampler_func.sdc
 LAYOUT_THREADS ?= 8
+LAYOUT_CONFIG ?= $(LAYOUT_ROOT)/flow/config.mk
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/shadow_sampler/base
 LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/shadow_sampler/base
 
@@ -25,7 +26,7 @@ LAYOUT_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 LAYOUT_ECO_HOLD_OPTIONS := -hold_missed_only
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   WORK_HOME=$(LAYOUT_WORK) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   NUM_CORES=$(LAYOUT_THREADS) \
