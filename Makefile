@@ -9,6 +9,7 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/eco.mk
 include eco/eco.mk
+include grade/grade.mk
 include model/murphi/model.mk
 
 .PHONY: ci model-test function equiv-placed early floorplan-check layout signoff picture
