@@ -45,19 +45,30 @@ foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_H
 # Utilization
 # Scan flops count at the size of the plain flops they replaced, and the cells of repair
 # only in the placed figure, so the first figure is that of the netlist as synthesized.
+# Taps, fillers and decaps are told apart by master, not by the DIST source, because the
+# ECO's DEF drops that source from most of its fill. Both figures leave them out.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set netlist 0.0
 set placed 0.0
+array set physical_cells {taps 0 fillers 0 decaps 0}
+array set physical_area {taps 0.0 fillers 0.0 decaps 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set source [$inst getSourceType]
-  if {$source eq "DIST"} {
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set kind ""
+  foreach {pattern name} {TAPCELL* taps FILLER* fillers DECAP* decaps} {
+    if {[string match $pattern [$master getName]]} {
+      set kind $name
+    }
+  }
+  if {$kind ne ""} {
+    incr physical_cells($kind)
+    set physical_area($kind) [expr {$physical_area($kind) + $area}]
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set placed [expr {$placed + $area}]
-  if {$source eq "TIMING"} {
+  if {[$inst getSourceType] eq "TIMING"} {
     continue
   }
   if {[regexp {^SDFHx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
@@ -75,6 +86,10 @@ if {abs($utilization - 46) > 2} {
 }
 result $problems utilization [format "%.1f%% of the core as synthesized (target 46 +- 2), %.1f%% as placed" \
   $utilization [expr {100 * $placed / $core_area}]]
+foreach kind {taps fillers decaps} {
+  report [format "      %s: %d cells, %.1f%% of the core" $kind $physical_cells($kind) \
+    [expr {100 * $physical_area($kind) / $core_area}]]
+}
 
 # SRAM rows
 # Each row holds facing pairs, MY then R0, group 0 above the centre line and group 1 below.
