@@ -13,14 +13,17 @@ TOLERANCE_PS = 2.0
 
 RING_PORTS = re.compile(r"ring_(in|out)_\w+(\[\d+\])?|scan_(in|out)\[2[23]\]$")
 
-# Ports without setup, hold or clock-to-output arcs in the functional model, and why.
+# Ports without setup, hold or clock-to-output arcs in a model of each mode, and why.
 # Resets have a setup arc from their one-period bound and no hold.
-EXEMPT = {
+COMMON_EXEMPT = {
     "clk": "clock",
     "ring_clk": "clock",
-    "scan_en": "held low by case analysis in functional mode",
     **{f"miss_data[{bit}]": "tied low (bits 31 to 18 of a miss request are zero)"
        for bit in range(18, 32)},
+}
+EXEMPT = {
+    "func": {**COMMON_EXEMPT, "scan_en": "held low by case analysis in functional mode"},
+    "shift": {**COMMON_EXEMPT, "scan_en": "held high by case analysis in shift mode"},
 }
 RESETS = {"rst_n": "clk", "ring_rst_n": "ring_clk"}
 
@@ -188,11 +191,18 @@ def arcs(pin):
     return found
 
 
-def check_library(path, ports, measured):
+def check_library(path, ports, measured, mode):
     faults = []
+    exempt = EXEMPT[mode]
     library = parse(Path(path).read_text())
     pins, buses, power = cell_pins(library)
     types = {group.args[0]: group for group in library.find("type")}
+
+    # Library name
+    # Each view's library is named as its file, so that the top level can read the views
+    # of both modes together.
+    if library.args != [Path(path).stem]:
+        faults.append(f"library {' '.join(library.args)}: not named as the file")
 
     # Ports, buses and directions
     signals = {name: direction for name, (direction, use) in ports.items() if use == "SIGNAL"}
@@ -230,7 +240,7 @@ def check_library(path, ports, measured):
 
     # Arcs of every port
     for name, direction in sorted(signals.items()):
-        if name not in pins or name in EXEMPT:
+        if name not in pins or name in exempt:
             continue
         clock = RESETS.get(name, port_clock(name))
         found = arcs(pins[name][0])
@@ -252,7 +262,7 @@ def check_library(path, ports, measured):
         clock = port_clock(port)
         timing = arcs(pin).get((clock, {"setup": "setup_rising", "hold": "hold_rising"}.get(kind, kind)))
         if timing is None or flat is None:
-            if (timing is None) != (flat is None) and port not in EXEMPT:
+            if (timing is None) != (flat is None) and port not in exempt:
                 have = "flat timing" if timing is None else "the model"
                 faults.append(f"{port}: {kind} {edge} at {slew:g} ps only in {have}")
             continue
@@ -297,17 +307,23 @@ def read_arcs(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("ports", help="ports of the layout: name, direction, use")
-    parser.add_argument("views", nargs="+", metavar="LIB=ARCS",
-                        help="a Liberty view and the flat timing at its corner")
+    parser.add_argument("views", nargs="*", metavar="LIB=ARCS",
+                        help="a functional Liberty view and the flat timing at its corner")
+    parser.add_argument("--shift", action="append", default=[], metavar="LIB=ARCS",
+                        help="a shift-mode Liberty view and the flat timing at its corner")
     args = parser.parse_args()
+    views = [(view, "func") for view in args.views] + [(view, "shift") for view in args.shift]
+    if not views:
+        parser.error("no view given")
 
     failed = False
     try:
         ports = read_ports(args.ports)
-        for view in args.views:
+        for view, mode in views:
             lib, arcs_file = view.split("=")
-            faults, compared, worst = check_library(lib, ports, read_arcs(arcs_file))
-            print(f"{lib}: {len(ports)} ports, {compared} arcs against flat timing, "
+            faults, compared, worst = check_library(lib, ports, read_arcs(arcs_file), mode)
+            label = "shift mode, " if mode == "shift" else ""
+            print(f"{lib}: {label}{len(ports)} ports, {compared} arcs against flat timing, "
                   f"largest difference {worst:.2f} ps (limit {TOLERANCE_PS:g})")
             for fault in faults[:20]:
                 print(f"  {fault}")

@@ -120,10 +120,20 @@ VIEWS_GDS ?= $(LAYOUT_FINAL)/6_final.gds
 VIEWS_RCX ?= $(ASAP7_DIR)/rcx_patterns.rules
 VIEWS_SLOW_LIBS = $(SYNTH_LIBS)
 VIEWS_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+VIEWS_FUNC_SDC ?= $(FUNC_SDC)
+VIEWS_SHIFT_SDC ?= constraints/shadow_sampler_shift.sdc
 VIEWS_SDC := $(VIEWS_DIR)/logs/shadow_sampler_func_models.sdc
+VIEWS_SHIFT_MODELS_SDC := $(VIEWS_DIR)/logs/shadow_sampler_shift_models.sdc
 VIEWS_FILES := shadow_sampler.lef shadow_sampler.v shadow_sampler_slow.lib shadow_sampler_fast.lib \
   shadow_sampler_slow.spef shadow_sampler_fast.spef shadow_sampler_func_slow.sdc shadow_sampler_func_fast.sdc \
   shadow_sampler_shift_slow.sdc shadow_sampler_shift_fast.sdc
+
+# Shift-mode timing models as well, with VIEWS_SHIFT=1
+VIEWS_SHIFT ?=
+ifneq ($(filter-out 1,$(VIEWS_SHIFT)),)
+$(error VIEWS_SHIFT is '$(VIEWS_SHIFT)', not empty or 1)
+endif
+VIEWS_FILES += $(if $(VIEWS_SHIFT),shadow_sampler_shift_slow.lib shadow_sampler_shift_fast.lib)
 
 # One laypnr session: script, log name, corner, libraries, further variables
 define views_session
@@ -132,14 +142,25 @@ define views_session
 	  > $(VIEWS_DIR)/logs/$(2).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 endef
 
-# Timing model, parasitics, abstract and netlist at one corner
-define views_corner
-	$(call views_session,tools/views.tcl,$(1),$(1),$(2),VIEWS_RCX=$(VIEWS_RCX) VIEWS_SDC=$(VIEWS_SDC))
+# Constraints of the timing models: source SDC, copy without set_driving_cell
+define views_models_sdc
+	grep -v '^[[:space:]]*set_driving_cell' $(1) > $(2)
+	@! grep -q set_driving_cell $(2) || { echo "views: set_driving_cell left in $(2)"; exit 1; }
 endef
 
-# Hand-off SDC of one mode at one corner
+# Timing model, parasitics, abstract and netlist at one corner
+define views_corner
+	$(call views_session,tools/views.tcl,$(1),$(1),$(2),VIEWS_MODE=func VIEWS_RCX=$(VIEWS_RCX) VIEWS_SDC=$(VIEWS_SDC))
+endef
+
+# Shift timing model at one corner, on the parasitics of that corner's functional session
+define views_shift_corner
+	$(call views_session,tools/views.tcl,shift_$(1)_model,$(1),$(2),VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_SHIFT_MODELS_SDC))
+endef
+
+# Hand-off SDC of one mode at one corner: mode, corner, libraries, the mode's SDC
 define views_sdc
-	$(call views_session,tools/views_sdc.tcl,$(1)_$(2),$(2),$(3),VIEWS_MODE=$(1) VIEWS_MODE_SDC=constraints/shadow_sampler_$(1).sdc)
+	$(call views_session,tools/views_sdc.tcl,$(1)_$(2),$(2),$(3),VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(4))
 endef
 
 # The same SDC read back with the views alone. Any warning or error fails the target.
@@ -155,14 +176,16 @@ views:
 	@test -f "$(VIEWS_DEF)" || { echo "views: no DEF '$(VIEWS_DEF)'"; exit 1; }
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
-	grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
-	@! grep -q set_driving_cell $(VIEWS_SDC) || { echo "views: set_driving_cell left in $(VIEWS_SDC)"; exit 1; }
+	$(call views_models_sdc,$(VIEWS_FUNC_SDC),$(VIEWS_SDC))
 	$(call views_corner,slow,$(VIEWS_SLOW_LIBS))
 	$(call views_corner,fast,$(VIEWS_FAST_LIBS))
-	$(call views_sdc,func,slow,$(VIEWS_SLOW_LIBS))
-	$(call views_sdc,func,fast,$(VIEWS_FAST_LIBS))
-	$(call views_sdc,shift,slow,$(VIEWS_SLOW_LIBS))
-	$(call views_sdc,shift,fast,$(VIEWS_FAST_LIBS))
+	$(if $(VIEWS_SHIFT),$(call views_models_sdc,$(VIEWS_SHIFT_SDC),$(VIEWS_SHIFT_MODELS_SDC)))
+	$(if $(VIEWS_SHIFT),$(call views_shift_corner,slow,$(VIEWS_SLOW_LIBS)))
+	$(if $(VIEWS_SHIFT),$(call views_shift_corner,fast,$(VIEWS_FAST_LIBS)))
+	$(call views_sdc,func,slow,$(VIEWS_SLOW_LIBS),$(VIEWS_FUNC_SDC))
+	$(call views_sdc,func,fast,$(VIEWS_FAST_LIBS),$(VIEWS_FUNC_SDC))
+	$(call views_sdc,shift,slow,$(VIEWS_SLOW_LIBS),$(VIEWS_SHIFT_SDC))
+	$(call views_sdc,shift,fast,$(VIEWS_FAST_LIBS),$(VIEWS_SHIFT_SDC))
 	@if [ -n "$(VIEWS_GDS)" ]; then cp $(VIEWS_GDS) $(VIEWS_DIR)/shadow_sampler.gds; \
 	else echo "views: no GDS given, none copied"; fi
 	@for file in $(VIEWS_FILES); do \
@@ -177,19 +200,28 @@ views-read:
 	$(call views_read,shift,slow,$(VIEWS_SLOW_LIBS))
 	$(call views_read,shift,fast,$(VIEWS_FAST_LIBS))
 
+# Flat timing where the models are compared: name of the log and arcs, corner, libraries,
+# the constraints of the models
+define views_timing
+	$(call views_session,scripts/view_timing.tcl,check_$(1),$(2),$(3),VIEWS_SDC=$(4) \
+	  VIEWS_ARCS=$(VIEWS_DIR)/logs/arcs_$(1).txt)
+endef
+
 # Abstract against the DEF, then the Liberty views against the ports and flat timing
 views-check:
 	@mkdir -p $(VIEWS_DIR)/logs
 	$(call views_session,scripts/view_layout.tcl,check_layout,slow,,VIEWS_LEFS="$(SYNTH_LEFS)" \
 	  VIEWS_LEF=$(VIEWS_DIR)/shadow_sampler.lef VIEWS_DEF=$(VIEWS_DEF) VIEWS_PORTS=$(VIEWS_DIR)/logs/ports.txt)
 	@grep -A 20 '^Abstract:' $(VIEWS_DIR)/logs/check_layout.log
-	$(call views_session,scripts/view_timing.tcl,check_slow,slow,$(VIEWS_SLOW_LIBS),VIEWS_SDC=$(VIEWS_SDC) \
-	  VIEWS_ARCS=$(VIEWS_DIR)/logs/arcs_slow.txt)
-	$(call views_session,scripts/view_timing.tcl,check_fast,fast,$(VIEWS_FAST_LIBS),VIEWS_SDC=$(VIEWS_SDC) \
-	  VIEWS_ARCS=$(VIEWS_DIR)/logs/arcs_fast.txt)
+	$(call views_timing,slow,slow,$(VIEWS_SLOW_LIBS),$(VIEWS_SDC))
+	$(call views_timing,fast,fast,$(VIEWS_FAST_LIBS),$(VIEWS_SDC))
+	$(if $(VIEWS_SHIFT),$(call views_timing,shift_slow,slow,$(VIEWS_SLOW_LIBS),$(VIEWS_SHIFT_MODELS_SDC)))
+	$(if $(VIEWS_SHIFT),$(call views_timing,shift_fast,fast,$(VIEWS_FAST_LIBS),$(VIEWS_SHIFT_MODELS_SDC)))
 	python3 scripts/check_views.py $(VIEWS_DIR)/logs/ports.txt \
 	  $(VIEWS_DIR)/shadow_sampler_slow.lib=$(VIEWS_DIR)/logs/arcs_slow.txt \
-	  $(VIEWS_DIR)/shadow_sampler_fast.lib=$(VIEWS_DIR)/logs/arcs_fast.txt
+	  $(VIEWS_DIR)/shadow_sampler_fast.lib=$(VIEWS_DIR)/logs/arcs_fast.txt \
+	  $(if $(VIEWS_SHIFT),--shift $(VIEWS_DIR)/shadow_sampler_shift_slow.lib=$(VIEWS_DIR)/logs/arcs_shift_slow.txt \
+	    --shift $(VIEWS_DIR)/shadow_sampler_shift_fast.lib=$(VIEWS_DIR)/logs/arcs_shift_fast.txt)
 
 # Closure tables, timed again in laypnr from the sign-off run's own layout, parasitics and
 # effective constraints, one mode and corner a session

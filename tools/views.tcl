@@ -1,6 +1,7 @@
 # Hand-off views of the shadow sampler at one corner (laypnr)
 
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set out $::env(VIEWS_DIR)
 
 # Libraries and database
@@ -12,10 +13,13 @@ foreach library $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_DB)
 
 # Parasitics
-# The platform has one set of extraction rules, which both corners use.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEWS_RCX)
-write_spef $out/shadow_sampler_$corner.spef
+# The platform has one set of extraction rules, which both corners use. The functional
+# session extracts them, and a shift session reads that corner's SPEF again.
+if {$mode eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEWS_RCX)
+  write_spef $out/shadow_sampler_$corner.spef
+}
 read_spef $out/shadow_sampler_$corner.spef
 
 # Constraints
@@ -27,13 +31,15 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Timing model
-write_timing_model -library_name shadow_sampler_$corner -cell_name shadow_sampler \
-  $out/shadow_sampler_$corner.lib
+# A shift model has a library name of its own, so that the top level can read it beside
+# the functional one. The cell keeps the block's name.
+set model [expr {$mode eq "func" ? "shadow_sampler_$corner" : "shadow_sampler_${mode}_$corner"}]
+write_timing_model -library_name $model -cell_name shadow_sampler $out/$model.lib
 
 # Abstract and netlist
 # The reserved M7 tracks are released first, and the shapes keep their own outline
 # instead of blocking whole layers, so the top level can route over the block.
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   source [file join [file dirname [info script]] .. flow release_tracks.tcl]
   write_abstract_lef -bloat_factor 0 $out/shadow_sampler.lef
 
