@@ -561,3 +561,123 @@ derate, and the RTL was written for about 750 ps of logic a stage, so that wires
 scan flops fit in the rest. The stall from ``ADDR`` to the clock gates of every front
 stage in both lanes is the longest control path, with about 490 ps of logic at
 synthesis, which leaves about 480 ps for its buffer tree.
+
+1.2 GHz grade
+=============
+
+The grade is release 1.1's block at 1.2 GHz, for the same six slots of the GPU. The
+top level swaps the abstract and changes nothing else, so the grade keeps 1.1's
+behaviour at the ports cycle for cycle and 1.0's outline, pins and pin order. It is a
+new implementation from synthesis to GDS, not an ECO, and its build folder and
+configuration are its own. Releases 1.0 and 1.1 are still built from the same checkout
+and their final layouts do not change.
+
+What stays cycle for cycle
+--------------------------
+
+Every register of 1.1 keeps its name and its cycle. A fragment taken in cycle 0 shows
+its result in cycle 14 when nothing conflicts or misses, each lane still takes one
+fragment a cycle, and stalls, misses, the commit handshake and the resets behave as
+above in cycles of their own clock. The bench runs of 1.1 check this at the grade's
+period, with the core clock at 0.833 ns and the ring clock at 5.0 ns.
+
+An RTL change is allowed only where a class of paths cannot close by implementation
+(synthesis for the clock, SLVT within its share, sizing and placement), and only as
+logic moved between existing stages or built differently inside one. Such a change is
+a patch on 1.1's sources in ``grade/``, applied to a copy as ``eco/`` is. Units that
+keep 1.1's registers are proved equal to 1.1's RTL, and units whose registers move
+rest on the bench and the mutants.
+
+Clocking
+--------
+
+============ ======== ======================== ========================================
+Clock        Period   Setup / hold uncertainty Domain
+============ ======== ======================== ========================================
+``clk``      0.833 ns 30 / 10 ps               everything but the ring node and staging
+``ring_clk`` 5.0 ns   150 / 10 ps              ring node and staging registers
+============ ======== ======================== ========================================
+
+Shift runs both clocks at 100 MHz as in 1.0, with the constraints of 1.0's shift mode.
+The ring clock is now six core periods (5.0 / 0.833 = 6.0). Sign-off times setup at SS
+with 5% OCV and hold at FF, as for 1.0.
+
+Port budgets
+------------
+
+The top level keeps 1.0's shares of the core period, so each budget scales with it.
+The external share is the port's delay in the constraints, and the block keeps the
+rest of the period.
+
+==================================== ======== ============== ============
+Ports                                Share    External delay Block's part
+==================================== ======== ============== ============
+``frag_*``, ``res_*``                45%      374.85 ps      458.15 ps
+``fill_*``, ``miss_*``               55%      458.15 ps      374.85 ps
+core ``scan_*`` in ``func``          30%      249.9 ps       583.1 ps
+``ring_in_*``, ``ring_out_*``        2.0 ns   2.0 ns         3.0 ns
+ring ``scan_*`` in ``func``          1.5 ns   1.5 ns         3.5 ns
+==================================== ======== ============== ============
+
+The block's part is counted from the mean clock arrival at the registers, as in 1.0.
+The north ports have the smallest part. The output registers of ``fill_ready`` and
+``miss_valid`` are gated by the reset synchronizer's output, so that gate and the wire
+to the north pins must fit in about 340 ps after the clock-to-output, and the pins stay
+where 1.0 put them.
+
+Stage budget
+------------
+
+A stage has 803 ps after the setup uncertainty, and the 5% derate takes about 40 ps
+of that on a full stage. The SRAM's clock-to-output (240 ps derated) and setup (55 ps
+derated) leave about 480 ps for wire and logic on each side of a bank read, against
+about 650 ps in 1.0. Every other stage lost the same 167 ps. In 1.0's routed block the
+classes of *Closure 1* had between 49 and 138 ps of slack, so on 1.0's netlist each of
+them would miss by 30 to 120 ps. Synthesis maps for the clock that it is given,
+however, and at 833 ps it uses more SLVT cells and faster adder structures. The grade
+therefore starts from a synthesis of the 1.1 sources at 833 ps, and the worst paths of
+each class decide whether its RTL changes (*Grade classes* in ``runs/``).
+
+The stall from ``ADDR`` to the clock gates of every front stage in both lanes is the
+longest control path. In 1.0 it had about 490 ps of logic at synthesis and 480 ps for
+its buffer tree, and at 0.833 ns the same logic would leave only about 310 ps for the
+tree. Its slack at the stage gates' enables is therefore followed at every stage of
+the grade's layout.
+
+Crossing bounds and handshake
+-----------------------------
+
+The staging-to-pending paths and the request and acknowledge paths into the first
+synchronizer stages are bounded by one core period, now ``set_max_delay 0.833 ns``
+(``-ignore_clock_latency``), with their hold checks removed as in 1.0. The reset inputs
+get the same bound. The argument is the one of *Crossing bounds* above, and it does not
+depend on the ratio of the clocks, because the staging registers are stable for at least
+one ring cycle before the request rises, which is six core cycles.
+
+The core's side of each handshake step takes at most three core cycles (two
+synchronizer stages and the copy or the drop), which is 2.5 ns at the grade's clock,
+so it still fits in one ring cycle. The table of *Minimum gap after a commit* holds as
+it stands, and the master keeps its 12 idle ring cycles after a commit's data byte.
+
+Reset lengths
+-------------
+
+``rst_n`` must stay low for at least 16 core cycles, which is 13.3 ns at the grade's
+clock. The top level already holds it for the 16 ns that 1.0 needs, which covers both.
+``ring_rst_n`` keeps its 4 ring cycles (20 ns).
+
+Repair margins
+--------------
+
+The hold margins of the repairs (5 ps before routing, 2 ps in the timing ECO) and the
+setup margin of 0 in an ECO rest on the uncertainty and derate that sign-off already
+applies, not on the period, so the grade keeps them. The ``clk`` tree keeps its bound
+of 30 ps of skew, which is 3.6% of the grade's period. Sign-off's port-skew check
+judges that bound at the port registers.
+
+Cells, power and drop
+---------------------
+
+The SLVT share stays at most 28% of the cells. Each SRAM counts at 3.6 mW, 1.0's 3 mW
+scaled with the clock, and the drop budget stays 2% per rail. The grid is 1.0's, and the
+drop grows with the power, roughly with the clock, from 0.81% in 1.1.

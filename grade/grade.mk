@@ -45,3 +45,53 @@ $(GRADE_STAGES:%=grade-%):
 grade-layout:
 	for stage in synth floorplan place cts grt route eco final; do \
 	  $(MAKE) --no-print-directory grade-$$stage || exit 1; done
+
+# Checks of the grade's placed block, as CI runs them on 1.0's
+GRADE_CONFIG := signoff/shadow_sampler_1200.toml
+GRADE_RESULTS = $(LAYOUT_ROOT)/$(GRADE_DIR)/layout/results/asap7/shadow_sampler/base
+
+.PHONY: grade-function grade-equiv-placed grade-early grade-floorplan-check grade-same-rtl
+
+grade-function: grade-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/grade_function
+
+grade-equiv-placed:
+	$(MAKE) --no-print-directory equiv $(GRADE_VARS) EQUIV_NETLIST=$(GRADE_RESULTS)/3_place.v \
+	  EQUIV_DIR=$(GRADE_DIR)/layout/equiv
+
+grade-early:
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/layout/shadow_sampler_placed.def --out build/ci/grade_early
+
+grade-floorplan-check:
+	$(MAKE) --no-print-directory floorplan-check $(GRADE_VARS) CHECKS_DIR=$(GRADE_DIR)/checks
+
+# With no patch of its own the grade's RTL is 1.1's, file for file.
+grade-same-rtl:
+	@test ! -f grade/rtl.patch || { echo "grade-same-rtl: the grade has an RTL patch"; exit 1; }
+	@test -d $(GRADE_SRC)/rtl && test -d $(ECO_SRC)/rtl || { echo "grade-same-rtl: make eco-src grade-src first"; exit 1; }
+	diff -r $(ECO_SRC)/rtl $(GRADE_SRC)/rtl && echo "grade RTL: identical to 1.1's"
+
+# Views, clock report and own checks of the routed grade. Its views add the shift mode.
+GRADE_CHECKS_VARS = $(GRADE_VARS) CHECKS_DIR=$(GRADE_DIR)/checks VIEWS_DIR=$(GRADE_DIR)/views VIEWS_SHIFT=1
+
+.PHONY: grade-views grade-clock-report grade-own-checks grade-final-floorplan-check signoff-grade
+
+grade-views:
+	$(MAKE) --no-print-directory views $(GRADE_CHECKS_VARS)
+
+grade-clock-report:
+	$(MAKE) --no-print-directory clock-report $(GRADE_VARS)
+
+grade-own-checks:
+	$(MAKE) --no-print-directory own-checks $(GRADE_CHECKS_VARS)
+
+grade-final-floorplan-check:
+	$(call floorplan_check,$(GRADE_DIR)/checks/floorplan_check_final.txt,$(GRADE_DIR)/layout/final/6_final.def)
+
+# The grade's own checks and sign-off, once it is built
+signoff-grade:
+	@status=0; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-final-floorplan-check || status=1; \
+	signoff run $(GRADE_CONFIG) --out build/signoff/shadow_sampler_1200 || status=1; \
+	exit $$status

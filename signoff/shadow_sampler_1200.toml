@@ -61,7 +61,7 @@ names = ["miss_data[18]", "miss_data[19]", "miss_data[20]", "miss_data[21]", "mi
 reason = "the miss request format holds bits 31 to 18 at zero (Shadow sampler interface, Words)"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 
 # The grade drops into release 1.0's slots, so its outline, pins and pin order are 1.0's.
 [frozen]
