@@ -24,6 +24,8 @@ release 1.0, clean      2ef8213  sign-off     +49   0      +4.5   0        0    
 ECO 1.1, whole cones    147d2e5  --only \*\*   +50   0      +3.5   n/a      n/a   n/a        51,667    *ECO 1.1*
 ECO 1.1, sign-off       7e6094f  sign-off     +13   0      +3.8   0        0     13,832     51,647    *ECO 1.1*
 release 1.1, clean      2439d97  sign-off     +13   0      +3.8   0        0     13,832     51,647    *Release 1.1*
+grade 1, global route   fe9b677  global route +11   0      +7.3   0        n/a   14,120     53,285    *Grade classes*
+grade 1, sign-off       fe9b677  sign-off     +21   0      +5.0   0        0     14,120     53,285    *Grade classes*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
@@ -34,6 +36,8 @@ ECO, which copied every changed cone whole.
 
 From *Clock tree 1* on, area is the placed cells and the SRAMs, and the runs used the flow
 as committed with their record, on top of the commit named.
+
+The grade's rows are at 833 ps, the others at 1.0 ns.
 
 *Closure 1* holds the worst paths by class, the named timing risks and the hold ECO's
 before and after for the layout of *Sign-off 2*, with the generated tables in
