@@ -48,7 +48,8 @@ eco-mutants: eco-src
 
 # Every check of a landing, in order; the last line counts them.
 CI_STEPS := model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
-  placed-checks equiv-placed early floorplan-check
+  placed-checks equiv-placed early floorplan-check grade-function grade-same-rtl grade-synth \
+  grade-floorplan grade-place grade-placed-checks grade-equiv-placed grade-early grade-floorplan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -83,24 +84,41 @@ eco-views:
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS_VARS)
 
-# The whole build of release 1.0 and of the 1.1 ECO on it, the hand-off views of both,
-# the project's own checks and the sign-off command on both configurations
+# The whole build of release 1.0, the 1.1 ECO on it and the 1.2 GHz grade, the hand-off
+# views of all three, the project's own checks and the sign-off command on each
+# configuration
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory eco-all
 	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory grade-src
+	$(MAKE) --no-print-directory grade-layout
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory grade-clock-report
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
+
+# Floorplan and scan targets on the final layouts of 1.0 and of the ECO
+.PHONY: final-floorplan-check eco-final-floorplan-check
+
+final-floorplan-check:
+	$(call floorplan_check,$(CHECKS_DIR)/floorplan_check_final.txt,$(LAYOUT_WORK)/final/6_final.def)
+
+eco-final-floorplan-check:
+	$(call floorplan_check,build/eco/checks/floorplan_check_final.txt,$(ECO_FINAL)/6_final.def)
 
 # The ECO's own checks and sign-off, once 1.0 and the ECO are built
 signoff-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-final-floorplan-check || status=1; \
 	signoff run $(ECO_CONFIG) --out build/signoff/shadow_sampler_eco || status=1; \
 	exit $$status
 
