@@ -1,10 +1,13 @@
 include = "signoff/shadow_sampler_1200.limits.toml"
 design = "grade/design.json"
 
+[vars]
+build = "build/grade"
+
 [files]
-synth = "build/grade/synth/shadow_sampler.v"
-def = "build/grade/layout/final/6_final.def"
-gds = "build/grade/layout/final/6_final.gds"
+synth = "$build/synth/shadow_sampler.v"
+def = "$build/layout/final/6_final.def"
+gds = "$build/layout/final/6_final.gds"
 
 [[mode]]
 name = "func"
