@@ -49,7 +49,8 @@ eco-mutants: eco-src
 # Every check of a landing, in order; the last line counts them.
 CI_STEPS := model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
   placed-checks equiv-placed early floorplan-check grade-function grade-same-rtl grade-synth \
-  grade-floorplan grade-place grade-placed-checks grade-equiv-placed grade-early grade-floorplan-check
+  grade-floorplan grade-place grade-exceptions-kept grade-placed-checks grade-equiv-placed grade-early \
+  grade-floorplan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -143,3 +144,8 @@ eco-picture:
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_FINAL)/6_final.def PICTURE=doc/images/floorplan_1_1.png \
 	  PICTURE_RUN="$(PICTURE_RUN)" PICTURE_HIGHLIGHT='(eco_(?!fill)|.*compare)' \
 	  PICTURE_HIGHLIGHT_LABEL="cells added by the 1.1 ECO"
+
+# The 1.2 GHz grade's floorplan, drawn like 1.0's
+grade-picture:
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(GRADE_DIR)/layout/final/6_final.def \
+	  PICTURE=doc/images/floorplan_2_0.png PICTURE_RUN="$(PICTURE_RUN)"

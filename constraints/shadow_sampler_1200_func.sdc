@@ -2,7 +2,7 @@
 #
 # Release 1.0's functional constraints at a core period of 833 ps. The port budgets keep
 # 1.0's shares of the core period (45% for frag_* and res_*, 55% for fill_* and miss_*, 30%
-# for the core scan ports), and the bounds of one core period on the resets and the commit
+# for the core scan ports), and the bounds of one core period on the core reset and the commit
 # crossing follow the period. The ring clock and its ports are as in 1.0.
 
 # Core clock
@@ -30,9 +30,13 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has a typical view only, so its delays take 10% either way.
+# The SRAM has a typical view only, so its delays take 10% either way. A cell derate leaves
+# its setup and hold times as they are, and both grow by 10%, which is the pessimistic side
+# of each check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -89,12 +93,13 @@ set_output_delay {*}$ring_clock -min 0 $ring_scan_outputs
 
 # Asynchronous resets
 # rst_n and ring_rst_n come at any time and have no clock, so they get no input delay. Their
-# assertion is bounded to one core period, into the synchronizer flops and through their
-# clear and set arcs to the gated handshake outputs. A hold check has no meaning for an input
-# without a clock.
-set reset_ports [get_ports {rst_n ring_rst_n}]
-set_max_delay 833 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# assertion is bounded to one period of their own clock, into the synchronizer flops and
+# through their clear and set arcs to the gated handshake outputs. The ring outputs already
+# take 2 ns of the ring period outside, so a core period would leave ring_rst_n nothing. A
+# hold check has no meaning for an input without a clock.
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Commit handshake
 # The staging registers are stable from a ring cycle before the request rises until the

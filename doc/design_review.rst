@@ -218,3 +218,66 @@ match. Findings E1 to E17 held.
      - minor
      - The functional ECO is ``make eco-all`` with stages ``eco-synth``, ``eco-layout`` and ``eco-final``, and its record is *ECO 1.1*.
      - ``make signoff`` from a clean checkout builds both
+
+1.2 GHz grade
+=============
+
+The plan of the grade (*Shadow sampler specification*, 1.2 GHz grade) was reviewed by a
+reader with no part in it, who had the requirements, the specification, the grade's
+constraints, settings and sign-off configuration, and the first layout of the 1.1
+sources at 833 ps (*Grade 1*) with its sign-off run. The cases worked were the stall
+reaching every front stage gate of both lanes, SRAM setup on address and write data,
+registers moved against scan and the stage gates, the ring crossing at 6 to 1 (with
+the commit model run at that ratio), hold at FF with three times 1.0's SLVT share, and
+the frozen pins against the shrunken port budgets. The stall, the SRAM paths, hold, the
+ports and the crossing all met their checks on *Grade 1*. Findings G1 to G8 held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Nothing checks "cycle for cycle". The bench times only fragments that meet no conflict, miss or back-pressure, so a tag write or a credit moved one cycle later passes all twelve runs and sign-off, which compares the netlist with the grade's own RTL.
+     - serious
+     - The grade has no RTL patch, and its RTL is 1.1's file for file. The specification now says the bench does not show cycle-for-cycle behaviour, and requires an RTL-to-RTL equivalence proof or a lock-step run against 1.1 before any grade RTL change lands.
+     - ``make grade-same-rtl`` in CI (a changed file fails it); sign-off ``equiv`` and ``rtl`` of the grade's netlist against that RTL
+   * - G2
+     - Logic moved across ``TAG`` and ``ADDR`` reads state that changes while a fragment is held. A tag compare moved into the ``TAG`` register hits a slot that the miss handler has just evicted, and a stall decision copied near the fronts goes stale after the handler's patch and loses a fragment.
+     - moderate
+     - No RTL change was made. The specification limits moves to logic ahead of ``TAG`` that reads only the fragment and the configuration, and asks for copies written by the same enables with an agreement assertion and a new run of the tag pipeline model.
+     - ``make grade-same-rtl``; the rule in the specification for any later change
+   * - G3
+     - The stall budget (310 ps left for the tree) leaves out the clock gate's enable setup (54 ps) and its clock arriving 143 ps before the launching register's. The window is 615 ps, which leaves 125 ps for the tree with 1.0's logic. The repair at the tree stage started at -145 ps there.
+     - moderate
+     - The specification derives the budget at the gate's enable. The class closed by synthesis for the clock (about 300 ps of decision logic) and sizing, at +78 ps.
+     - stall fan-out class in the grade's closure tables; sign-off ``slack``
+   * - G4
+     - The SRAM's setup and hold times are not derated, although its view is typical only. With 10% on the checks, the fill data into one bank falls from +5.6 to +0.6 ps of hold at FF, below the ECO's 2 ps margin.
+     - moderate
+     - The grade's constraints derate the SRAM's checks by 10% on their pessimistic side, so the repairs see them. 1.0's and 1.1's constraints stay as they were.
+     - sign-off ``slack`` (hold at FF, setup at SS) and ``sdc`` on the grade; bank address and write class in the closure tables
+   * - G5
+     - The floorplan stage writes the constraints without six crossing exceptions after the scan swap. At 833 and 5,000 ps the nearest clock edges are 2 ps apart, so placement showed -262 ps and the tree stage -366 ps on the acknowledge into the ring's synchronizer, a path false by design, and timing-driven placement weighed it.
+     - moderate
+     - The grade's floorplan hook reads the constraints again after the swap, and placement then showed -14 ps on real paths.
+     - ``make grade-exceptions-kept`` in CI (every exception of the grade's constraints in the placed constraints; failed on *Grade 1*'s with 2 of 9)
+   * - G6
+     - The reset bound is meant to reach the gated handshake outputs through the synchronizers' clear and set arcs, which the timing tools do not follow, and for ``ring_rst_n`` a core period cannot be met: 833 ps less the ring outputs' 2,000 ps gives -1,354 ps to ``ring_out_valid``.
+     - moderate
+     - Each reset is bounded by a period of its own clock (``ring_rst_n`` by 5.0 ns). The paths to the ports are timed in the grade's record with the clear and set arcs on. The same fault is in 1.0's constraints, which stay as signed off.
+     - grade record, reset paths with the clear and set arcs; sign-off ``exceptions`` and ``constrained``
+   * - G7
+     - The port paragraph names the wrong critical ports and leaves out the 30 ps uncertainty. ``res_ready[1]`` into the credit counter (+44 ps, 211 um from its pin) and ``fill_valid`` into the beat gate (+62 ps, with about 180 ps of room) are the tightest.
+     - moderate
+     - The specification derives the room for register and clock-gate endpoints and names the port paths to follow.
+     - port class in the grade's closure tables; sign-off ``slack``
+   * - G8
+     - Text errors: the handshake's core side takes four edges and a phase (4.17 ns), not three; the SRAM's budget subtracted both of its times from one side; sign-off's port skew bound is 41.7 ps; the bench runs at 0.834 ns; the shared shift constraints keep 1.0's bounds; the grade has no spare latency cycle; the commit model had not been run at 6 to 1.
+     - minor
+     - Each corrected in the specification. The commit model runs at 6 to 1 too, and passes with the gap of 6 that it needs at 5 to 1.
+     - ``make model`` (``commit_6to1``)

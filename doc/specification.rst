@@ -578,15 +578,24 @@ What stays cycle for cycle
 Every register of 1.1 keeps its name and its cycle. A fragment taken in cycle 0 shows
 its result in cycle 14 when nothing conflicts or misses, each lane still takes one
 fragment a cycle, and stalls, misses, the commit handshake and the resets behave as
-above in cycles of their own clock. The bench runs of 1.1 check this at the grade's
-period, with the core clock at 0.833 ns and the ring clock at 5.0 ns.
+above in cycles of their own clock. The latency goal of the grade is exactly 1.1's 14
+cycles, so the four spare cycles of *Pipeline* do not exist for it.
 
-An RTL change is allowed only where a class of paths cannot close by implementation
-(synthesis for the clock, SLVT within its share, sizing and placement), and only as
-logic moved between existing stages or built differently inside one. Such a change is
-a patch on 1.1's sources in ``grade/``, applied to a copy as ``eco/`` is. Units that
-keep 1.1's registers are proved equal to 1.1's RTL, and units whose registers move
-rest on the bench and the mutants.
+The grade's RTL is 1.1's, file for file, because no class of paths needed an RTL change
+(*Grade classes* in ``runs/``). That identity is what makes the grade cycle for cycle,
+and ``make grade-same-rtl`` checks it in CI. The bench alone could not show it. It
+checks the values, order and count of results and misses, but the latency only of
+fragments that meet no conflict, miss or back-pressure, so a change that delayed the
+tag write or a credit by one cycle would pass all its runs. A later RTL change therefore
+needs an equivalence proof of the grade's RTL against 1.1's, or a lock-step run that
+compares both at every output in every cycle, before it lands.
+
+Such a change may move only logic ahead of ``TAG`` that reads the fragment and the
+active configuration alone. Logic that reads the tag tables, the held words, the
+credits or the miss handler changes while a fragment is held, so it stays where 1.1
+reads it. A copy of the stall decision must be written by the same enables, patch and
+fill terms as the original, with an assertion that both agree in every cycle, and the
+tag pipeline model must be run again.
 
 Clocking
 --------
@@ -598,16 +607,19 @@ Clock        Period   Setup / hold uncertainty Domain
 ``ring_clk`` 5.0 ns   150 / 10 ps              ring node and staging registers
 ============ ======== ======================== ========================================
 
-Shift runs both clocks at 100 MHz as in 1.0, with the constraints of 1.0's shift mode.
-The ring clock is now six core periods (5.0 / 0.833 = 6.0). Sign-off times setup at SS
-with 5% OCV and hold at FF, as for 1.0.
+Shift runs both clocks at 100 MHz with 1.0's shift constraints, unchanged. Their reset
+and crossing bounds stay 1.0's 1.0 ns, which in shift, at 10 ns on both clocks, bound
+nothing that the functional bounds do not. The ring clock is six core periods
+(5.0 / 0.833 = 6.0). The bench's clock toggles at half its period, rounded to its 1 ps
+step, so its core clock runs at 0.834 ns and the ratio there is 5.995. Sign-off times
+setup at SS with 5% OCV and hold at FF, as for 1.0.
 
 Port budgets
 ------------
 
 The top level keeps 1.0's shares of the core period, so each budget scales with it.
 The external share is the port's delay in the constraints, and the block keeps the
-rest of the period.
+rest of the period, less the 30 ps setup uncertainty.
 
 ==================================== ======== ============== ============
 Ports                                Share    External delay Block's part
@@ -619,61 +631,87 @@ core ``scan_*`` in ``func``          30%      249.9 ps       583.1 ps
 ring ``scan_*`` in ``func``          1.5 ns   1.5 ns         3.5 ns
 ==================================== ======== ============== ============
 
-The block's part is counted from the mean clock arrival at the registers, as in 1.0.
-The north ports have the smallest part. The output registers of ``fill_ready`` and
-``miss_valid`` are gated by the reset synchronizer's output, so that gate and the wire
-to the north pins must fit in about 340 ps after the clock-to-output, and the pins stay
-where 1.0 put them.
+The block's part counts from the mean clock arrival at the registers, as in 1.0, and
+that reference does not suit every endpoint. An input into a clock-gate enable loses the
+gate's earlier clock and its enable setup. ``fill_valid`` into the miss handler's beat
+gate, whose clock arrives 110 ps before the mean and whose enable needs 55 ps, keeps
+about 180 ps of its 375 ps. A register whose clock comes early, such as the result
+credits, loses the difference too. The port paths to follow are therefore ``res_ready``
+into the credit counters (the slowest, with the counters up to 211 um from the frozen
+pin in *Grade 1*), ``fill_valid`` into the beat gate, and ``miss_ready``, ``miss_valid``
+and ``miss_data``, whose registers sit 180 to 228 um from the north pins. The pins stay
+where 1.0 put them, so these registers must not drift further east.
 
 Stage budget
 ------------
 
 A stage has 803 ps after the setup uncertainty, and the 5% derate takes about 40 ps
-of that on a full stage. The SRAM's clock-to-output (240 ps derated) and setup (55 ps
-derated) leave about 480 ps for wire and logic on each side of a bank read, against
-about 650 ps in 1.0. Every other stage lost the same 167 ps. In 1.0's routed block the
-classes of *Closure 1* had between 49 and 138 ps of slack, so on 1.0's netlist each of
-them would miss by 30 to 120 ps. Synthesis maps for the clock that it is given,
-however, and at 833 ps it uses more SLVT cells and faster adder structures. The grade
-therefore starts from a synthesis of the 1.1 sources at 833 ps, and the worst paths of
-each class decide whether its RTL changes (*Grade classes* in ``runs/``).
+of that on a full stage. The SRAM's clock-to-output (240 ps derated) falls on the read
+side of a bank and its setup (55 ps derated) on the address side. Each side also carries
+the clock-to-output or setup of its register, so the read side keeps about 500 ps for
+wire and logic and the address side about 690 ps, less the skew between the address
+registers and the SRAM, which was 35 ps in *Grade 1*. Every stage lost 167 ps against
+1.0. In 1.0's routed block the classes of *Closure 1* had between 49 and 138 ps of slack,
+so on 1.0's netlist each of them would miss by 30 to 120 ps. Synthesis maps for the clock
+that it is given, however, and at 833 ps it uses more SLVT cells and faster adder
+structures. The grade therefore starts from a synthesis of the 1.1 sources at 833 ps,
+and the worst paths of each class decide whether its RTL changes (*Grade classes*).
 
 The stall from ``ADDR`` to the clock gates of every front stage in both lanes is the
-longest control path. In 1.0 it had about 490 ps of logic at synthesis and 480 ps for
-its buffer tree, and at 0.833 ns the same logic would leave only about 310 ps for the
-tree. Its slack at the stage gates' enables is therefore followed at every stage of
-the grade's layout.
+longest control path, and its budget counts at the gate's enable. In *Grade 1* the worst
+gate's clock arrived 143 ps before the clock of the register that starts the decision,
+and its enable needs 54 ps of setup, so the window for clock-to-output, decision and
+tree is about 615 ps rather than 803. With 1.0's 490 ps of decision logic that would
+leave about 125 ps for the tree. Synthesis for the clock shortened the decision to about
+300 ps, and the worst enable had +78 ps after the repair at the tree stage. The class is
+followed at the stage gates' enables at every stage of the layout.
 
 Crossing bounds and handshake
 -----------------------------
 
 The staging-to-pending paths and the request and acknowledge paths into the first
 synchronizer stages are bounded by one core period, now ``set_max_delay 0.833 ns``
-(``-ignore_clock_latency``), with their hold checks removed as in 1.0. The reset inputs
-get the same bound. The argument is the one of *Crossing bounds* above, and it does not
-depend on the ratio of the clocks, because the staging registers are stable for at least
-one ring cycle before the request rises, which is six core cycles.
+(``-ignore_clock_latency``), with their hold checks removed as in 1.0. The argument is
+the one of *Crossing bounds* above, and it does not depend on the ratio of the clocks,
+because the staging registers are stable for at least one ring cycle before the request
+rises, which is six core cycles.
 
-The core's side of each handshake step takes at most three core cycles (two
-synchronizer stages and the copy or the drop), which is 2.5 ns at the grade's clock,
-so it still fits in one ring cycle. The table of *Minimum gap after a commit* holds as
-it stands, and the master keeps its 12 idle ring cycles after a commit's data byte.
+The core's side of a handshake step takes four core edges (the two synchronizer stages,
+``load`` and the copy with the acknowledge) and up to one more of phase, 4.17 ns at the
+grade's clock, so it still fits in one ring cycle. The table of *Minimum gap after a
+commit* holds as it stands, and the master keeps its 12 idle ring cycles after a
+commit's data byte. The commit model runs at both ratios (``make model``, ``commit`` and
+``commit_6to1``), and at six core cycles a ring cycle it still fails with a gap of 5
+and passes with 6.
 
-Reset lengths
--------------
+Resets
+------
 
 ``rst_n`` must stay low for at least 16 core cycles, which is 13.3 ns at the grade's
 clock. The top level already holds it for the 16 ns that 1.0 needs, which covers both.
 ``ring_rst_n`` keeps its 4 ring cycles (20 ns).
 
-Repair margins
---------------
+The assertion of each reset is bounded by one period of its own clock: ``rst_n`` by
+833 ps and ``ring_rst_n`` by 5.0 ns. The ring outputs already give 2.0 ns of the ring
+period to the outside, so a core period would leave ``ring_rst_n`` less than nothing
+(833 - 2000 ps). The bound reaches the ports through the synchronizers' clear and set
+arcs, which the timing tools do not follow by default, so sign-off times it only into
+the synchronizers. The grade's record gives the paths to the ports, timed with those
+arcs turned on.
+
+Repair margins and checks
+-------------------------
 
 The hold margins of the repairs (5 ps before routing, 2 ps in the timing ECO) and the
 setup margin of 0 in an ECO rest on the uncertainty and derate that sign-off already
-applies, not on the period, so the grade keeps them. The ``clk`` tree keeps its bound
-of 30 ps of skew, which is 3.6% of the grade's period. Sign-off's port-skew check
-judges that bound at the port registers.
+applies, not on the period, so the grade keeps them. The ``clk`` tree keeps its bound of
+30 ps of skew, 3.6% of the grade's period. Sign-off allows 5% of the period (41.7 ps)
+between the port registers, and *Grade 1* had 9.4 ps.
+
+The SRAM's setup and hold times take the 10% derate of its typical view in the grade's
+constraints, as its delays do. 1.0 and 1.1 derate only the delays. On *Grade 1* the
+derated hold time of 55 ps left the fill data into one bank at +0.6 ps, below the 2 ps
+margin of the ECO, which the repair now sees.
 
 Cells, power and drop
 ---------------------

@@ -65,6 +65,16 @@ grade-early:
 grade-floorplan-check:
 	$(MAKE) --no-print-directory floorplan-check $(GRADE_VARS) CHECKS_DIR=$(GRADE_DIR)/checks
 
+# The placed constraints must keep every exception of the grade's own. The floorplan
+# writes them again after the scan swap, and placement would otherwise time the commit
+# crossing against the 2 ps between the clocks' nearest edges.
+.PHONY: grade-exceptions-kept
+grade-exceptions-kept:
+	@own=$$(grep -cE '^(set_max_delay|set_false_path)' $(GRADE_SDC)); \
+	placed=$$(grep -cE '^(set_max_delay|set_false_path)' $(GRADE_RESULTS)/3_place.sdc); \
+	echo "exceptions: $$own in $(GRADE_SDC), $$placed in the placed constraints"; \
+	test $$own -gt 0 && test $$own -eq $$placed
+
 # With no patch of its own the grade's RTL is 1.1's, file for file.
 grade-same-rtl:
 	@test ! -f grade/rtl.patch || { echo "grade-same-rtl: the grade has an RTL patch"; exit 1; }

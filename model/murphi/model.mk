@@ -2,7 +2,7 @@
 
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/murphi
-MODEL_NAMES := miss_fill tag_pipeline commit
+MODEL_NAMES := miss_fill tag_pipeline commit commit_6to1
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_CC ?= cc
@@ -15,6 +15,13 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	@mkdir -p $(MODEL_BUILD)
 	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+# The commit model at the 1.2 GHz grade's ratio of six core cycles to a ring cycle
+$(MODEL_BUILD)/commit_6to1.c: $(MODEL_SOURCE)/commit.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  CORE_PER_RING: 5;$$/  CORE_PER_RING: 6;/' $< > $(MODEL_BUILD)/commit_6to1.m
+	@grep -q '^  CORE_PER_RING: 6;$$' $(MODEL_BUILD)/commit_6to1.m || { echo "commit_6to1: ratio not set"; exit 1; }
+	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $(MODEL_BUILD)/commit_6to1.m
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
