@@ -8,6 +8,7 @@ include tools/simulation.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/reset_paths.mk
 include eco/eco.mk
 include grade/grade.mk
 include model/murphi/model.mk
