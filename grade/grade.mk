@@ -98,10 +98,13 @@ grade-own-checks:
 grade-final-floorplan-check:
 	$(call floorplan_check,$(GRADE_DIR)/checks/floorplan_check_final.txt,$(GRADE_DIR)/layout/final/6_final.def)
 
-# The grade's own checks and sign-off, once it is built
+# The grade's own checks, sign-off and the reset paths of the signed-off layout, once it
+# is built
 signoff-grade:
 	@status=0; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-final-floorplan-check || status=1; \
 	signoff run $(GRADE_CONFIG) --out build/signoff/shadow_sampler_1200 || status=1; \
+	$(MAKE) --no-print-directory reset-paths RESET_SIGNOFF=build/signoff/shadow_sampler_1200 \
+	  RESET_DIR=$(GRADE_DIR)/checks || status=1; \
 	exit $$status
