@@ -124,6 +124,7 @@ VIEWS_FUNC_SDC ?= $(FUNC_SDC)
 VIEWS_SHIFT_SDC ?= constraints/shadow_sampler_shift.sdc
 VIEWS_SDC := $(VIEWS_DIR)/logs/shadow_sampler_func_models.sdc
 VIEWS_SHIFT_MODELS_SDC := $(VIEWS_DIR)/logs/shadow_sampler_shift_models.sdc
+VIEWS_SHIFT_WRITER_SDC := $(VIEWS_DIR)/logs/shadow_sampler_shift_writer.sdc
 VIEWS_FILES := shadow_sampler.lef shadow_sampler.v shadow_sampler_slow.lib shadow_sampler_fast.lib \
   shadow_sampler_slow.spef shadow_sampler_fast.spef shadow_sampler_func_slow.sdc shadow_sampler_func_fast.sdc \
   shadow_sampler_shift_slow.sdc shadow_sampler_shift_fast.sdc
@@ -148,6 +149,14 @@ define views_models_sdc
 	@! grep -q set_driving_cell $(2) || { echo "views: set_driving_cell left in $(2)"; exit 1; }
 endef
 
+# Constraints of the shift models' writer: the models' copy with scan_en left free
+# Held high, scan_en made the writer give an input a hold arc 8.5 ps over every path of
+# flat timing, which is the same with scan_en free or held high. Flat timing keeps the case.
+define views_writer_sdc
+	grep -v '^[[:space:]]*set_case_analysis' $(1) > $(2)
+	@! grep -q set_case_analysis $(2) || { echo "views: set_case_analysis left in $(2)"; exit 1; }
+endef
+
 # Timing model, parasitics, abstract and netlist at one corner
 define views_corner
 	$(call views_session,tools/views.tcl,$(1),$(1),$(2),VIEWS_MODE=func VIEWS_RCX=$(VIEWS_RCX) VIEWS_SDC=$(VIEWS_SDC))
@@ -155,7 +164,7 @@ endef
 
 # Shift timing model at one corner, on the parasitics of that corner's functional session
 define views_shift_corner
-	$(call views_session,tools/views.tcl,shift_$(1)_model,$(1),$(2),VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_SHIFT_MODELS_SDC))
+	$(call views_session,tools/views.tcl,shift_$(1)_model,$(1),$(2),VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_SHIFT_WRITER_SDC))
 endef
 
 # Hand-off SDC of one mode at one corner: mode, corner, libraries, the mode's SDC
@@ -180,6 +189,7 @@ views:
 	$(call views_corner,slow,$(VIEWS_SLOW_LIBS))
 	$(call views_corner,fast,$(VIEWS_FAST_LIBS))
 	$(if $(VIEWS_SHIFT),$(call views_models_sdc,$(VIEWS_SHIFT_SDC),$(VIEWS_SHIFT_MODELS_SDC)))
+	$(if $(VIEWS_SHIFT),$(call views_writer_sdc,$(VIEWS_SHIFT_MODELS_SDC),$(VIEWS_SHIFT_WRITER_SDC)))
 	$(if $(VIEWS_SHIFT),$(call views_shift_corner,slow,$(VIEWS_SLOW_LIBS)))
 	$(if $(VIEWS_SHIFT),$(call views_shift_corner,fast,$(VIEWS_FAST_LIBS)))
 	$(call views_sdc,func,slow,$(VIEWS_SLOW_LIBS),$(VIEWS_FUNC_SDC))
