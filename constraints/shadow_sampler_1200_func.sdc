@@ -92,13 +92,16 @@ set_output_delay {*}$ring_clock -max 1500 $ring_scan_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_scan_outputs
 
 # Asynchronous resets
-# rst_n and ring_rst_n come at any time and have no clock, so they get no input delay. Their
-# assertion is bounded to one period of their own clock, into the synchronizer flops and
-# through their clear and set arcs to the gated handshake outputs. The ring outputs already
-# take 2 ns of the ring period outside, so a core period would leave ring_rst_n nothing. A
-# hold check has no meaning for an input without a clock.
+# rst_n and ring_rst_n come at any time and have no clock, so they get no input delay. Each
+# assertion is bounded to one period of its own clock, into the synchronizer flops and
+# through their clear and set arcs to the gated handshake outputs.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+
+# The ring outputs already take 2 ns of the ring period outside, so a core period would
+# leave the ring reset nothing.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+
+# A hold check has no meaning for an input without a clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Commit handshake
