@@ -15,6 +15,22 @@ shadow_sampler,setup_slack_ns,0.049379
 shadow_sampler,synth_cells,43138
 shadow_sampler,timed_endpoints,43592
 shadow_sampler,wire_length_um,384268
+shadow_sampler_1200,bench_fragments_per_lane_cycle,0.922
+shadow_sampler_1200,bench_latency_cycles,14
+shadow_sampler_1200,bench_peak_fragments_per_lane_cycle,1
+shadow_sampler_1200,cell_area_um2,8516.19
+shadow_sampler_1200,core_area_um2,26300.9
+shadow_sampler_1200,die_area_um2,27733.4
+shadow_sampler_1200,excepted_endpoints,3304
+shadow_sampler_1200,exceptions,19
+shadow_sampler_1200,hold_slack_ns,0.003572
+shadow_sampler_1200,max_delays_ns,6.833
+shadow_sampler_1200,period_ns,0.833
+shadow_sampler_1200,power_mw,81.0831
+shadow_sampler_1200,setup_slack_ns,0.022238
+shadow_sampler_1200,synth_cells,45004
+shadow_sampler_1200,timed_endpoints,43736
+shadow_sampler_1200,wire_length_um,391792
 shadow_sampler_eco,bench_fragments_per_lane_cycle,0.922
 shadow_sampler_eco,bench_latency_cycles,14
 shadow_sampler_eco,bench_peak_fragments_per_lane_cycle,1
