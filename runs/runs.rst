@@ -26,6 +26,8 @@ ECO 1.1, sign-off       7e6094f  sign-off     +13   0      +3.8   0        0    
 release 1.1, clean      2439d97  sign-off     +13   0      +3.8   0        0     13,832     51,647    *Release 1.1*
 grade 1, global route   fe9b677  global route +11   0      +7.3   0        n/a   14,120     53,285    *Grade classes*
 grade 1, sign-off       fe9b677  sign-off     +21   0      +5.0   0        0     14,120     53,285    *Grade classes*
+grade, floorplan hook   3d5fcc0  --only       +18   0      +4.8   0        n/a   n/a        n/a       *Grade 2*
+grade 2, sign-off       7c2acbf  sign-off     +22   0      +3.6   0        0     14,272     55,014    *Grade 2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
@@ -38,6 +40,9 @@ From *Clock tree 1* on, area is the placed cells and the SRAMs, and the runs use
 as committed with their record, on top of the commit named.
 
 The grade's rows are at 833 ps, the others at 1.0 ns.
+
+The grade's ``--only`` row ran sign-off's ``slack``, ``electrical`` and ``frozen`` checks
+alone, on a layout that was not kept.
 
 *Closure 1* holds the worst paths by class, the named timing risks and the hold ECO's
 before and after for the layout of *Sign-off 2*, with the generated tables in
