@@ -1019,3 +1019,53 @@ Resets from a random start
 random draws of its state, at the minimum reset lengths, and checks each against its
 four-state run. All nine pass. The sign-off command's gate-level runs add three random
 starts and an all-ones start of every run on both netlists.
+
+1.2 GHz grade
+=============
+
+The grade's RTL and bench are release 1.1's. ``make grade-src`` applies the patches of
+``eco/`` to a copy in ``build/grade/src``, and a patch ``grade/rtl.patch`` would follow
+them if the grade had one. It has none, and ``make grade-same-rtl`` (in CI) compares the
+copy with 1.1's file for file and fails on any difference. ``grade/design.json`` runs
+1.1's twelve runs with the period argument ``+period_ns=0.833``. The bench's clock
+toggles on its 1 ps step, so the core clock runs at 0.834 ns against the ring clock's
+5.0 ns, and the bench sees the grade's ratio of six core cycles to a ring cycle.
+
+Results on *Grade 2*
+--------------------
+
+============================ ==============================================================
+Check                        Result
+============================ ==============================================================
+Bench, RTL                   12 of 12 runs pass, latency 14, peak 1.000, workload 0.922
+Coverage                     99.8% of lines (610 of 611), 99.6% of branches (223 of 224)
+Mutants                      30 of 30 in the general draw, 20 of 20 in the control draw
+Gate level                   24 of 24 (twelve runs on the synthesized and the final
+                             netlist, each from three random starts and all ones)
+Equivalence, final netlist   10,555 registers and 79 outputs against the synthesized netlist
+RTL against final netlist    79 outputs; 9,868 of 10,555 registers proved and 687 compare
+                             points on 64 random runs of 20,000 cycles
+RTL against 1.1              identical files (``make grade-same-rtl``)
+Views                        four Liberty views (func and shift, SS and FF) within 0.67 ps
+                             of flat timing
+Own checks                   M7 tracks, SLVT share, scan shift through 24 chains, control
+                             outputs after reset from X
+Reset paths                  7 of 7, with the clear and set arcs turned on
+============================ ==============================================================
+
+The line and branch that are not covered are the same as in 1.1 (the miss handler's
+default state). The bench checks values, order and count of results and misses, and
+the latency only of fragments that meet no conflict, miss or back-pressure. It would
+not see a stall or a handshake moved by one cycle, which is why the grade's claim to be
+cycle for cycle rests on its RTL being 1.1's (*1.2 GHz grade* in the design review,
+G1).
+
+The grade's shift views are written from the shift constraints with ``scan_en`` left
+free, because with it held the writer gave ``res_ready[1]`` a hold arc 8.5 ps above any
+path of flat timing. The views check compares them with flat timing under the shift
+constraints, ``scan_en`` held, and samples three bits of each bus. Sampling hid the
+largest differences before the views corrected the setup arcs for the slew growth of
+each input's wire: ``fill_data[85]`` was 3.1 ps off on the grade's first layout and
+``fill_data[81]`` 1.75 ps off in 1.0's released views. After the correction a comparison
+over every input port, run once on the grade's first layout, agreed to 0.03 ps. The
+views of 1.0 and 1.1 have no shift model and keep that as a listed gap.
