@@ -197,7 +197,13 @@ writer's own path search, setup                  up to 1.00 ps
 ================================================ ===========================================
 
 Twice the largest of these is 2 ps, so no view of a sound layout fails on the writer's
-own approximations. The faults that matter to the top are all larger. One repair buffer
+own approximations. The setup figure turned out to be the slew growth of each input's
+own wire, which the writer takes at a step input. On the grade a port wire of 87 um
+made it 2.4 ps, and an unsampled bit of 1.0's views (``fill_data[81]``) was 1.75 ps off.
+``make views`` now measures that growth and adds it to the setup arcs, which brings
+1.0's views within 0.43 ps and the grade's within 0.67 ps of flat timing, so views built
+from this checkout differ from those of *Sign-off 2* by up to 1.74 ps in their setup
+arcs, always upwards. The faults that matter to the top are all larger. One repair buffer
 more or less on a port path moves an arc by that buffer's delay, at least 10.5 ps for a
 ``BUFx2`` at FF. A derate lost or counted twice moves the shortest clock-to-output arc
 (151 ps at FF, ``scan_out[23]``) by 7.5 ps. A view written at the other corner is off by
@@ -391,6 +397,100 @@ Static drop on ``VSS``           0.81%        0.81%
 
 The drop allowance for the top's grid given under Power shrinks by 0.02 points on
 ``VDD`` to 1.21% (8.5 mV).
+
+1.2 GHz grade
+=============
+
+The grade is release 1.1's block at 1.2 GHz (*Grade 2* in ``runs/``). Its ports, pins,
+pin order and outline are 1.0's, which sign-off's ``frozen`` check confirms against 1.0's
+final DEF, so a copy sits where a 1.0 or 1.1 copy sat and the top's wiring to it does not
+change. Everything inside is new: placement, clock tree, wiring and grid vias, so the
+top takes the grade's views whole. ``make grade-views`` writes them into
+``build/grade/views/``, with the files of 1.0 and two more, ``shadow_sampler_shift_slow.lib``
+and ``shadow_sampler_shift_fast.lib``, the timing of the shift mode at SS and FF. The
+top loads the views of the mode that it times. The cell in both is ``shadow_sampler``,
+and each library is named as its file.
+
+The behaviour at the ports is 1.1's cycle for cycle, and the latency is 1.1's 14 cycles,
+so the top needs no change beyond the clock. The master's configuration sequence,
+including the 12 idle ring cycles after a commit, stays as it is.
+
+Clocks
+------
+
+``clk`` runs at 1.2 GHz (0.833 ns) and ``ring_clk`` at 200 MHz. The port budgets count
+from the mean clock arrival as for 1.0, with the following figures from the grade's
+sign-off and its views.
+
+============ ====== ============ ==================== ====================
+Clock        Corner Mean (ps)    Registers (ps)       Liberty arcs (ps)
+============ ====== ============ ==================== ====================
+``clk``      SS     248          255.1 to 278.7       222.1 to 257.4
+``clk``      FF     149          132.1 to 146.6       134.9 to 157.0
+``ring_clk`` SS     148          154.9 to 162.8       134.3 to 147.7
+``ring_clk`` FF     91           81.1 to 89.0         82.4 to 95.1
+============ ====== ============ ==================== ====================
+
+The ``clk`` tree has 23.6 ps of skew at SS and the port registers 8.7 ps between them,
+against sign-off's bound of 41.7 ps (5% of the period).
+
+Port budgets
+------------
+
+The top keeps 1.0's shares of the core period, so the core budgets shrink with it.
+
+============================ ==================================== ============ ========== ==============
+Interface                    Ports                                Clock        Input (ps) Output (ps)
+============================ ==================================== ============ ========== ==============
+fragments and results        ``frag_*``, ``res_*``                ``clk``      0 to 375   375 for the top
+fills and misses             ``fill_*``, ``miss_*``               ``clk``      0 to 458   458 for the top
+configuration ring           ``ring_in_*``, ``ring_out_*``        ``ring_clk`` 0 to 2,000 2,000 for the top
+core scan, functional mode   ``scan_en``, chains 0 to 21          ``clk``      0 to 250   250 for the top
+ring scan, functional mode   chains 22 and 23                     ``ring_clk`` 0 to 1,500 1,500 for the top
+every port, shift mode       as 1.0, both clocks at 10 ns         own clock    0 to 3,000 3,000 for the top
+============================ ==================================== ============ ========== ==============
+
+The exact budgets are 374.85, 458.15 and 249.9 ps (45%, 55% and 30% of 833 ps). The
+block bounds the assertion of ``rst_n`` to one core period and that of ``ring_rst_n`` to
+one ring period.
+
+Chains
+------
+
+The grade has its own chains, cut into stripes of its own placement. The chain count,
+the scan ports and the stitching rules are 1.0's.
+
+======================= ============ ========= ====================
+Chains                  Clock        Flops     ``scan_out`` shows
+======================= ============ ========= ====================
+4, 8, 13, 17, 21        ``clk``      442 each  its input
+all other core chains   ``clk``      441 each  its input, inverted
+22, 23                  ``ring_clk`` 422 each  its input
+======================= ============ ========= ====================
+
+The chains hold 10,551 flops, as in 1.1. Joined through six copies, the longest core
+chain holds 2,652 flops, which takes 26.5 us a load at 100 MHz.
+
+Power and drop
+--------------
+
+The SRAMs are counted at 3.6 mW each, 1.0's 3 mW scaled with the clock.
+
+============================================ =============== ============ ==============
+Figure (*Grade 2*, TT, workload)             One copy        Six copies   Limit
+============================================ =============== ============ ==============
+Power                                        81.1 mW         487 mW
+of it in the SRAMs, with 3.6 mW each added   55.7 mW         334 mW
+Leakage                                      1.20 mW         7.2 mW
+Supply current at 0.70 V                     116 mA          695 mA
+Static drop on ``VDD``                       1.02% (7.1 mV)               2% (14 mV)
+Static drop on ``VSS``                       1.17% (8.2 mV)               2% (14 mV)
+============================================ =============== ============ ==============
+
+So that a cell inside the block stays within 2%, the top may lose at most 0.83%
+(5.8 mV) to the ``VSS`` pins and 0.98% (6.9 mV) to the ``VDD`` pins of each copy. That
+is 0.36 and 0.25 points less than for 1.0, and the top's grid must be checked against
+it.
 
 Estimates and unchecked items
 =============================
