@@ -264,7 +264,7 @@ ports and the crossing all met their checks on *Grade 1*. Findings G1 to G8 held
    * - G5
      - The floorplan stage writes the constraints without six crossing exceptions after the scan swap. At 833 and 5,000 ps the nearest clock edges are 2 ps apart, so placement showed -262 ps and the tree stage -366 ps on the acknowledge into the ring's synchronizer, a path false by design, and timing-driven placement weighed it.
      - moderate
-     - The grade's floorplan hook reads the constraints again after the swap, and placement then showed -14 ps on real paths.
+     - The grade's floorplan hook reads the constraints again after the swap. In the run that added it (commit 3d5fcc0) placement then showed -14 ps, on a real path.
      - ``make grade-exceptions-kept`` in CI (every exception of the grade's constraints in the placed constraints; failed on *Grade 1*'s with 2 of 9)
    * - G6
      - The reset bound is meant to reach the gated handshake outputs through the synchronizers' clear and set arcs, which the timing tools do not follow, and for ``ring_rst_n`` a core period cannot be met: 833 ps less the ring outputs' 2,000 ps gives -1,354 ps to ``ring_out_valid``.
