@@ -254,23 +254,30 @@ closure_libs = $(foreach vt,RVT LVT SLVT, \
   $(CLOSURE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(SRAM_LIB)
 
+# Run-time copies of the sequential libraries, into a folder
+# Sign-off reads the clock gates without the condition on their clock arcs, so the
+# copies drop it too, or the gated paths would time differently.
+define liberty_copies
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@for corner in SS FF; do for vt in RVT LVT SLVT; do \
+	  source=$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
+	  copy=$(1)/$$(basename $$source); \
+	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$source > $$copy; \
+	  if ! grep -q 'when : "(ENA) + (!ENA \* SE)";' $$source || grep -q '(!ENA \* SE)' $$copy; then \
+	    echo "liberty copies: the clock-gate condition was not found in $$source"; exit 1; fi; \
+	done; done
+endef
+
 .PHONY: closure-tables
 closure-tables:
 	@test -f "$(CLOSURE_DEF)" || { echo "closure tables: no layout '$(CLOSURE_DEF)'"; exit 1; }
 	@for run in $(CLOSURE_RUNS); do corner=$${run#*/}; \
 	  for file in $(CLOSURE_TIMING)/$$run/effective.sdc $(CLOSURE_PARASITICS)/$$corner.spef; do \
 	    test -f $$file || { echo "closure tables: no '$$file'"; exit 1; }; done; done
-	@rm -rf $(CLOSURE_DIR)/figures $(CLOSURE_LIB_DIR)
-	@mkdir -p $(CLOSURE_DIR)/figures $(CLOSURE_LIB_DIR)
-	@# Sign-off reads the clock gates without the condition on their clock arcs, so the
-	@# run-time copies drop it too, or the gated paths would time differently.
-	@for corner in SS FF; do for vt in RVT LVT SLVT; do \
-	  source=$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
-	  copy=$(CLOSURE_LIB_DIR)/$$(basename $$source); \
-	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$source > $$copy; \
-	  if ! grep -q 'when : "(ENA) + (!ENA \* SE)";' $$source || grep -q '(!ENA \* SE)' $$copy; then \
-	    echo "closure tables: the clock-gate condition was not found in $$source"; exit 1; fi; \
-	done; done
+	@rm -rf $(CLOSURE_DIR)/figures
+	@mkdir -p $(CLOSURE_DIR)/figures
+	$(call liberty_copies,$(CLOSURE_LIB_DIR))
 	@for run in $(CLOSURE_RUNS); do mode=$${run%/*}; corner=$${run#*/}; \
 	  libs="$(call closure_libs,SS)"; [ $$corner = FF ] && libs="$(call closure_libs,FF)"; \
 	  layout=0; [ $$run = func/SS ] && layout=1; \

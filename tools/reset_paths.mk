@@ -5,11 +5,13 @@ RESET_SIGNOFF ?= build/signoff/shadow_sampler_1200
 RESET_DIR ?= build/grade/checks
 
 .PHONY: reset-paths
+reset-paths: CLOSURE_LIB_DIR = $(abspath $(RESET_DIR))/liberty
 reset-paths:
 	@for file in $(RESET_SIGNOFF)/layout/final.def $(RESET_SIGNOFF)/timing/func/SS/effective.sdc \
 	  $(RESET_SIGNOFF)/parasitics/SS.spef; do \
 	  test -f $$file || { echo "reset paths: no '$$file'"; exit 1; }; done
 	@mkdir -p $(RESET_DIR)
+	$(call liberty_copies,$(CLOSURE_LIB_DIR))
 	@RESET_LIBS="$(call closure_libs,SS)" RESET_LEFS="$(CLOSURE_LEFS)" RESET_DEF=$(RESET_SIGNOFF)/layout/final.def \
 	  RESET_SDC=$(RESET_SIGNOFF)/timing/func/SS/effective.sdc RESET_SPEF=$(RESET_SIGNOFF)/parasitics/SS.spef \
 	  RESET_REPORT=$(RESET_DIR)/reset_paths.txt \
