@@ -28,6 +28,7 @@ grade 1, global route   fe9b677  global route +11   0      +7.3   0        n/a  
 grade 1, sign-off       fe9b677  sign-off     +21   0      +5.0   0        0     14,120     53,285    *Grade classes*
 grade, floorplan hook   3d5fcc0  --only       +18   0      +4.8   0        n/a   n/a        n/a       *Grade 2*
 grade 2, sign-off       7c2acbf  sign-off     +22   0      +3.6   0        0     14,272     55,014    *Grade 2*
+release 2.0, clean      c97073f  sign-off     +22   0      +3.6   0        0     14,272     55,014    *Release 2.0*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with

@@ -4,7 +4,8 @@
 block, used by all six shader cores, that takes fragments in light space, picks the
 innermost of four shadow-map cascades, fetches a 2x2 depth footprint from that cascade
 and the next, compares and filters both, and returns an 8-bit lit fraction. It is
-hardened flat in ASAP7 at 1.0 GHz with two fragment lanes and eight 256x64 SRAMs.
+hardened flat in ASAP7 at 1.0 GHz with two fragment lanes and eight 256x64 SRAMs, and
+release 2.0 is the same block at 1.2 GHz.
 
 ![Floorplan of the routed block](doc/images/floorplan.png)
 
@@ -21,6 +22,32 @@ filter, blend and result queue take the strip between its SRAM row and the die e
 results travel back to the west edge.
 
 ## Status
+
+**Release 2.0** is commit c97073f: release 1.1's block at 1.2 GHz (0.833 ns), cycle for
+cycle, in 1.0's outline with 1.0's pins and pin order, for the same slots of the GPU. It
+is a new implementation from synthesis to GDS in `build/grade/` (`make grade-layout`),
+with its own constraints (`constraints/shadow_sampler_1200_func.sdc`), layout settings
+(`flow/grade.mk`) and sign-off configuration (`signoff/shadow_sampler_1200.toml`). Its RTL
+is 1.1's file for file: synthesis for the 833 ps clock closed every class of paths, so no
+RTL change was needed (*Grade classes* in `runs/`). A clean clone of c97073f with an empty build folder
+passed `make signoff` in 42 minutes, which built 1.0, the 1.1 ECO and the grade with the
+views of all three and ended with `SIGNOFF PASS` for each: `shadow_sampler: 29 passed`,
+`shadow_sampler_eco: 31 passed` and `shadow_sampler_1200: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`, with frozen (1.0's ports, pins, pin order and
+outline), equiv, rtl, goals and the record among the passes, and the own checks, views
+checks, floorplan checks and the grade's reset paths passing in the same run. The final
+DEFs of 1.0 and 1.1 came out byte for byte as released. `signoff run
+signoff/shadow_sampler_1200.toml --release` on that build passed as well (*Release 2.0*
+in `runs/`). The specification's review of the grade found eight faults in the plan,
+G1 to G8 in `doc/design_review.rst`, each fixed or covered before the release.
+
+![Floorplan of the 1.2 GHz grade](doc/images/floorplan_2_0.png)
+
+The final DEF of *Grade 2*, drawn by `make grade-picture` as the 1.0 picture above. The
+grade keeps 1.0's arrangement: the lane fronts and configuration on the west third, the
+tag tables and bank scheduler on the east, the read and held registers on the centre
+band, and each lane's filter, blend and result queue on the strip between its SRAM row
+and the die edge, with its crossbar to the east of it.
 
 **Release 1.1** is commit 2439d97. It adds a compare direction to each cascade (offset
 29, bit 0), for shadow maps rendered with reversed depth, as a functional ECO on the
@@ -45,7 +72,7 @@ the new direction registers lie near the pipeline stages that they join.
 **Release 1.0** is commit 2ef8213, and the same checkout still builds it: `rtl/` and
 `tb/` are 1.0's, `make layout views` builds it into `build/`, and
 `signoff run signoff/shadow_sampler.toml` judges it. `make signoff` builds and judges
-1.0 first and then the ECO on it. A clean clone of 2ef8213 with an empty build folder
+1.0 first, then the ECO on it and then the grade. A clean clone of 2ef8213 with an empty build folder
 passed `make signoff`, which ended with `SIGNOFF PASS shadow_sampler: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults` with the project's own checks and
 the check of the hand-off views passing in the same run, and `signoff run
@@ -53,47 +80,60 @@ signoff/shadow_sampler.toml --release` on that build passed as well (*Release 1.
 `runs/`). `signoff/pending` is empty, so nothing is open against the targets; what was
 not checked is listed below the table.
 
-| Target | Required | 1.0 | 1.1 |
-|---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps |
-| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps |
-| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 |
-| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 |
-| Latency | at most 18 cycles | 14 | 14 |
-| Placed cells | about 50,000 | 51,504 | 51,647 |
-| Outline | 1.3 to 1, fixed at RTL freeze | 189.864 x 146.070 um | unchanged (frozen) |
-| SLVT share | at most 28% | 7.2% | 7.2% |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 0.81% | 0.81% |
-| Power, workload (TT) | reported | 67.5 mW | 67.6 mW |
-| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free |
-| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths |
-| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing |
-| ECO changes | ports, pins, outline, placement and tree frozen | n/a | 467 cells added, 324 removed, none moved |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Required | 1.0 | 1.1 | 2.0 |
+|---|---|---|---|---|
+| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps |
+| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps |
+| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 |
+| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 |
+| Latency | at most 18 cycles (2.0: exactly 1.1's 14) | 14 | 14 | 14 |
+| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 |
+| Outline | 1.3 to 1, fixed at RTL freeze | 189.864 x 146.070 um | unchanged (frozen) | 1.0's, with its pins (frozen) |
+| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW) | 0.81% | 0.81% | 1.17% |
+| Power, workload (TT) | reported | 67.5 mW | 67.6 mW | 81.1 mW |
+| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free |
+| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver |
+| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps of flat timing |
+| ECO changes | ports, pins, outline, placement and tree frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The 1.0 figures are from the release run of 2ef8213 and equal those of *Sign-off 2*; the
-1.1 figures are from the release run of 2439d97 and equal those of *ECO 1.1*. In 1.1 the worst setup end is the new compare
+1.1 figures are from the release run of 2439d97 and equal those of *ECO 1.1*; the 2.0
+figures are from the release run of c97073f and equal those of *Grade 2*. In 2.0 the
+worst setup paths are again the blend multiplies, at +22.0 ps, with every class above
+20 ps, and the worst hold end the fill data into an SRAM, whose hold time the grade's
+constraints derate (*Grade 2*). In 1.1 the worst setup end is the new compare
 at the `lit` registers, which reads 1.0's alignment selects instead of copying them
 (*ECO 1.1*, Setup at the compare), and the worst hold end a link between two new
 direction registers. In 1.0 the worst setup paths are the blend multiplies' carry chains
 and the worst hold ends the SRAM write data at FF (*Closure 1* in `runs/`). Paths into
 and out of the SRAMs rest on their typical-only timing view with a 10% derate, so those
 slacks are estimates. Not checked: the DRC deck ran on 57 of the die's 285 windows, and ASAP7 has no antenna rules
-and no device-level LVS deck.
+and no device-level LVS deck. 1.0 and 1.1 have no timing view of the shift mode, and
+their constraints leave the SRAM's setup and hold times without a derate and bound `ring_rst_n`
+by a core period, which the grade corrects (G4, G6); both stay as signed off. The views
+check compares three bits of each bus, and the model writer's setup arcs are corrected
+by the views script, not by the writer (*Integration notes*, Timing views). The bench
+does not time stalls and handshakes against 1.1, so the grade is cycle for cycle because
+its RTL is 1.1's (G1).
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: model tests, the bench with coverage and mutants for 1.0 and for 1.1, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | every stage of 1.0 from synthesis to the GDS with the timing ECO, then the 1.1 ECO on it, the hand-off views of both with their checks, the project's own checks and the sign-off command on both configurations |
+| `make ci` | the checks of every landing: model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0 and 2.0 synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check; for 2.0 also the check that its RTL is 1.1's and that placement kept every exception |
+| `make signoff` | every stage of 1.0 from synthesis to the GDS with the timing ECO, then the 1.1 ECO on it, then the 1.2 GHz grade, the hand-off views of all three with their checks, the project's own checks, the floorplan check on every final layout, the sign-off command on each configuration and the grade's reset paths |
 | `make eco-all` | release 1.1: the patched sources, their synthesis and the ECO on 1.0's routed database, into `build/eco/` |
 | `make eco-sim`, `make eco-views`, `make eco-own-checks` | the 1.1 bench runs, and the views and own checks of the ECO |
+| `make grade-layout` | release 2.0: 1.1's sources synthesized at 833 ps and laid out with the grade's settings, into `build/grade/` |
+| `make grade-sim`, `make grade-views`, `make grade-own-checks` | the grade's bench runs, its views of both modes and its own checks |
+| `make reset-paths` | each reset's assertion to the handshake outputs that it gates, on a sign-off run's layout |
 | `make synth`, `make floorplan place cts grt route eco final` | single stages into `build/` |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC per mode and corner into `build/views/`, read back and checked, with the M7 track report |
 | `make own-checks` | the M7 track report, the Vt share, the scan shift run and the reset run |
 | `make closure-tables` | worst paths by class and the named risks of a sign-off run |
-| `make picture PICTURE_RUN=NAME`, `make eco-picture PICTURE_RUN=NAME` | the floorplan pictures above, from the final DEF of 1.0 and of the ECO |
+| `make picture PICTURE_RUN=NAME`, `make eco-picture PICTURE_RUN=NAME`, `make grade-picture PICTURE_RUN=NAME` | the floorplan pictures, from the final DEF of 1.0, of the ECO and of the grade |
 | `make sim`, `make lanes` | every bench run in the simulator, four-state, at two lanes and at one and three |
 | `make model` | the protocol models (needs the Debian package rumur; not in CI) |
 
@@ -101,8 +141,8 @@ and no device-level LVS deck.
 
 The project needs the installed tools named in `tools/README.rst`, OpenROAD-flow-scripts
 with its ASAP7 platform, KLayout for the picture, and the sign-off command `signoff`,
-which judges the block (`signoff run signoff/shadow_sampler.toml` for 1.0 and
-`signoff/shadow_sampler_eco.toml` for 1.1). Which tool runs each
+which judges the block (`signoff run signoff/shadow_sampler.toml` for 1.0,
+`signoff/shadow_sampler_eco.toml` for 1.1 and `signoff/shadow_sampler_1200.toml` for 2.0). Which tool runs each
 step is described in `tools/`. `build/` may be a link to a cache folder; every result
 rebuilds from the committed files.
 
@@ -111,7 +151,7 @@ rebuilds from the committed files.
 - `doc/specification.rst`: arithmetic, pipeline, buffers, ring, clocks, resets, floorplan and the derived sizes
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/integration.rst`: pins, halo, reserved tracks, clocks, port budgets, hand-off constraints, ring, resets, scan and power for the top level
-- `doc/release_1.0.rst`, `doc/release_1.1.rst`: what each release contains, its figures and its known limits
+- `doc/release_1.0.rst`, `doc/release_1.1.rst`, `doc/release_2.0.rst`: what each release contains, its figures and its known limits
 - `doc/eco_1.1.rst`: the plan of the release 1.1 ECO
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/verification.rst`: the test plan and the project's own checks
