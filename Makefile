@@ -10,10 +10,16 @@ include tools/checks.mk
 include tools/eco.mk
 include tools/reset_paths.mk
 include eco/eco.mk
+include derivatives/derivative.mk
 include grade/grade.mk
+include compact/compact.mk
 include model/murphi/model.mk
 
-.PHONY: ci model-test function equiv-placed early floorplan-check layout signoff picture
+.PHONY: ci sdc-derived model-test function equiv-placed early floorplan-check layout signoff picture
+
+# The grade's and the derivative's functional constraints against their template
+sdc-derived:
+	python3 scripts/derive_sdc.py --check
 
 # Reference model
 model-test:
@@ -48,7 +54,7 @@ eco-mutants: eco-src
 	python3 tests/eco_mutants.py
 
 # Every check of a landing, in order; the last line counts them.
-CI_STEPS := model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
+CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
   placed-checks equiv-placed early floorplan-check grade-function grade-same-rtl grade-synth \
   grade-floorplan grade-place grade-exceptions-kept grade-placed-checks grade-equiv-placed grade-early \
   grade-floorplan-check

@@ -1,9 +1,11 @@
 # Shadow sampler, 1.2 GHz grade, functional mode (ps, fF)
+# Written by scripts/derive_sdc.py from constraints/derived_func.sdc.in: edit those.
 #
-# Release 1.0's functional constraints at a core period of 833 ps. The port budgets keep
-# 1.0's shares of the core period (45% for frag_* and res_*, 55% for fill_* and miss_*, 30%
-# for the core scan ports), and the bounds of one core period on the core reset and the commit
-# crossing follow the period. The ring clock and its ports are as in 1.0.
+# Release 1.0's functional constraints at a core period of 833 ps, with the SRAM's setup
+# and hold times derated and each reset bounded by a period of its own clock. The port
+# budgets keep 1.0's shares of the core period (45% for frag_* and res_*, 55% for fill_* and
+# miss_*, 30% for the core scan ports), and the bounds of one core period on the core reset
+# and the commit crossing follow the period. The ring clock and its ports are as in 1.0.
 
 # Core clock
 create_clock -name clk -period 833 [get_ports clk]
