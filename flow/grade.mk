@@ -3,4 +3,4 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Floorplan
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/grade_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_sdc.tcl
