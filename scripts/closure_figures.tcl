@@ -5,23 +5,7 @@ proc row {args} {
   puts $::out [join $args \t]
 }
 
-# Libraries and layout
-foreach library $::env(CLOSURE_LIBS) {
-  read_liberty $library
-}
-foreach lef $::env(CLOSURE_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CLOSURE_DEF)
-
-# Constraints and parasitics
-# The effective constraints of sign-off are written in ns and fF, while the kit's Liberty
-# counts in ps, so the units are set before they are read. The parasitics are read last,
-# because a load set by the constraints would not reach nets already reduced.
-set_cmd_units -time ns -capacitance fF -resistance kohm
-read_sdc $::env(CLOSURE_SDC)
-read_spef $::env(CLOSURE_SPEF)
-set_operating_conditions -analysis_type on_chip_variation
+source [file join [file dirname [info script]] read_signoff_timing.tcl]
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 

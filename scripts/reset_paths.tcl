@@ -6,18 +6,7 @@ proc line {text} {
   puts $text
 }
 
-# Libraries, layout, constraints and parasitics, as the closure tables read them
-foreach library $::env(RESET_LIBS) {
-  read_liberty $library
-}
-foreach lef $::env(RESET_LEFS) {
-  read_lef $lef
-}
-read_def $::env(RESET_DEF)
-set_cmd_units -time ns -capacitance fF -resistance kohm
-read_sdc $::env(RESET_SDC)
-read_spef $::env(RESET_SPEF)
-set_operating_conditions -analysis_type on_chip_variation
+source [file join [file dirname [info script]] read_signoff_timing.tcl]
 
 # The synchronizer output falls through the clear arc of its flops, which timing skips
 # unless told.
