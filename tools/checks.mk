@@ -282,8 +282,8 @@ closure-tables:
 	  libs="$(call closure_libs,SS)"; [ $$corner = FF ] && libs="$(call closure_libs,FF)"; \
 	  layout=0; [ $$run = func/SS ] && layout=1; \
 	  echo "closure figures $$mode $$corner"; \
-	  CLOSURE_LIBS="$$libs" CLOSURE_LEFS="$(CLOSURE_LEFS)" CLOSURE_DEF=$(CLOSURE_DEF) \
-	  CLOSURE_SDC=$(CLOSURE_TIMING)/$$run/effective.sdc CLOSURE_SPEF=$(CLOSURE_PARASITICS)/$$corner.spef \
+	  TIMING_LIBS="$$libs" TIMING_LEFS="$(CLOSURE_LEFS)" TIMING_DEF=$(CLOSURE_DEF) \
+	  TIMING_SDC=$(CLOSURE_TIMING)/$$run/effective.sdc TIMING_SPEF=$(CLOSURE_PARASITICS)/$$corner.spef \
 	  CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_PATHS=$(CLOSURE_PATHS) CLOSURE_LAYOUT=$$layout \
 	  CLOSURE_OUT=$(CLOSURE_DIR)/figures/$${mode}_$$corner.tsv \
 	  timeout 900 laypnr -exit -threads $(CHECKS_THREADS) -no_splash scripts/closure_figures.tcl \

@@ -12,8 +12,8 @@ reset-paths:
 	  test -f $$file || { echo "reset paths: no '$$file'"; exit 1; }; done
 	@mkdir -p $(RESET_DIR)
 	$(call liberty_copies,$(CLOSURE_LIB_DIR))
-	@RESET_LIBS="$(call closure_libs,SS)" RESET_LEFS="$(CLOSURE_LEFS)" RESET_DEF=$(RESET_SIGNOFF)/layout/final.def \
-	  RESET_SDC=$(RESET_SIGNOFF)/timing/func/SS/effective.sdc RESET_SPEF=$(RESET_SIGNOFF)/parasitics/SS.spef \
+	@TIMING_LIBS="$(call closure_libs,SS)" TIMING_LEFS="$(CLOSURE_LEFS)" TIMING_DEF=$(RESET_SIGNOFF)/layout/final.def \
+	  TIMING_SDC=$(RESET_SIGNOFF)/timing/func/SS/effective.sdc TIMING_SPEF=$(RESET_SIGNOFF)/parasitics/SS.spef \
 	  RESET_REPORT=$(RESET_DIR)/reset_paths.txt \
 	  timeout 900 laypnr -exit -threads $(CHECKS_THREADS) -no_splash scripts/reset_paths.tcl \
 	  > $(RESET_DIR)/reset_paths.log 2>&1 || { tail -n 20 $(RESET_DIR)/reset_paths.log; exit 1; }
