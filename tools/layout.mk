@@ -25,6 +25,10 @@ LAYOUT_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 # The ECO repairs only the ends below its margin.
 LAYOUT_ECO_HOLD_OPTIONS := -hold_missed_only
 
+# A configuration may give the repairs after the tree and after global routing the same
+# option (LAYOUT_HOLD_OPTIONS = $(LAYOUT_ECO_HOLD_OPTIONS)); 1.0 and the grade leave it out.
+LAYOUT_HOLD_OPTIONS ?=
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   WORK_HOME=$(LAYOUT_WORK) \
@@ -34,6 +38,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
   ECO_HOLD_OPTIONS="$(LAYOUT_ECO_HOLD_OPTIONS)" \
+  HOLD_REPAIR_OPTIONS="$(LAYOUT_HOLD_OPTIONS)" \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
