@@ -26,6 +26,7 @@ EXEMPT = {
     "shift": {**COMMON_EXEMPT, "scan_en": "held high by case analysis in shift mode"},
 }
 RESETS = {"rst_n": "clk", "ring_rst_n": "ring_clk"}
+TIMING_TYPES = {"setup": "setup_rising", "hold": "hold_rising"}
 
 
 class LibertyError(Exception):
@@ -178,7 +179,15 @@ def cell_pins(library):
 
 
 def port_clock(port):
+    if port in RESETS:
+        return RESETS[port]
     return "ring_clk" if RING_PORTS.match(port) else "clk"
+
+
+def needed_kinds(name, direction):
+    if direction == "output":
+        return ["early", "late"]
+    return ["setup"] if name in RESETS else ["setup", "hold"]
 
 
 def arcs(pin):
@@ -242,48 +251,59 @@ def check_library(path, ports, measured, mode):
     for name, direction in sorted(signals.items()):
         if name not in pins or name in exempt:
             continue
-        clock = RESETS.get(name, port_clock(name))
+        clock = port_clock(name)
         found = arcs(pins[name][0])
-        if direction == "input":
-            needed = ["setup_rising"] if name in RESETS else ["setup_rising", "hold_rising"]
-        else:
-            needed = ["early", "late"]
-        for kind in needed:
-            if (clock, kind) not in found:
-                faults.append(f"{name}: no {kind.replace('_rising', '')} arc to {clock}")
+        for kind in needed_kinds(name, direction):
+            if (clock, TIMING_TYPES.get(kind, kind)) not in found:
+                faults.append(f"{name}: no {kind} arc to {clock}")
+
+    # Flat timing of every port
+    slews = sorted({slew for (port, kind, edge, slew) in measured})
+    for name, direction in sorted(signals.items()):
+        if name in exempt:
+            continue
+        for kind in needed_kinds(name, direction):
+            missing = [f"{edge} at {slew:g} ps" for edge in ("rise", "fall") for slew in slews
+                       if (name, kind, edge, slew) not in measured]
+            if missing:
+                faults.append(f"{name}: {kind} not timed flat ({', '.join(missing)})")
 
     # Arcs against flat timing
+    # The resets' arcs hold a table for their release (rise) only, so the model has no value
+    # for an edge without a table.
     compared = 0
-    worst = 0.0
+    worst = (0.0, "no arc")
+    timed = set()
     for (port, kind, edge, slew), flat in sorted(measured.items()):
         if port not in pins:
             continue
         pin = pins[port][0]
-        clock = port_clock(port)
-        timing = arcs(pin).get((clock, {"setup": "setup_rising", "hold": "hold_rising"}.get(kind, kind)))
-        if timing is None or flat is None:
-            if (timing is None) != (flat is None) and port not in exempt:
-                have = "flat timing" if timing is None else "the model"
-                faults.append(f"{port}: {kind} {edge} at {slew:g} ps only in {have}")
-            continue
+        timing = arcs(pin).get((port_clock(port), TIMING_TYPES.get(kind, kind)))
         if kind in ("setup", "hold"):
-            table = timing.find(f"{edge}_constraint")
+            table = timing.find(f"{edge}_constraint") if timing else []
             point = {"related_pin_transition": slew, "constrained_pin_transition": slew}
         else:
-            table = timing.find(f"cell_{edge}")
+            table = timing.find(f"cell_{edge}") if timing else []
             load = float(pin.attributes["capacitance"])
             point = {"input_net_transition": slew, "total_output_net_capacitance": load}
+        if not table or flat is None:
+            if bool(table) != (flat is not None) and port not in exempt:
+                have = "flat timing" if not table else "the model"
+                faults.append(f"{port}: {kind} {edge} at {slew:g} ps only in {have}")
+            continue
         if len(table) != 1:
             faults.append(f"{port}: {kind} {edge} has no single table")
             continue
         model = lookup(library, table[0], point)
         difference = model - flat
         compared += 1
-        worst = max(worst, abs(difference))
+        timed.add(port)
+        arc = f"{port} {kind} {edge} at {slew:g} ps"
+        worst = max(worst, (abs(difference), arc))
         if abs(difference) > TOLERANCE_PS:
-            faults.append(f"{port}: {kind} {edge} at {slew:g} ps is {model:.2f} ps in the model "
-                          f"and {flat:.2f} ps flat")
-    return faults, compared, worst
+            faults.append(f"{arc}: {model:.2f} ps in the model and {flat:.2f} ps flat, "
+                          f"{difference:+.2f} ps")
+    return faults, compared, len(timed), worst
 
 
 def read_ports(path):
@@ -321,10 +341,11 @@ def main():
         ports = read_ports(args.ports)
         for view, mode in views:
             lib, arcs_file = view.split("=")
-            faults, compared, worst = check_library(lib, ports, read_arcs(arcs_file), mode)
+            measured = read_arcs(arcs_file)
+            faults, compared, timed, (largest, arc) = check_library(lib, ports, measured, mode)
             label = "shift mode, " if mode == "shift" else ""
-            print(f"{lib}: {label}{len(ports)} ports, {compared} arcs against flat timing, "
-                  f"largest difference {worst:.2f} ps (limit {TOLERANCE_PS:g})")
+            print(f"{lib}: {label}{len(ports)} ports, {compared} arcs of {timed} ports against "
+                  f"flat timing, largest difference {largest:.2f} ps ({arc}, limit {TOLERANCE_PS:g})")
             for fault in faults[:20]:
                 print(f"  {fault}")
             if len(faults) > 20:

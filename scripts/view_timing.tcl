@@ -15,27 +15,15 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Sample ports
-# The lowest, middle and highest bit of every bus of each interface, with its clock.
-set groups {
-  clk {frag_data frag_valid frag_ready res_data res_valid res_ready fill_data fill_valid
-       fill_ready miss_data miss_valid miss_ready}
-  ring_clk {ring_in_data ring_in_valid ring_out_data ring_out_valid}
-}
-set samples {}
-dict for {clock names} $groups {
-  foreach name $names {
-    set bits [lsort -dictionary [lmap port [get_ports -quiet "$name $name\\\[*\\\]"] { get_full_name $port }]]
-    if {![llength $bits]} { error "no port $name" }
-    foreach bit [lsort -unique [list [lindex $bits 0] [lindex $bits [expr {[llength $bits] / 2}]] \
-                                  [lindex $bits end]]] {
-      dict set samples $bit $clock
-    }
-  }
-}
-foreach {bit clock} {scan_in[0] clk scan_in[11] clk scan_in[23] ring_clk
-                     scan_out[0] clk scan_out[11] clk scan_out[23] ring_clk} {
-  dict set samples $bit $clock
+# Ports and their clocks
+# Every data port is timed, each against the clock of its interface. The ring interface,
+# ring_rst_n and scan chains 22 and 23 run on the ring clock, everything else on the core
+# clock.
+set clocks {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  set clock [expr {[regexp {^ring_|^scan_(in|out)\[2[23]\]$} $name] ? "ring_clk" : "clk"}]
+  dict set clocks $name $clock
 }
 
 # Conditions of the model
@@ -43,7 +31,7 @@ foreach {bit clock} {scan_in[0] clk scan_in[11] clk scan_in[23] ring_clk
 # since the top level derates them as any other cell. Its checks hold the derates.
 set_clock_uncertainty 0 [all_clocks]
 set_load 0 [all_outputs]
-dict for {port clock} $samples {
+dict for {port clock} $clocks {
   if {[get_property [get_ports $port] direction] eq "input"} {
     set_input_delay 0 -clock $clock [get_ports $port]
   } else {
@@ -62,22 +50,39 @@ proc worst {ends property pick} {
   return $found
 }
 
+# Setup arc of an input, the largest over its path ends
+# A bound set with -ignore_clock_latency (the resets) leaves the capture clock's latency
+# out of the slack. The models count it in, so it is taken off here.
+proc setup_arc {ends} {
+  set found none
+  foreach end $ends {
+    set value [expr {[sta::time_sta_ui [$end target_clk_time]] - [get_property $end slack]}]
+    if {[$end is_path_delay] && [$end target_clk_delay] == 0} {
+      set clock_pin [get_property $end endpoint_clock_pin]
+      set value [expr {$value - [get_property $clock_pin arrival_min_rise]}]
+    }
+    if {$found eq "none" || $value > $found} {
+      set found $value
+    }
+  }
+  return $found
+}
+
 # Arcs as port, kind, edge, slew and value in ps, or "none" where no path is timed
 set arcs [open $::env(VIEWS_ARCS) w]
 foreach derated {1 0} {
   if {!$derated} { unset_timing_derate }
   foreach slew {40 160} {
     set_input_transition $slew [all_inputs]
-    dict for {port clock} $samples {
+    dict for {port clock} $clocks {
       set object [get_ports $port]
       set input [expr {[get_property $object direction] eq "input"}]
       if {$input != $derated} continue
-      set period [get_property [get_clocks $clock] period]
       foreach edge {rise fall} {
         if {$input} {
-          set setup [worst [find_timing_paths -${edge}_from $object -path_delay max] slack min]
+          set setup [setup_arc [find_timing_paths -${edge}_from $object -path_delay max \
+                                  -group_path_count 100]]
           set hold [worst [find_timing_paths -${edge}_from $object -path_delay min] slack min]
-          if {$setup ne "none"} { set setup [expr {$period - $setup}] }
           if {$hold ne "none"} { set hold [expr {-$hold}] }
           puts $arcs "$port setup $edge $slew $setup"
           puts $arcs "$port hold $edge $slew $hold"
