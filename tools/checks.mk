@@ -35,6 +35,7 @@ define layout_check
 	@mkdir -p $(dir $(2))logs
 	@rm -f $(2)
 	@CHECK_LEFS="$(CHECKS_LEFS)" CHECK_DEF="$(3)" CHECK_ABSTRACT="$(4)" CHECK_REPORT=$(2) \
+	  CHECK_CONFIG=$(LAYOUT_CONFIG) CHECK_UTILIZATION=$(FLOORPLAN_UTILIZATION) \
 	  timeout $(CHECKS_SECONDS) laypnr -exit -threads $(CHECKS_THREADS) -no_splash $(1) \
 	  > $(dir $(2))logs/$(notdir $(basename $(2))).log 2>&1; \
 	status=$$?; log=$(dir $(2))logs/$(notdir $(basename $(2))).log; \
@@ -47,7 +48,9 @@ endef
 # Report, DEF and the block's abstract, if any
 m7_tracks = $(call layout_check,scripts/m7_tracks.tcl,$(1),$(2),$(3),^M7 TRACKS PASS$$)
 
-# Report and placed DEF
+# Report and placed DEF, against the utilization that the configuration's outline was
+# sized for
+FLOORPLAN_UTILIZATION ?= 46
 floorplan_check = $(call layout_check,scripts/floorplan_check.tcl,$(1),$(2),, 0 failed$$)
 
 # Reserved M7 tracks, with the hand-off LEF when it has been written
