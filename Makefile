@@ -41,6 +41,23 @@ early:
 floorplan-check:
 	$(call floorplan_check,$(CHECKS_DIR)/floorplan_check.txt,$(LAYOUT_WORK)/shadow_sampler_placed.def)
 
+# Spare cell clusters: members, tie nets, distance from every cell site and, against the
+# reference DEF when one is given, that no later stage moved or rewired a spare. The limits
+# come from the specification, so the target has no defaults for them.
+SPARE_DEF ?= $(LAYOUT_WORK)/shadow_sampler_placed.def
+SPARE_REFERENCE_DEF ?=
+SPARE_REPORT ?= $(CHECKS_DIR)/spare_check.txt
+SPARE_HALO ?= 1.08
+
+.PHONY: spare-check
+
+spare-check:
+	@test -n "$(SPARE_MAX_DISTANCE)" && test -n "$(SPARE_CLUSTERS)" || \
+	  { echo "spare-check: set SPARE_MAX_DISTANCE (um) and SPARE_CLUSTERS"; exit 1; }
+	python3 scripts/spare_check.py --max-distance $(SPARE_MAX_DISTANCE) --clusters $(SPARE_CLUSTERS) \
+	  --halo $(SPARE_HALO) --platform $(ASAP7_DIR) --report $(SPARE_REPORT) \
+	  $(if $(SPARE_REFERENCE_DEF),--reference $(SPARE_REFERENCE_DEF)) $(SPARE_DEF)
+
 # Release 1.1's bench, coverage and mutants on the patched sources
 ECO_CONFIG := signoff/shadow_sampler_eco.toml
 
@@ -57,7 +74,9 @@ eco-mutants: eco-src
 CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
   placed-checks equiv-placed early floorplan-check grade-function grade-same-rtl grade-synth \
   grade-floorplan grade-place grade-exceptions-kept grade-placed-checks grade-equiv-placed grade-early \
-  grade-floorplan-check
+  grade-floorplan-check compact-src compact-same-rtl compact-synth compact-floorplan compact-place \
+  compact-exceptions-kept compact-placed-checks compact-equiv-placed compact-early compact-floorplan-check \
+  compact-spare-check
 
 ci:
 	@passed=0; failed=0; \
@@ -92,9 +111,9 @@ eco-views:
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS_VARS)
 
-# The whole build of release 1.0, the 1.1 ECO on it and the 1.2 GHz grade, the hand-off
-# views of all three, the project's own checks and the sign-off command on each
-# configuration
+# The whole build of release 1.0, the 1.1 ECO on it, the 1.2 GHz grade and the compact
+# derivative, the hand-off views of all four, the project's own checks and the sign-off
+# command on each configuration
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
@@ -105,12 +124,17 @@ signoff:
 	$(MAKE) --no-print-directory grade-layout
 	$(MAKE) --no-print-directory grade-views
 	$(MAKE) --no-print-directory grade-clock-report
+	$(MAKE) --no-print-directory compact-src
+	$(MAKE) --no-print-directory compact-layout
+	$(MAKE) --no-print-directory compact-views
+	$(MAKE) --no-print-directory compact-clock-report
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the final layouts of 1.0 and of the ECO
@@ -156,3 +180,33 @@ eco-picture:
 grade-picture:
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(GRADE_DIR)/layout/final/6_final.def \
 	  PICTURE=doc/images/floorplan_2_0.png PICTURE_RUN="$(PICTURE_RUN)"
+
+# Area by cell class and hold buffers by cause of a final layout, for instance
+#   make area-accounting AREA_DEF=build/eco/layout/final/6_final.def AREA_TITLE="release 1.1"
+AREA_DEF ?= $(LAYOUT_WORK)/final/6_final.def
+AREA_TITLE ?= release 1.0
+AREA_OUT ?= build/area/area_accounting.rst
+AREA_LEFS ?= $(SYNTH_LEFS)
+
+.PHONY: area-accounting
+area-accounting:
+	python3 scripts/area_accounting.py $(AREA_DEF) --title "$(AREA_TITLE)" --out $(AREA_OUT) --lef $(AREA_LEFS)
+
+# Global-route congestion of a layout, read against the fetch crossbar, for instance
+#   make congestion-map CONGESTION_RUN="Compact 1" \
+#     CONGESTION_GUIDES=build/compact1/layout/results/asap7/shadow_sampler/base/route.guide \
+#     CONGESTION_DEF=build/compact1/layout/shadow_sampler_routed.def
+# The DEF must be of the same run as the guides. The router's totals are taken from the log
+# beside the guides.
+CONGESTION_GUIDES ?= $(LAYOUT_RESULTS)/route.guide
+CONGESTION_DEF ?= $(LAYOUT_WORK)/shadow_sampler_routed.def
+CONGESTION_LOG ?= $(subst /results/,/logs/,$(dir $(CONGESTION_GUIDES)))5_1_grt.log
+CONGESTION_PICTURE ?= build/congestion/congestion.png
+CONGESTION_SUMMARY ?= build/congestion/congestion.rst
+CONGESTION_LEFS ?= $(SYNTH_LEFS)
+
+.PHONY: congestion-map
+congestion-map:
+	@test -n "$(CONGESTION_RUN)" || { echo "congestion-map: set CONGESTION_RUN to the run that made $(CONGESTION_GUIDES)"; exit 1; }
+	python3 scripts/congestion_map.py $(CONGESTION_GUIDES) $(CONGESTION_DEF) $(CONGESTION_PICTURE) \
+	  $(CONGESTION_SUMMARY) "$(CONGESTION_RUN)" --lef $(CONGESTION_LEFS) --router-log $(CONGESTION_LOG)

@@ -4,7 +4,8 @@
 #   $(eval $(call derivative_rules,PREFIX,VAR))
 #
 # VAR_DIR, VAR_DESIGN, VAR_SDC, VAR_FLOW_CONFIG, VAR_CONFIG, VAR_SIGNOFF and VAR_PATCHES
-# must be set first. Targets are named PREFIX-STAGE.
+# must be set first. VAR_LAYOUT_VARS may add settings of the layout runs, VAR_UTILIZATION
+# sets the floorplan check's target and VAR_FINAL_CHECKS adds checks of the final layout. Targets are named PREFIX-STAGE.
 
 DERIVATIVE_STAGES := synth floorplan place placed-checks cts grt route eco final
 
@@ -21,7 +22,8 @@ $(2)_RESULTS = $$(LAYOUT_ROOT)/$$($(2)_DIR)/layout/results/asap7/shadow_sampler/
 # sources, constraints, layout settings and build folder
 $(2)_VARS = SYNTH_DIR=$$($(2)_DIR)/synth RTL_FILES="$$($(2)_RTL)" FUNC_SDC=$$($(2)_SDC) \
   LAYOUT_WORK=$$(LAYOUT_ROOT)/$$($(2)_DIR)/layout LAYOUT_SDC=$$($(2)_SDC) \
-  LAYOUT_CONFIG=$$(LAYOUT_ROOT)/$$($(2)_FLOW_CONFIG)
+  LAYOUT_CONFIG=$$(LAYOUT_ROOT)/$$($(2)_FLOW_CONFIG) FLOORPLAN_UTILIZATION=$$(or $$($(2)_UTILIZATION),46) \
+  $$($(2)_LAYOUT_VARS)
 $(2)_CHECKS_VARS = $$($(2)_VARS) CHECKS_DIR=$$($(2)_DIR)/checks VIEWS_DIR=$$($(2)_DIR)/views VIEWS_SHIFT=1
 
 .PHONY: $(1)-src $(1)-sim $(1)-bench $(1)-layout $(DERIVATIVE_STAGES:%=$(1)-%)
@@ -91,6 +93,8 @@ $(1)-clock-report:
 $(1)-own-checks:
 	$$(MAKE) --no-print-directory own-checks $$($(2)_CHECKS_VARS)
 
+$(1)-final-floorplan-check: LAYOUT_CONFIG = $$(LAYOUT_ROOT)/$$($(2)_FLOW_CONFIG)
+$(1)-final-floorplan-check: FLOORPLAN_UTILIZATION = $$(or $$($(2)_UTILIZATION),46)
 $(1)-final-floorplan-check:
 	$$(call floorplan_check,$$($(2)_DIR)/checks/floorplan_check_final.txt,$$($(2)_DIR)/layout/final/6_final.def)
 
@@ -99,6 +103,7 @@ signoff-$(1):
 	@status=0; \
 	$$(MAKE) --no-print-directory $(1)-own-checks || status=1; \
 	$$(MAKE) --no-print-directory $(1)-final-floorplan-check || status=1; \
+	for check in $$($(2)_FINAL_CHECKS); do $$(MAKE) --no-print-directory $$$$check || status=1; done; \
 	signoff run $$($(2)_CONFIG) --out build/signoff/$$($(2)_SIGNOFF) || status=1; \
 	$$(MAKE) --no-print-directory reset-paths RESET_SIGNOFF=build/signoff/$$($(2)_SIGNOFF) \
 	  RESET_DIR=$$($(2)_DIR)/checks || status=1; \

@@ -164,9 +164,10 @@ proc eco_place {block movable} {
 # Repairs change only the ECO's own cells: every cell of the start state is held under
 # dont_touch and locked in place while they run, because the resizer otherwise shifts
 # neighbours to make room. The cells that a repair adds take the prefix eco_.
+# Spare cells keep their own dont_touch, so the release leaves them alone.
 proc eco_hold_start_cells {block cells_before held} {
   foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
+    if {![dict exists $cells_before [$inst getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     $inst setDoNotTouch $held
@@ -340,7 +341,7 @@ proc eco_write_chains {block file} {
   close $report
   set flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr flops
     }
   }

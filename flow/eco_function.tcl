@@ -384,10 +384,12 @@ foreach entry $new_flops {
     [expr {[eco_leaf_distance $leaf [eco_center $inst] $inst] / 1000.0}] um from its nearest flop."
 }
 
-# Scan enable from the nearest scan flop's leaf of the scan_en tree
+# Scan enable from the nearest scan flop's leaf of the scan_en tree, spare flops aside
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $is_new [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $is_new $name]
+      && ![string match spare_* $name]} {
     lappend scan_flops [list $inst {*}[eco_center $inst]]
   }
 }

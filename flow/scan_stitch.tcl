@@ -53,8 +53,12 @@ proc clock_port {net} {
 
 set domain_of [dict create]
 set flops {}
+# Spare flops are fixed and untouched, and stay off the chains.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {[string match SDFH* $master] || [string match DFFASRHQN* $master]} {
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {$clock ni {clk ring_clk}} {

@@ -18,14 +18,25 @@ proc result {problems item detail} {
 }
 
 # Settings
-set file [open [file join $project flow config.mk]]
+# A derivative's settings file includes 1.0's and overrides some of it.
 set config [dict create]
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$} $line -> name value]} {
-    dict set config $name [string trim $value]
-  }
+set settings [list [file join $project flow config.mk]]
+if {[info exists ::env(CHECK_CONFIG)] && [file normalize $::env(CHECK_CONFIG)] ne [lindex $settings 0]} {
+  lappend settings $::env(CHECK_CONFIG)
 }
-close $file
+foreach path $settings {
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$} $line -> name value]} {
+      dict set config $name [string trim $value]
+    }
+  }
+  close $file
+}
+set target_utilization 46
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+  set target_utilization $::env(CHECK_UTILIZATION)
+}
 set file [open [file join $project rtl sampler_pkg.sv]]
 set package [read $file]
 close $file
@@ -68,7 +79,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set placed [expr {$placed + $area}]
-  if {[$inst getSourceType] eq "TIMING"} {
+  if {[$inst getSourceType] eq "TIMING" || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[regexp {^SDFHx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
@@ -81,11 +92,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $netlist / $core_area}]
 set problems {}
-if {abs($utilization - 46) > 2} {
-  lappend problems [format "%.1f%% of the core as synthesized, target 46 +- 2" $utilization]
+if {abs($utilization - $target_utilization) > 2} {
+  lappend problems [format "%.1f%% of the core as synthesized, target %g +- 2" $utilization $target_utilization]
 }
-result $problems utilization [format "%.1f%% of the core as synthesized (target 46 +- 2), %.1f%% as placed" \
-  $utilization [expr {100 * $placed / $core_area}]]
+result $problems utilization [format "%.1f%% of the core as synthesized (target %g +- 2), %.1f%% as placed" \
+  $utilization $target_utilization [expr {100 * $placed / $core_area}]]
 foreach kind {taps fillers decaps} {
   report [format "      %s: %d cells, %.1f%% of the core" $kind $physical_cells($kind) \
     [expr {100 * $physical_area($kind) / $core_area}]]
@@ -359,8 +370,13 @@ set scan_flops {}
 set plain {}
 set domain [dict create]
 set placed_logic 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]] && [string match SDFH* $master]} {
+    incr spare_flops
+    continue
+  }
   if {[string match SDFH* $master]} {
     lappend scan_flops $inst
   } elseif {[string match DFFHQN* $master]} {
@@ -494,9 +510,13 @@ if {!$stitched} {
   if {$worst > 100} {
     lappend problems "a scan_en net drives $worst pins (at most 100)"
   }
-  result $problems "scan chains" [format "%d core chains of %d to %d flops, %d ring chains of %d to %d, %s" \
+  set spares ""
+  if {$spare_flops} {
+    set spares ", $spare_flops spare flops off the chains"
+  }
+  result $problems "scan chains" [format "%d core chains of %d to %d flops, %d ring chains of %d to %d, %s%s" \
     $number(clk) {*}$range(clk) $number(ring_clk) {*}$range(ring_clk) \
-    "scan_en tree of [llength $tree] nets with fanout $worst at most"]
+    "scan_en tree of [llength $tree] nets with fanout $worst at most" $spares]
 }
 
 # Routing layers
