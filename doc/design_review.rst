@@ -281,3 +281,74 @@ ports and the crossing all met their checks on *Grade 1*. Findings G1 to G8 held
      - minor
      - Each corrected in the specification. The commit model runs at 6 to 1 too, and passes with the gap of 6 that it needs at 5 to 1.
      - ``make model`` (``commit_6to1``)
+
+Compact derivative
+==================
+
+The plan of the derivative (*Shadow sampler specification*, Compact derivative) was
+reviewed by a reader with no part in it, who had the requirements, the specification,
+the derivative's layout scripts and constraints, and the first layout at the target
+outline (*Compact 1*) with its sign-off run. The cases worked were the 512 bits of read
+data through the band and the strips against the tracks left per gcell with every third
+M7 track taken, the pins per edge against the M4 and M5 tracks, the channels and halos
+at the shorter core with the hold buffers at the SRAM pins, the drop of the grid at the
+higher density, hold-buffer growth, the spare clusters against placement, the scan
+chains and every script that walks the flops, and the reserved M7 tracks on the new
+outline. The read data (at most 59% of the band's free tracks, 29% used), the pins (11
+or more tracks a pin), the channels (3 to 5% full of cells), the reserved tracks (883,
+all free) and the spares in the flow and the timing ECO held. Findings C1 to C9 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The functional-ECO scripts take the 84 spare flops for scan flops. The chain count stops any ECO (10,551 chained against 10,635 ``SDFH`` cells), a new flop may take its scan enable from a spare's tie net, and the ECO clears the spares' do-not-touch when it releases the start cells.
+     - moderate
+     - The ECO scripts leave ``spare_*`` out of the chain count and the scan-enable search, and leave the spares' own do-not-touch alone. 1.1's ECO run with the change gave its released DEF.
+     - 1.1's ECO rebuilt (DEF MD5 ``cfd77c97``); a functional ECO on the derivative was not run
+   * - C2
+     - The plan counted "fewer hold buffers" among the sources of area without a reason, and *Compact 1* had 4,976 against 1.0's 4,753. Its repairs padded ends that met the margin (972 buffers for 31 ends at global route), and the derated SRAM hold time adds buffers at the write-data pins (885 against 614).
+     - moderate
+     - The derivative's repairs after the tree and after global routing pad only the ends that miss the margin, as the timing ECO does. The specification names that as the source of the saving and gives the cost of the SRAM derate.
+     - ``make area-accounting`` on each final layout, in the run records
+   * - C3
+     - The plan's band (22.46 um) and channels (11.23 um) "do not depend on the outline", but the macro script snaps the SRAM rows to a 2.16 um grid from the die centre: the band is 20.64 um as placed (1.0: 22.80), the channels 10.93 and 11.36 um, the strips 10.65 and 10.80 um.
+     - moderate
+     - The specification gives the sizes as placed for both outlines, and the macro script's message prints the band as placed beside the nominal one. The tracks suffice at 20.64 um.
+     - the specification's table, from the final DEFs; the congestion map of *Compact 1*
+   * - C4
+     - The drop argument (at most 1.25 times 1.1's 0.81%, over a shorter length to the M9 pins) is wrong. The SRAMs draw 46.6 of the 67.6 mW, the logic's density rises 1.36 times, and the M9 straps are the pins along their whole length, so the drop is set by local hot spots at clock buffers and SRAM pins.
+     - minor
+     - The specification gives the mechanism and the measured drop (0.66% on both rails in *Compact 1*).
+     - sign-off ``ir``
+   * - C5
+     - The spare script measured its own candidate places only. On *Compact 1* a point in the east channel of group 1 was 35.15 um from the nearest cluster, against the plan's 25 um.
+     - moderate
+     - The script covers every row, the channels included, while keeping the clusters out of them, and the plan states 26 um.
+     - ``make compact-spare-check`` in CI and the final spare check in ``make signoff``; *Compact 1*'s layout fails it
+   * - C6
+     - The floorplan check failed on the derivative: it held it to 1.0's 46% utilization and took the spare flops for unclocked scan flops off the chains. A spare stitched into a chain by mistake stopped the script without naming it.
+     - moderate
+     - The check takes each configuration's settings and utilization target (59% for the derivative), counts spare flops apart, and names a spare found on a chain.
+     - ``make compact-floorplan-check``; a DEF with a spare linked into chain 0 fails it with "chain 0 holds the spare spare_c00_flop0"
+   * - C7
+     - The plan cited *Compact 1* in ``runs/``, where no record existed.
+     - minor
+     - The record was written.
+     - *Compact 1* in ``runs/``
+   * - C8
+     - ``PLACE_DENSITY`` 0.68, the repair option and the utilization target of 59% were set but not derived. The band is 66% full of cells and the strips 63 to 64% (1.0: 54% and 36%).
+     - minor
+     - The specification derives each of them and the room left for a fix.
+     - the run records
+   * - C9
+     - Text errors: 32 pad columns, of which 30 carry pads; 12 spare cells against a table of 13 cells a cluster; strips of 9.8 um.
+     - minor
+     - Corrected in the specification.
+     - none (text)

@@ -719,3 +719,157 @@ Cells, power and drop
 The SLVT share stays at most 28% of the cells. Each SRAM counts at 3.6 mW, 1.0's 3 mW
 scaled with the clock, and the drop budget stays 2% per rail. The grid is 1.0's, and the
 drop grows with the power, roughly with the clock, from 0.81% in 1.1.
+
+Compact derivative
+==================
+
+The compact derivative is release 1.1's block at 1.0 GHz for a smaller cockpit GPU, in
+at most 80% of 1.0's area, with spare cells for metal-only fixes. It keeps 1.1's
+behaviour at the ports cycle for cycle and 1.0's ports on the same edges in the same
+order, at new positions along the shorter edges, so that the top level's bus plan
+carries over. Like the grade it is a new implementation from synthesis to GDS with its
+own build folder, constraints and configuration, and 1.0, 1.1 and the grade are still
+built from the same checkout with their final layouts unchanged.
+
+What stays cycle for cycle
+--------------------------
+
+The derivative's RTL is 1.1's, file for file, and ``make compact-same-rtl`` checks that
+in CI as ``make grade-same-rtl`` does for the grade. It runs 1.1's bench at 1.0 ns, so
+latency is exactly 14 cycles, the peak rate 1.0 and the workload rate 0.922 per lane
+per cycle. A later RTL change for the derivative needs the proof or lock-step run that
+*1.2 GHz grade* asks for. Area comes from the implementation alone: the outline, the
+floorplan, synthesis, sizing and fewer hold buffers.
+
+Constraints
+-----------
+
+The functional constraints are 1.0's at 1.0 ns with the grade's two corrections: the
+SRAM's setup and hold times take the 10% derate of its typical view, and each reset is
+bounded by a period of its own clock (``rst_n`` 1.0 ns, ``ring_rst_n`` 5.0 ns). The
+grade's and the derivative's files are written from one template, which only the core
+period and the port budgets that follow from it (450, 550 and 300 ps here) tell apart,
+and ``make sdc-derived`` fails when a file differs from it. The shift mode keeps 1.0's
+constraints.
+
+Outline
+-------
+
+80% of 1.0's die (27,733 um2) is 22,186 um2, which at 1.3 to 1 allows at most
+169.83 x 130.64 um. The die keeps 1.0's margin of 2.16 um for the pins, so its height is
+4.32 um plus whole rows of 0.27 um and its width 4.32 um plus whole sites of 0.054 um.
+A die of 483 rows is 130.410 um high, and 1.3 times that, on the site grid, is
+169.506 um wide. One row more (130.680 um) would need 169.884 um and 22,200 um2, over
+the limit. The derivative therefore has a die of 169.506 x 130.410 um (22,105 um2, 79.7%
+of 1.0's, 1.2998 to 1) and a core of 165.186 x 126.090 um (20,828 um2).
+
+At the first synthesis the cells and the SRAMs' LEF outlines take 59.1% of this core,
+against 46.5% in 1.0 (*Compact 1* in ``runs/``). We take the largest outline that the
+limit and the grid allow, because the area given up beyond the limit buys the top level
+nothing, while every row kept is room for the crossbar's wires and the hold buffers at
+the SRAM pins. *Compact 1*, the first placement and global route at this outline, used
+26.2% of the routing resource (1.0: 20.3%) with no overflow and setup met, so the outline
+was kept for detailed routing.
+
+SRAMs, band and strips
+----------------------
+
+The SRAMs keep 1.0's arrangement (*SRAMs and channels*): two rows of facing pairs
+around the centre line, channels of one channel width and a band of two, and a 1.08 um
+halo. The channel follows the SRAM pins and the band carries the read data of all eight
+banks to the read and held registers at the channel mouths, so neither was sized for the
+outline. The macro script snaps the rows to a 2.16 um grid (the row height across the M4
+pitch) and the columns to the M5 pitch, so the sizes as placed differ from the nominal
+11.23 and 22.46 um by up to a snap step, and the snaps fall differently on the smaller
+die:
+
+====================== ============ ===============
+Space                  1.0 (um)     Derivative (um)
+====================== ============ ===============
+Pin channels           10.93, 11.36 10.93, 11.36
+Gap between the pairs  11.36        11.36
+Centre band            22.80        20.64
+North and south strips 17.67, 17.28 10.65, 10.80
+West and east logic    42.34, 42.68 32.40, 32.26
+====================== ============ ===============
+
+The smaller core comes out of the strips and the logic on either side. Across the band,
+after the straps and the reserved M7 tracks, a 0.57 um gcell keeps about 32 free
+horizontal and 32 free vertical tracks. If all 512 bits of read data crossed it, they
+would take at most 59% of the band's usable tracks; *Compact 1* used 29% there.
+
+Pins
+----
+
+The pin script of 1.0 spreads each edge's pins between gaps of twenty rows from the
+corners, so the same ports land on the same edges in the same order. The west edge holds
+170 pins over 119.6 um, the north edge 292 over 158.7 um and the south edge 69, on their
+own M4 or M5 tracks (48 nm), which leaves 11 or more tracks a pin.
+
+Power grid
+----------
+
+The grid is 1.0's in layers, widths and pitches. The smaller die has fewer M9 straps and
+M7 pad columns (32 columns, 30 of them with pads, 1,392 pads in all). The SRAMs draw most
+of the power (46.6 of the 67.6 mW in *Compact 1*), and the logic's density rises about
+1.36 times over 1.1's. The M9 straps are the supply pins along their whole length, so the
+drop is set locally, at the SRAM supply pins and the clock buffers between two straps,
+and not by the die's size. *Compact 1* measured 0.66% on both rails (1.1: 0.79% and
+0.81%) with each SRAM at 3 mW, against the 2% budget.
+
+Placement and repair
+--------------------
+
+After placement the logic takes 7,711 um2 (*Compact 1*). The rows left outside the
+SRAMs, their halos, the channel blockages, the taps and the spares hold about
+12,070 um2, so the logic fills 64% of them on average (1.0: 43%). ``PLACE_DENSITY`` is
+0.68, just above that mean, so that the placer spreads the logic evenly over all the
+rows; 1.0's 0.58 lies below the mean and cannot be met. The floorplan check holds the
+first synthesis to 59 +- 2% of the core, the figure of this outline.
+
+The hold repairs after the tree and after global routing pad only the ends that miss
+their margin of 5 ps, as the timing ECO does, because the stock repair also pads ends
+that already meet it: in *Compact 1* it spent 972 buffers on 31 ends at global route.
+The derated SRAM hold time (55 ps) costs about three buffers at each write-data pin.
+The timing ECO keeps 5 ps at every end, not 1.0's 2 ps, because sign-off counts the port
+budgets from the register nearest the mean clock arrival and put a scan input's hold
+3 ps below the flow's figure.
+
+Spare cells
+-----------
+
+Spare cells sit in clusters of a fixed mix, all LVT like the logic around them:
+
+=========== ===== ==============================================================
+Cell        Count Use in a fix
+=========== ===== ==============================================================
+INVx2       2     polarity, and the complement of a multiplexer select
+BUFx2       2     drive and delay
+NAND2x1     2     any two-input function with the inverters
+NOR2x1      2     any two-input function with the inverters
+AOI22x1     1     a one-level and-or term
+AO22x1      1     a 2 to 1 multiplexer, with a spare inverter on the select
+SDFHx1      2     a missing pipeline stage or state bit
+TIELOx1     1     holds every input of the cluster low
+=========== ===== ==============================================================
+
+The library has no multiplexer cell, so the AO22 stands in for one. Each cluster has 12
+spare cells and its tie cell, and 42 clusters give 504 spare cells, about 1% of the
+block's logic cells. They are
+placed once the taps are in, in pairs of rows on a 2 um grid of free places clear of
+the macro halos, the channel blockages and the taps. The first cluster goes nearest the
+core centre, and each next one to the free place nearest the point of the rows that is
+farthest from those already placed, by Manhattan distance. The places to cover are all of the rows, the channels included,
+while the clusters themselves stay out of the channels, which the hold buffers at the
+SRAM pins need. No point of the core that a cell can occupy is then more than 26 um from
+a cluster, so a fix needs at most about 26 um of new wire on M2 to M6 to reach one
+(about 5 fF).
+
+A spare's inputs, the flops' data, scan and clock pins included, are on the cluster's
+own tie net and its outputs are open. The spares are fixed and marked do-not-touch, so
+placement, repair, the tree and the timing ECO leave them alone. They are on no scan
+chain. A metal-only fix cuts the inputs of the chosen spares off the tie net, wires
+them into the logic, and hangs a spare flop's clock on the nearest leaf net of its
+domain. The flop then has no scan path unless the fix also stitches it in. The project's
+spare check counts the spares by master on the final DEF, compares them with the placed
+DEF, and measures the largest distance from the core to the nearest cluster.

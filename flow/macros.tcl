@@ -102,5 +102,7 @@ foreach group {0 1} {
   }
 }
 
-utl::info FLW 942 [format "SRAM channel %.3f um, band %.3f um." \
-  [expr {double($channel) / $micron}] [expr {double($band) / $micron}]]
+# The rows are snapped to the grid, so the band as placed differs from the nominal one.
+utl::info FLW 942 [format "SRAM channel %.3f um, band %.3f um nominal, %.3f um as placed." \
+  [expr {double($channel) / $micron}] [expr {double($band) / $micron}] \
+  [expr {double($row_y(0) - $row_y(1) - $height) / $micron}]]

@@ -29,6 +29,8 @@ grade 1, sign-off       fe9b677  sign-off     +21   0      +5.0   0        0    
 grade, floorplan hook   3d5fcc0  --only       +18   0      +4.8   0        n/a   n/a        n/a       *Grade 2*
 grade 2, sign-off       7c2acbf  sign-off     +22   0      +3.6   0        0     14,272     55,014    *Grade 2*
 release 2.0, clean      c97073f  sign-off     +22   0      +3.6   0        0     14,272     55,014    *Release 2.0*
+compact 1, global route 9d813b1  global route +9    0      n/a    0        n/a   14,117     n/a       *Compact 1*
+compact 1, sign-off     9d813b1  sign-off     +21   0      +6.8   0        0     13,991     53,312    *Compact 1*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
@@ -41,6 +43,9 @@ From *Clock tree 1* on, area is the placed cells and the SRAMs, and the runs use
 as committed with their record, on top of the commit named.
 
 The grade's rows are at 833 ps, the others at 1.0 ns.
+
+*Compact 1* ran the derivative's first settings, which its record describes, on top of
+the commit named.
 
 The grade's ``--only`` row ran sign-off's ``slack``, ``electrical`` and ``frozen`` checks
 alone, on a layout that was not kept.

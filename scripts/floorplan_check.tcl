@@ -436,6 +436,10 @@ if {!$stitched} {
         break
       }
       set flop [lindex $following 0]
+      if {[string match spare_* [$flop getName]]} {
+        lappend problems "chain $chain holds the spare [$flop getName]"
+        break
+      }
       if {[dict exists $seen $flop]} {
         lappend problems "chain $chain loops at [$flop getName]"
         break
