@@ -152,12 +152,22 @@ define views_models_sdc
 	@! grep -q set_driving_cell $(2) || { echo "views: set_driving_cell left in $(2)"; exit 1; }
 endef
 
-# Constraints of the shift models' writer: the models' copy with scan_en left free
-# Held high, scan_en made the writer give an input a hold arc 8.5 ps over every path of
-# flat timing, which is the same with scan_en free or held high. Flat timing keeps the case.
+# Constraints of the shift models' writer: the models' copy with scan_en left free, or
+# held as flat timing holds it (VIEWS_SHIFT_WRITER = held)
+# On the grade, scan_en held high made the writer give an input a hold arc 8.5 ps over
+# every path of flat timing. On the compact derivative, scan_en free gave the first flop of
+# a chain the scan input's setup of the other scan_en state, 7.2 ps over flat timing. Each
+# configuration takes the form whose views meet flat timing.
+VIEWS_SHIFT_WRITER ?= free
+ifeq ($(filter free held,$(VIEWS_SHIFT_WRITER)),)
+$(error VIEWS_SHIFT_WRITER is '$(VIEWS_SHIFT_WRITER)', not free or held)
+endif
+
 define views_writer_sdc
-	grep -v '^[[:space:]]*set_case_analysis' $(1) > $(2)
-	@! grep -q set_case_analysis $(2) || { echo "views: set_case_analysis left in $(2)"; exit 1; }
+	$(if $(filter held,$(VIEWS_SHIFT_WRITER)),cp $(1) $(2),grep -v '^[[:space:]]*set_case_analysis' $(1) > $(2))
+	$(if $(filter held,$(VIEWS_SHIFT_WRITER)),@grep -q 'set_case_analysis 1 .*scan_en' $(2) \
+	  || { echo "views: scan_en is not held in $(2)"; exit 1; }, \
+	  @! grep -q set_case_analysis $(2) || { echo "views: set_case_analysis left in $(2)"; exit 1; })
 endef
 
 # Timing model, parasitics, abstract and netlist at one corner
