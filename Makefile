@@ -181,6 +181,12 @@ grade-picture:
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(GRADE_DIR)/layout/final/6_final.def \
 	  PICTURE=doc/images/floorplan_2_0.png PICTURE_RUN="$(PICTURE_RUN)"
 
+# The compact derivative's floorplan, with its spare clusters marked
+compact-picture:
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(COMPACT_DIR)/layout/final/6_final.def \
+	  PICTURE=doc/images/floorplan_3_0.png PICTURE_RUN="$(PICTURE_RUN)" PICTURE_HIGHLIGHT='spare_' \
+	  PICTURE_HIGHLIGHT_LABEL="spare cell clusters"
+
 # Area by cell class and hold buffers by cause of a final layout, for instance
 #   make area-accounting AREA_DEF=build/eco/layout/final/6_final.def AREA_TITLE="release 1.1"
 AREA_DEF ?= $(LAYOUT_WORK)/final/6_final.def

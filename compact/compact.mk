@@ -15,6 +15,9 @@ COMPACT_PATCHES := $(ECO_PATCHES) $(wildcard compact/rtl.patch)
 # margin, as the timing ECO does.
 COMPACT_LAYOUT_VARS = LAYOUT_HOLD_OPTIONS="$(LAYOUT_ECO_HOLD_OPTIONS)"
 
+# The shift models are written with scan_en held, as flat timing holds it.
+COMPACT_VIEWS_VARS = VIEWS_SHIFT_WRITER=held
+
 $(eval $(call derivative_rules,compact,COMPACT))
 
 # Spare cells on the placed block against the floorplan, and on the final block against

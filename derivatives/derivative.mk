@@ -5,7 +5,8 @@
 #
 # VAR_DIR, VAR_DESIGN, VAR_SDC, VAR_FLOW_CONFIG, VAR_CONFIG, VAR_SIGNOFF and VAR_PATCHES
 # must be set first. VAR_LAYOUT_VARS may add settings of the layout runs, VAR_UTILIZATION
-# sets the floorplan check's target and VAR_FINAL_CHECKS adds checks of the final layout. Targets are named PREFIX-STAGE.
+# sets the floorplan check's target, VAR_FINAL_CHECKS adds checks of the final layout and
+# VAR_VIEWS_VARS settings of its views. Targets are named PREFIX-STAGE.
 
 DERIVATIVE_STAGES := synth floorplan place placed-checks cts grt route eco final
 
@@ -24,7 +25,8 @@ $(2)_VARS = SYNTH_DIR=$$($(2)_DIR)/synth RTL_FILES="$$($(2)_RTL)" FUNC_SDC=$$($(
   LAYOUT_WORK=$$(LAYOUT_ROOT)/$$($(2)_DIR)/layout LAYOUT_SDC=$$($(2)_SDC) \
   LAYOUT_CONFIG=$$(LAYOUT_ROOT)/$$($(2)_FLOW_CONFIG) FLOORPLAN_UTILIZATION=$$(or $$($(2)_UTILIZATION),46) \
   $$($(2)_LAYOUT_VARS)
-$(2)_CHECKS_VARS = $$($(2)_VARS) CHECKS_DIR=$$($(2)_DIR)/checks VIEWS_DIR=$$($(2)_DIR)/views VIEWS_SHIFT=1
+$(2)_CHECKS_VARS = $$($(2)_VARS) CHECKS_DIR=$$($(2)_DIR)/checks VIEWS_DIR=$$($(2)_DIR)/views VIEWS_SHIFT=1 \
+  $$($(2)_VIEWS_VARS)
 
 .PHONY: $(1)-src $(1)-sim $(1)-bench $(1)-layout $(DERIVATIVE_STAGES:%=$(1)-%)
 

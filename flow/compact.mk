@@ -9,6 +9,10 @@ export DIE_AREA = 0 0 169.506 130.410
 export CORE_AREA = 2.16 2.16 167.346 128.250
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_sdc.tcl
 
+# The band between the SRAM rows carries the hottest wiring of the block, so the snap of
+# the rows may not take it below its nominal height (the north strip gives the step).
+export SRAM_BAND_KEEP = 1
+
 # Spare cells, placed and fixed once the taps are in
 export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_CLUSTERS = 42

@@ -73,6 +73,13 @@ set left [expr {$centre_x - $pair_width - $channel / 2}]
 set row_y(0) [snap [expr {$centre_y + $band / 2}] $grid_y]
 set row_y(1) [snap [expr {$centre_y - $band / 2 - $height}] $grid_y]
 
+# With SRAM_BAND_KEEP set, a band that the snap left below its nominal height gets the
+# upper row one grid step higher, at the cost of the north strip.
+if {[info exists ::env(SRAM_BAND_KEEP)] && $::env(SRAM_BAND_KEEP)
+    && $row_y(0) - $row_y(1) - $height < $band} {
+  set row_y(0) [expr {$row_y(0) + $grid_y}]
+}
+
 foreach group {0 1} {
   for {set bank 0} {$bank < 4} {incr bank} {
     set pair [expr {$bank / 2}]
