@@ -256,6 +256,9 @@ CLOSURE_DIR ?= build/closure
 CLOSURE_TABLES ?= $(CLOSURE_DIR)/closure_tables.rst
 CLOSURE_RUNS := func/SS shift/SS func/FF
 CLOSURE_PATHS := 40
+# --disagreement-noted writes the tables when their worst slack differs from sign-off's,
+# and says so in each table's source.
+CLOSURE_OPTIONS ?=
 CLOSURE_LIB_DIR = $(abspath $(CLOSURE_DIR))/liberty
 CLOSURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL SRAM,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -304,4 +307,4 @@ closure-tables:
 	    || { tail -n 20 $(CLOSURE_DIR)/figures/$${mode}_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/closure_tables.py --figures $(CLOSURE_DIR)/figures --timing $(CLOSURE_TIMING) \
-	  --out $(CLOSURE_TABLES)
+	  --out $(CLOSURE_TABLES) $(CLOSURE_OPTIONS)
