@@ -210,10 +210,9 @@ more or less on a port path moves an arc by that buffer's delay, at least 10.5 p
 up to 232 ps. An arc that was raised by 3 ps in a copy of the FF view failed the check,
 and one raised by 1 ps passed it.
 
-The comparison covers the lowest, middle and highest bit of every port group of the
-fragment, result, fill, miss and ring interfaces, and the scan ports of chains 0, 11 and
-23. Every other input must have setup and hold arcs to its clock and every other output
-early and late clock-to-output arcs. Only these ports are exempt:
+The comparison covers every bit of every port, each input with setup and hold arcs to
+its clock and each output with early and late clock-to-output arcs. Only these ports
+are exempt:
 
 ========================== ==============================================================
 Port                       Why it has no such arcs

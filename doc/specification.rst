@@ -769,7 +769,8 @@ limit and the grid allow, because the area given up beyond the limit buys the to
 nothing, while every row kept is room for the crossbar's wires and the hold buffers at
 the SRAM pins. *Compact 1*, the first placement and global route at this outline, used
 26.2% of the routing resource (1.0: 20.3%) with no overflow and setup met, so the outline
-was kept for detailed routing.
+was kept for detailed routing. The signed-off layout (*Compact 3*) uses 26.5% at global
+route and places cells and SRAMs on 67.1% of the core (1.1: 53.1%).
 
 SRAMs, band and strips
 ----------------------
@@ -780,16 +781,19 @@ halo. The channel follows the SRAM pins and the band carries the read data of al
 banks to the read and held registers at the channel mouths, so neither was sized for the
 outline. The macro script snaps the rows to a 2.16 um grid (the row height across the M4
 pitch) and the columns to the M5 pitch, so the sizes as placed differ from the nominal
-11.23 and 22.46 um by up to a snap step, and the snaps fall differently on the smaller
-die:
+11.23 and 22.46 um by up to a snap step. On the smaller die the snap took the band to
+20.64 um, and *Compact 2* left one gcell edge over capacity on its lower edge. The band
+carries the hottest wiring of the block (*Compact 1*, congestion map), so for the
+derivative the script moves the upper row one grid step up whenever the snap leaves the
+band below its nominal height, and the north strip gives the step:
 
 ====================== ============ ===============
 Space                  1.0 (um)     Derivative (um)
 ====================== ============ ===============
 Pin channels           10.93, 11.36 10.93, 11.36
 Gap between the pairs  11.36        11.36
-Centre band            22.80        20.64
-North and south strips 17.67, 17.28 10.65, 10.80
+Centre band            22.80        22.80
+North and south strips 17.67, 17.28 8.49, 10.80
 West and east logic    42.34, 42.68 32.40, 32.26
 ====================== ============ ===============
 
@@ -809,13 +813,15 @@ own M4 or M5 tracks (48 nm), which leaves 11 or more tracks a pin.
 Power grid
 ----------
 
-The grid is 1.0's in layers, widths and pitches. The smaller die has fewer M9 straps and
-M7 pad columns (32 columns, 30 of them with pads, 1,392 pads in all). The SRAMs draw most
+The grid is 1.0's in layers, widths and pitches. The smaller die has fewer M9 straps (15
+for ``VDD`` and 16 for ``VSS``) and M7 pad columns (32 columns, 30 of them with pads,
+1,392 pads in all). The SRAMs draw most
 of the power (46.6 of the 67.6 mW in *Compact 1*), and the logic's density rises about
 1.36 times over 1.1's. The M9 straps are the supply pins along their whole length, so the
 drop is set locally, at the SRAM supply pins and the clock buffers between two straps,
-and not by the die's size. *Compact 1* measured 0.66% on both rails (1.1: 0.79% and
-0.81%) with each SRAM at 3 mW, against the 2% budget.
+and not by the die's size. *Compact 1* measured 0.66% on both rails and *Compact 3* 0.66%
+on ``VDD`` and 0.63% on ``VSS`` (1.1: 0.79% and 0.81%), with each SRAM at 3 mW, against the
+2% budget.
 
 Placement and repair
 --------------------
@@ -830,7 +836,9 @@ first synthesis to 59 +- 2% of the core, the figure of this outline.
 The hold repairs after the tree and after global routing pad only the ends that miss
 their margin of 5 ps, as the timing ECO does, because the stock repair also pads ends
 that already meet it: in *Compact 1* it spent 972 buffers on 31 ends at global route.
-The derated SRAM hold time (55 ps) costs about three buffers at each write-data pin.
+*Compact 3* has 2,936 hold buffers (250 um2) against 1.1's 4,753 (389 um2), most of the
+saving on short paths between register stages. The derated SRAM hold time (55 ps) costs
+about 2.4 buffers at each write-data pin (901 in all, 1.1: 614).
 The timing ECO keeps 5 ps at every end, not 1.0's 2 ps, because sign-off counts the port
 budgets from the register nearest the mean clock arrival and put a scan input's hold
 3 ps below the flow's figure.

@@ -904,20 +904,31 @@ Port                       Why it is exempt
 
 The flat timing is taken from the views' netlist and parasitics with the constraints the
 models were written from, propagated clocks, no source latency and no uncertainty, since
-the models leave the uncertainty to the top level. We compare the lowest, middle and
-highest bit of every port group of the fragment, result, fill, miss and ring interfaces,
-and ``scan_in`` and ``scan_out`` of chains 0, 11 and 23, each rising and falling, at two
-points of the tables' grid: 40 and 160 ps on every input, the clocks included, and no
-load beyond each output's own wire, which is the first capacitance of its tables. Setup
-is the period less the worst setup slack from the port with no input delay, and hold
-the negated worst hold slack. Both hold the derates, as the models' checks do. The
+the models leave the uncertainty to the top level. We compare every bit of every port
+but the exempt ones, each rising and falling, at two points of the tables' grid: 40 and
+160 ps on every input, the clocks included, and no load beyond each output's own wire,
+which is the first capacitance of its tables. A port that lacks any kind, edge or slew
+in flat timing fails the check. Setup is the reference edge less the worst setup slack
+from the port with no input delay, and hold the negated worst hold slack; for the
+resets, whose bound ignores clock latency, the capture latency is taken off as the
+models count it. Both hold the derates, as the models' checks do. The
 clock-to-output arcs are the models' nominal delays, which the top level derates as it
 derates any cell, so they are compared with flat arrivals without derates. The 2 ps
 tolerance is derived in the *Integration notes*, section Timing views.
 
 On the final databases of *Sign-off 1* and *Sign-off 2* every port and shape of the LEF
-matches the DEF, both Liberty views hold all 533 ports, and 296 arcs of each view lie
-within the tolerance of flat timing.
+matches the DEF, both Liberty views hold all 533 ports, and 296 arcs of each view, from
+the lowest, middle and highest bit of each bus as the check then sampled them, lay
+within the tolerance of flat timing (below). The check now compares every bit: 4,100
+arcs of 514 ports a view. On the views that 1.0 and 1.1 were released with, written
+before the setup arcs were corrected for the slew growth of each input's wire, it passes
+with ``fill_data[81]``, a bit the sampling skipped, at 1.75 ps at SS and 1.78 ps at FF
+against the 2 ps tolerance; the next bits are ``scan_in[22]`` (1.22 ps) and
+``fill_data[80]`` (1.17 ps). The views that this checkout writes for the same layouts (the
+clean build of release 2.0) are within 0.46 ps at SS and 0.35 ps at FF, and the grade's
+four views within 0.67 ps, so no configuration has a bit over the tolerance. A copy of
+1.0's released SS view with that arc lowered by 0.5 ps fails (2.25 ps), as does flat
+timing with one port left out; the sampled check had passed the same copy.
 
 ============================== =========== ===========
 Largest difference (ps)        SS          FF
@@ -1063,9 +1074,109 @@ G1).
 The grade's shift views are written from the shift constraints with ``scan_en`` left
 free, because with it held the writer gave ``res_ready[1]`` a hold arc 8.5 ps above any
 path of flat timing. The views check compares them with flat timing under the shift
-constraints, ``scan_en`` held, and samples three bits of each bus. Sampling hid the
+constraints, ``scan_en`` held, on every bit of every port. Sampling hid the
 largest differences before the views corrected the setup arcs for the slew growth of
 each input's wire: ``fill_data[85]`` was 3.1 ps off on the grade's first layout and
 ``fill_data[81]`` 1.75 ps off in 1.0's released views. After the correction a comparison
 over every input port, run once on the grade's first layout, agreed to 0.03 ps. The
 views of 1.0 and 1.1 have no shift model and keep that as a listed gap.
+
+Compact derivative
+==================
+
+The derivative's RTL and bench are release 1.1's. ``make compact-src`` applies the
+patches of ``eco/`` to a copy in ``build/compact/src``, and ``make compact-same-rtl`` (in
+CI) compares it with 1.1's file for file. ``compact/design.json`` runs 1.1's twelve runs
+at 1.0 ns, so the bench, coverage and mutant figures are 1.1's, and sign-off repeats them
+on every run of the configuration. CI does not run the derivative's ``function`` step: it
+would run the same bench on the same sources at the same period as ``eco-function``.
+
+Spare cells
+-----------
+
+``make compact-spare-check`` (CI, on the placed DEF against the floorplan DEF) and
+``make compact-final-spare-check`` (in ``make signoff``, on the final DEF against the
+placed one) run ``scripts/spare_check.py``. It reads the DEF and the LEFs, and fails when
+a cluster is missing or has a cell too few, too many or of another master, when a spare
+is not fixed, when a tie net has a pin other than its tie and its cluster's inputs, when
+an output is connected, when a cluster does not sit in two adjacent rows, when a point
+of the rows (sampled every 0.25 um along the row edges, outside the SRAMs and their
+halos) is farther than 26 um from every cluster, or when a spare differs in master,
+place, orientation or connections from the reference DEF. An unreadable input fails it
+too. It was seen to fail on copies of a DEF with a cluster member removed, a master
+changed, an input on a design net, an output connected, a cluster moved away, a spare
+moved by one site and no spares at all, and on *Compact 1*'s layout, whose farthest point
+of the rows was 35.2 um from a cluster.
+
+The floorplan check takes each configuration's settings and utilization target, counts
+the spare flops apart from the chains, and fails with "chain 0 holds the spare
+spare_c00_flop0" on a placed DEF with a spare linked into chain 0.
+
+Area and hold buffers
+---------------------
+
+``make area-accounting`` (``scripts/area_accounting.py``) reads a final DEF and the LEFs
+and gives cells and area by class and the hold buffers by cause, following each chain of
+hold buffers forward to the pins it ends at. It fails on a missing file, a master that no
+LEF holds, a DEF that ends early or whose counts do not match its own headers, and on a
+hold cell that is not a buffer; each of these was tried.
+
+Congestion map
+--------------
+
+``make congestion-map`` (``scripts/congestion_map.py``) draws the global router's usage
+per gcell from its guides and the DEF of the same run. Its demand agreed with the
+router's own report to within 2% on every layer of *Compact 1* and of 1.0, and its M3 to
+M7 capacity to within 2.5%; on M2 it counts more tracks than the router, which seems to
+drop the tracks next to the rails too. It stops on a missing or cut guide file or DEF,
+on guides of another layout, and on an unset run name. It needs matplotlib, which CI does
+not install, since CI does not draw the map.
+
+Derived constraints
+-------------------
+
+``make sdc-derived`` (CI) writes the grade's and the derivative's functional constraints
+from their template in memory and fails when either committed file differs; a
+hand-edited port budget in the derivative's file failed it.
+
+CI and sign-off
+---------------
+
+CI adds the derivative's sources, ``compact-same-rtl``, synthesis, floorplan and placement,
+the kept exceptions, the placed checks, the equivalence of the placed netlist with the
+RTL, the early sign-off, the floorplan check and the spare check. Routing, the timing ECO,
+the views, the own checks, the final spare and floorplan checks, the reset paths and the
+sign-off command run in ``make signoff``, as for the other configurations.
+
+Results on *Compact 3*
+----------------------
+
+============================ ==============================================================
+Check                        Result
+============================ ==============================================================
+Bench, RTL                   12 of 12 runs pass, latency 14, peak 1.000, workload 0.922
+Gate level                   24 of 24 (twelve runs on the synthesized and the final
+                             netlist, each from three random starts and all ones)
+Coverage                     99.8% of lines (610 of 611), 99.6% of branches (223 of 224)
+Mutants                      30 of 30 in the general draw, 20 of 20 in the control draw
+Equivalence, final netlist   10,555 registers, 79 outputs and 600 macro inputs against the
+                             synthesized netlist; the spares drive nothing and are not
+                             compared
+RTL against final netlist    79 outputs; 9,867 of 10,555 registers proved and 688 compare
+                             points on 64 random runs of 20,000 cycles
+RTL against 1.1              identical files (``make compact-same-rtl``)
+Views                        four Liberty views (func and shift, SS and FF) within 0.69 ps
+                             of flat timing on every bit of every port
+Own checks                   M7 tracks, SLVT share (4.0%), scan shift through 24 chains,
+                             control outputs after reset from X
+Floorplan check              7 of 7 on the placed and the final DEF
+Spare check                  42 clusters, 546 cells unchanged since placement, every
+                             point of the rows within 25.34 um of a cluster
+Reset paths                  7 of 7, with the clear and set arcs turned on
+============================ ==============================================================
+
+The shift views were first written with ``scan_en`` free, as for the grade, and the views
+check failed on them: the writer gave ``scan_in[14]`` the setup of its first flop's scan
+input for the other state of ``scan_en``, 7.25 ps over flat timing. Written with
+``scan_en`` held, as flat timing holds it, all four views are within 0.69 ps. The
+grade keeps ``scan_en`` free, with which its views pass and without which they fail.

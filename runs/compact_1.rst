@@ -74,7 +74,7 @@ Figure                      1.1              Compact 1
 Die area                    27,733 um2       22,105 um2
 Placed cells                51,647           53,312
 Cell area                   8,214 um2        8,373 um2
-Utilization, placed         52.6%            67.8%
+Utilization, placed         53.1%            67.8%
 Setup, func SS              +13.2 ps         +20.8 ps
 Hold, func FF               +3.8 ps          +6.8 ps
 Power on the workload (TT)  67.6 mW          67.6 mW

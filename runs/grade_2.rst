@@ -30,6 +30,35 @@ now the fill data into bank 0 of group 1 (``wd_in[51]``) at +3.6 ps. With the de
 *Grade 1*'s layout had +0.6 ps at bank 1 of that group. The timing ECO found nothing below its margins and changed no
 cell.
 
+Hold buffers by cause
+=====================
+
+The tree stage inserted 4,474 hold buffers and the repair at global route 846 more, 5,320
+in all, 9.7% of the placed cells. ``make area-accounting`` on the final DEF follows each
+chain of hold buffers to the pins it ends at. Beside 1.1's and the compact derivative's
+(*Compact 3*):
+
+================================ ====== ======= =========
+Cause                            1.1    Grade 2 Compact 3
+================================ ====== ======= =========
+scan links                       483    594     396
+SRAM address                     6      64      8
+SRAM write data                  614    1,175   901
+functional, input skid           574    456     466
+functional, miss and fill        874    826     754
+functional, crossbar             1,049  915     157
+functional, tag lookup           128    652     33
+functional, scheduler            414    306     16
+functional, filter               465    198     101
+functional, other units          104    101     97
+several causes                   42     33      7
+Total                            4,753  5,320   2,936
+================================ ====== ======= =========
+
+The grade's growth over 1.1 is at the SRAM pins, where the derated 55 ps hold time takes
+2.9 buffers a write-data pin against 1.9, and in the tag lookup (652 against 128). The
+derivative's repairs pad only the ends that miss their margin, which the grade's do not.
+
 Against release 1.1
 ===================
 

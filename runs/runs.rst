@@ -31,6 +31,10 @@ grade 2, sign-off       7c2acbf  sign-off     +22   0      +3.6   0        0    
 release 2.0, clean      c97073f  sign-off     +22   0      +3.6   0        0     14,272     55,014    *Release 2.0*
 compact 1, global route 9d813b1  global route +9    0      n/a    0        n/a   14,117     n/a       *Compact 1*
 compact 1, sign-off     9d813b1  sign-off     +21   0      +6.8   0        0     13,991     53,312    *Compact 1*
+compact 2, global route 65773af  global route +20   0      n/a    1        n/a   14,014     n/a       *Compact 2*
+compact 2, sign-off     65773af  sign-off     +33   0      -0.5   1        0     13,889     51,847    *Compact 2*
+compact 3, global route 1e3ec50  global route +13   0      n/a    0        n/a   13,963     n/a       *Compact 3*
+compact 3, sign-off     1e3ec50  sign-off     +28   0      +2.5   0        0     13,842     51,218    *Compact 3*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with

@@ -31,6 +31,22 @@ shadow_sampler_1200,setup_slack_ns,0.022238
 shadow_sampler_1200,synth_cells,45004
 shadow_sampler_1200,timed_endpoints,43736
 shadow_sampler_1200,wire_length_um,391792
+shadow_sampler_compact,bench_fragments_per_lane_cycle,0.922
+shadow_sampler_compact,bench_latency_cycles,14
+shadow_sampler_compact,bench_peak_fragments_per_lane_cycle,1
+shadow_sampler_compact,cell_area_um2,8224.11
+shadow_sampler_compact,core_area_um2,20828.3
+shadow_sampler_compact,die_area_um2,22105.3
+shadow_sampler_compact,excepted_endpoints,3304
+shadow_sampler_compact,exceptions,19
+shadow_sampler_compact,hold_slack_ns,0.002498
+shadow_sampler_compact,max_delays_ns,6
+shadow_sampler_compact,period_ns,1
+shadow_sampler_compact,power_mw,67.544
+shadow_sampler_compact,setup_slack_ns,0.028206
+shadow_sampler_compact,synth_cells,43959
+shadow_sampler_compact,timed_endpoints,43736
+shadow_sampler_compact,wire_length_um,379782
 shadow_sampler_eco,bench_fragments_per_lane_cycle,0.922
 shadow_sampler_eco,bench_latency_cycles,14
 shadow_sampler_eco,bench_peak_fragments_per_lane_cycle,1

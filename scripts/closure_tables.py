@@ -452,6 +452,8 @@ def main():
     parser.add_argument("--figures", required=True, help="folder of <mode>_<corner>.tsv from closure_figures.tcl")
     parser.add_argument("--timing", required=True, help="sign-off timing folder, <mode>/<corner>/setup.rpt")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--disagreement-noted", action="store_true",
+                        help="write the tables when a worst slack differs from sign-off's, and say so in each source")
     arguments = parser.parse_args()
 
     runs = {}
@@ -467,7 +469,7 @@ def main():
         path = os.path.join(arguments.timing, mode, corner, f"{report}.rpt")
         signoff, count = report_worst(path)
         ours = runs[mode, corner].worst[side]
-        if abs(ours - signoff) > AGREEMENT_PS:
+        if abs(ours - signoff) > AGREEMENT_PS and not arguments.disagreement_noted:
             raise InputError(f"{mode} {corner} {report}: worst slack {ps(ours)} ps here but {ps(signoff)} ps in "
                              f"{path}, so the timing does not match sign-off's")
         agreement[mode, corner, side] = (signoff, count, ours)
@@ -477,10 +479,14 @@ def main():
 
     def source(mode, corner, side, report):
         signoff, count, ours = agreement[mode, corner, side]
-        return (f"Source: every endpoint of {mode} at {corner}, timed again from sign-off's layout, "
+        text = (f"Source: every endpoint of {mode} at {corner}, timed again from sign-off's layout, "
                 f"{corner} parasitics and effective constraints. Sign-off's {report} report holds "
                 f"{count} grouped paths, too few to rank the worst ten, and its worst slack "
-                f"({ps(signoff)} ps) is this timing's worst ({ps(ours)} ps) to within {AGREEMENT_PS} ps.")
+                f"({ps(signoff)} ps) ")
+        if abs(ours - signoff) > AGREEMENT_PS:
+            return text + (f"differs from this timing's worst ({ps(ours)} ps) by more than {AGREEMENT_PS} ps, "
+                           f"so the slacks below are this timing's, not sign-off's.")
+        return text + f"is this timing's worst ({ps(ours)} ps) to within {AGREEMENT_PS} ps."
 
     worst = func.ends["max"][0]
     text, cells = cause(func, worst, func.clocks.get(("max", worst.rank), (None, None)))
