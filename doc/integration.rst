@@ -491,6 +491,119 @@ So that a cell inside the block stays within 2%, the top may lose at most 0.83%
 is 0.36 and 0.25 points less than for 1.0, and the top's grid must be checked against
 it.
 
+Compact derivative
+==================
+
+The derivative is release 1.1's block at 1.0 GHz in 80% of 1.0's area, for a smaller
+GPU (*Compact 3* in ``runs/``). Its behaviour at the ports, its clocks, port budgets,
+resets and configuration sequence are 1.1's, so a top level built for 1.1 changes only
+the block's place, its pins' positions and the views. ``make compact-views`` writes the
+views into ``build/compact/views/``, the files of the grade with the shift models at SS
+and FF. The die is 169.506 x 130.410 um, with the core 2.16 um inside it on every side.
+
+Pins
+----
+
+The ports are 1.0's, on the same edges in the same order, which sign-off's ``frozen``
+check confirms against 1.0's final DEF, so the top's bus plan carries over. The pins
+stand closer along the shorter edges, at least 0.624 um apart on the west edge,
+0.528 um on the north edge and 2.256 um on the south edge.
+
+========= ==================== =========================================================== ====================
+Edge      Interface            Ports, from the first position to the last                  Position (um)
+========= ==================== =========================================================== ====================
+west, M4  lane 0 fragments     ``frag_data[0:63]``, ``frag_valid[0]``, ``frag_ready[0]``   y 124.668 to 82.572
+west, M4  lane 0 results       ``res_data[0:15]``, ``res_valid[0]``, ``res_ready[0]``      y 81.948 to 70.908
+west, M4  clock and reset      ``clk``, ``rst_n``                                          y 66.540, 63.852
+west, M4  lane 1 fragments     ``frag_data[64:127]``, ``frag_valid[1]``, ``frag_ready[1]`` y 59.484 to 17.388
+west, M4  lane 1 results       ``res_data[16:31]``, ``res_valid[1]``, ``res_ready[1]``     y 16.716 to 5.724
+north, M5 miss requests        ``miss_data[0:31]``, ``miss_valid``, ``miss_ready``         x 5.676 to 23.628
+north, M5 fills                ``fill_data[0:255]``, ``fill_valid``, ``fill_ready``        x 24.156 to 163.836
+south, M5 core scan, 0 to 10   ``scan_in[i]``, ``scan_out[i]`` for each chain              x 6.540 to 54.828
+south, M5 ring clock and reset ``ring_clk``, ``ring_rst_n``                                x 57.132, 59.436
+south, M5 ring input           ``ring_in_data[0:7]``, ``ring_in_valid``                    x 61.740 to 80.172
+south, M5 ring output          ``ring_out_data[0:7]``, ``ring_out_valid``                  x 82.476 to 100.860
+south, M5 scan enable          ``scan_en``                                                 x 103.164
+south, M5 ring scan, 22 and 23 ``scan_in[i]``, ``scan_out[i]`` for each chain              x 105.468 to 112.332
+south, M5 core scan, 11 to 21  ``scan_in[i]``, ``scan_out[i]`` for each chain              x 114.636 to 162.972
+M9        ``VDD``              15 straps 1.6 um wide, centred at x = 6.76 + 10.8 k         y 2.151 to 128.259
+M9        ``VSS``              16 straps 1.6 um wide, centred at x = 4.16 + 10.8 k         y 2.151 to 128.259
+========= ==================== =========================================================== ====================
+
+The top level keeps every third M7 track, counted from the first M7 track of the die
+(883 tracks), and M8 and M9 for its own grid, as over 1.0.
+
+Clocks
+------
+
+From the clock report of the routed block (late arrivals at SS, early at FF):
+
+============ ====== ========== ============== ============== =========
+Clock        Corner Registers  Arrival (ps)   Mean (ps)      Skew (ps)
+============ ====== ========== ============== ============== =========
+``clk``      SS     9,709      233.3 to 257.7 246.2          24.3
+``clk``      FF     9,709      119.1 to 135.9 126.0          16.8
+``ring_clk`` SS     846        182.6 to 190.3 187.4          7.8
+``ring_clk`` FF     846        98.1 to 103.5  101.4          5.5
+============ ====== ========== ============== ============== =========
+
+The 609 port registers of ``clk`` lie within 18.7 ps of each other at SS, against
+sign-off's bound of 50 ps (5% of the period).
+
+Chains
+------
+
+The chains are the grade's in count and stitching rules, cut into stripes of the
+derivative's own placement. The 84 spare flops are on no chain.
+
+======================= ============ ========= ====================
+Chains                  Clock        Flops     ``scan_out`` shows
+======================= ============ ========= ====================
+4, 8, 13, 17, 21        ``clk``      442 each  its input
+all other core chains   ``clk``      441 each  its input, inverted
+22, 23                  ``ring_clk`` 422 each  its input
+======================= ============ ========= ====================
+
+Power and drop
+--------------
+
+============================================ =============== ============ ==============
+Figure (*Compact 3*, TT, workload)           One copy        Six copies   Limit
+============================================ =============== ============ ==============
+Power                                        67.5 mW         405 mW
+of it in the SRAMs, with 3 mW each added     46.6 mW         280 mW
+Leakage                                      1.12 mW         6.7 mW
+Supply current at 0.70 V                     96 mA           579 mA
+Static drop on ``VDD``                       0.66% (4.6 mV)               2% (14 mV)
+Static drop on ``VSS``                       0.63% (4.4 mV)               2% (14 mV)
+============================================ =============== ============ ==============
+
+So that a cell inside the block stays within 2%, the top may lose at most 1.34% (9.4 mV)
+to the ``VDD`` pins and 1.37% (9.6 mV) to the ``VSS`` pins of each copy. The current per
+unit of area is 1.25 times 1.1's, which the top's grid over the block must carry.
+
+Spare cells
+-----------
+
+42 clusters of spare cells lie spread over the core, clear of the SRAMs, their halos and
+the channels, each in two rows: two ``SDFHx1`` flops and a ``TIELOx1`` in the lower row,
+two ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1`` and an
+``AO22x1`` in the upper one. The instances are named ``spare_cNN_KIND`` (``flop0``,
+``inv1``, ``mux0`` and so on), and every point of the rows is within 26 um of a cluster.
+The floorplan picture in the README marks them. All inputs of a cluster, the flops'
+clock, scan input and scan enable included, are on the cluster's tie net
+``spare_cNN_tie_lo``, and all outputs are open.
+
+A metal-only fix picks the cluster nearest the logic it changes, cuts the inputs that it
+uses from the tie net by cutting its wires, and wires them and the outputs into the logic on the
+free tracks of M2 to M6. A spare flop takes its clock from the nearest leaf net of its
+domain, which adds a sink to the tree and should be timed for hold. It stays off the scan
+chains unless the fix also links it in. The base layers, the fill and the M7, M8 and M9
+wiring of the block stay as they are, so the GDS of the base layers and the abstract's
+cell boundary do not change. The functional ECO scripts of release 1.1 leave the spares
+out of their chain count and scan-enable search and keep their do-not-touch, but a fix
+that uses spares has not been run on the derivative.
+
 Estimates and unchecked items
 =============================
 

@@ -4,8 +4,9 @@
 block, used by all six shader cores, that takes fragments in light space, picks the
 innermost of four shadow-map cascades, fetches a 2x2 depth footprint from that cascade
 and the next, compares and filters both, and returns an 8-bit lit fraction. It is
-hardened flat in ASAP7 at 1.0 GHz with two fragment lanes and eight 256x64 SRAMs, and
-release 2.0 is the same block at 1.2 GHz.
+hardened flat in ASAP7 at 1.0 GHz with two fragment lanes and eight 256x64 SRAMs.
+Release 2.0 is the same block at 1.2 GHz, and release 3.0 a compact derivative at 1.0 GHz
+in 80% of the area, with spare cells for metal-only fixes.
 
 ![Floorplan of the routed block](doc/images/floorplan.png)
 
@@ -22,6 +23,31 @@ filter, blend and result queue take the strip between its SRAM row and the die e
 results travel back to the west edge.
 
 ## Status
+
+**Release 3.0**, the compact derivative, is in release at commit d685817: release 1.1's block at 1.0 GHz, cycle
+for cycle, in a die of 169.506 x 130.410 um (22,105 um2, 79.7% of 1.0's), with 1.0's
+ports on the same edges in the same order and 42 clusters of spare cells. It is a new
+implementation from synthesis to GDS in `build/compact/` (`make compact-layout`), with
+constraints written from the same template as the grade's
+(`constraints/shadow_sampler_compact_func.sdc`), its own layout settings
+(`flow/compact.mk`) and sign-off configuration (`signoff/shadow_sampler_compact.toml`).
+Its RTL is 1.1's file for file. The first layout at this outline (*Compact 1* in `runs/`)
+routed with no overflow and passed sign-off; the signed-off layout (*Compact 3*) keeps
+the SRAM band at its nominal height, pads hold only where it misses (2,936 hold buffers
+against 1.1's 4,753) and ends with `SIGNOFF PASS shadow_sampler_compact: 29 passed` and
+the own checks, views checks of both modes, floorplan, spare and reset-path checks
+passing. The clean-clone build and release run of that commit are still open. The review of the derivative's plan found nine faults, C1 to C9 in
+`doc/design_review.rst`, each fixed or covered.
+
+![Floorplan of the compact derivative](doc/images/floorplan_3_0.png)
+
+The final DEF of *Compact 3*, drawn by `make compact-picture`, with the spare clusters
+marked. The SRAM rows and their channels are 1.0's, the band between them keeps 22.80 um,
+and the strips and side regions take the smaller die: 8.5 and 10.8 um to the north and
+south edges, 32 um to the west and east. The lane fronts and configuration still fill
+the west, the tag tables and scheduler the east, the read and held registers the band.
+The global router's congestion map of the first attempt (`doc/images/congestion_compact_1.png`)
+shows the band as the busiest part of the die and the crossbar no busier than the rest.
 
 **Release 2.0** is commit c97073f: release 1.1's block at 1.2 GHz (0.833 ns), cycle for
 cycle, in 1.0's outline with 1.0's pins and pin order, for the same slots of the GPU. It
@@ -72,7 +98,7 @@ the new direction registers lie near the pipeline stages that they join.
 **Release 1.0** is commit 2ef8213, and the same checkout still builds it: `rtl/` and
 `tb/` are 1.0's, `make layout views` builds it into `build/`, and
 `signoff run signoff/shadow_sampler.toml` judges it. `make signoff` builds and judges
-1.0 first, then the ECO on it and then the grade. A clean clone of 2ef8213 with an empty build folder
+1.0 first, then the ECO on it, the grade and the derivative. A clean clone of 2ef8213 with an empty build folder
 passed `make signoff`, which ended with `SIGNOFF PASS shadow_sampler: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults` with the project's own checks and
 the check of the hand-off views passing in the same run, and `signoff run
@@ -80,27 +106,32 @@ signoff/shadow_sampler.toml --release` on that build passed as well (*Release 1.
 `runs/`). `signoff/pending` is empty, so nothing is open against the targets; what was
 not checked is listed below the table.
 
-| Target | Required | 1.0 | 1.1 | 2.0 |
-|---|---|---|---|---|
-| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps |
-| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps |
-| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 |
-| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 |
-| Latency | at most 18 cycles (2.0: exactly 1.1's 14) | 14 | 14 | 14 |
-| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 |
-| Outline | 1.3 to 1, fixed at RTL freeze | 189.864 x 146.070 um | unchanged (frozen) | 1.0's, with its pins (frozen) |
-| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW) | 0.81% | 0.81% | 1.17% |
-| Power, workload (TT) | reported | 67.5 mW | 67.6 mW | 81.1 mW |
-| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free |
-| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver |
-| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps of flat timing |
-| ECO changes | ports, pins, outline, placement and tree frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Required | 1.0 | 1.1 | 2.0 | 3.0 |
+|---|---|---|---|---|---|
+| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps |
+| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps |
+| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
+| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 | 0.922 |
+| Latency | at most 18 cycles (2.0, 3.0: exactly 1.1's 14) | 14 | 14 | 14 | 14 |
+| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 | 51,218 |
+| Outline | 1.3 to 1 (3.0: at most 22,186 um2) | 189.864 x 146.070 um | unchanged (frozen) | 1.0's, with its pins (frozen) | 169.506 x 130.410 um, 22,105 um2 |
+| Pins | 3.0: 1.0's ports, edges and order | | | | frozen on 1.0's |
+| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% | 4.0% |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW) | 0.81% | 0.81% | 1.17% | 0.66% |
+| Power, workload (TT) | reported | 67.5 mW | 67.6 mW | 81.1 mW | 67.5 mW |
+| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free | 883 of 883 free |
+| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver | 24 chains deliver, spares off the chains |
+| Spare cells | 3.0: about 1% of the logic, within a stated distance | n/a | n/a | n/a | 504 in 42 clusters (1.0%), every row within 25.3 um |
+| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps of flat timing | Liberty of both modes within 0.69 ps, every bit |
+| ECO changes | ports, pins, outline, placement and tree frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout | n/a, a new layout |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The 1.0 figures are from the release run of 2ef8213 and equal those of *Sign-off 2*; the
 1.1 figures are from the release run of 2439d97 and equal those of *ECO 1.1*; the 2.0
-figures are from the release run of c97073f and equal those of *Grade 2*. In 2.0 the
+figures are from the release run of c97073f and equal those of *Grade 2*; the 3.0
+figures are from the sign-off run of *Compact 3* (commit 1e3ec50's flow). In 3.0
+the worst setup end is the lane 0 transform at +28.2 ps and the worst hold end the fill
+data into an SRAM at +2.5 ps (*Compact 3*). In 2.0 the
 worst setup paths are again the blend multiplies, at +22.0 ps, with every class above
 20 ps, and the worst hold end the fill data into an SRAM, whose hold time the grade's
 constraints derate (*Grade 2*). In 1.1 the worst setup end is the new compare
@@ -112,9 +143,12 @@ and out of the SRAMs rest on their typical-only timing view with a 10% derate, s
 slacks are estimates. Not checked: the DRC deck ran on 57 of the die's 285 windows, and ASAP7 has no antenna rules
 and no device-level LVS deck. 1.0 and 1.1 have no timing view of the shift mode, and
 their constraints leave the SRAM's setup and hold times without a derate and bound `ring_rst_n`
-by a core period, which the grade corrects (G4, G6); both stay as signed off. The views
-check compares three bits of each bus, and the model writer's setup arcs are corrected
-by the views script, not by the writer (*Integration notes*, Timing views). The bench
+by a core period, which the grade corrects (G4, G6); both stay as signed off. The model
+writer's setup arcs are corrected by the views script, not by the writer, and its shift
+models take ``scan_en`` free on the grade and held on the derivative, whichever meets
+flat timing (*Integration notes*, Timing views). In 3.0 no functional ECO using the
+spares has been run, and the closure tables' own timing reads the worst setup end 2.8 ps
+below sign-off's. The bench
 does not time stalls and handshakes against 1.1, so the grade is cycle for cycle because
 its RTL is 1.1's (G1).
 
@@ -122,18 +156,22 @@ its RTL is 1.1's (G1).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0 and 2.0 synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check; for 2.0 also the check that its RTL is 1.1's and that placement kept every exception |
-| `make signoff` | every stage of 1.0 from synthesis to the GDS with the timing ECO, then the 1.1 ECO on it, then the 1.2 GHz grade, the hand-off views of all three with their checks, the project's own checks, the floorplan check on every final layout, the sign-off command on each configuration and the grade's reset paths |
+| `make ci` | the checks of every landing: the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, and for 3.0 the spare check |
+| `make signoff` | every stage of 1.0 from synthesis to the GDS with the timing ECO, then the 1.1 ECO on it, the 1.2 GHz grade and the compact derivative, the hand-off views of all four with their checks, the project's own checks, the floorplan check on every final layout, the derivative's spare check, the sign-off command on each configuration and the reset paths of 2.0 and 3.0 |
 | `make eco-all` | release 1.1: the patched sources, their synthesis and the ECO on 1.0's routed database, into `build/eco/` |
 | `make eco-sim`, `make eco-views`, `make eco-own-checks` | the 1.1 bench runs, and the views and own checks of the ECO |
 | `make grade-layout` | release 2.0: 1.1's sources synthesized at 833 ps and laid out with the grade's settings, into `build/grade/` |
 | `make grade-sim`, `make grade-views`, `make grade-own-checks` | the grade's bench runs, its views of both modes and its own checks |
+| `make compact-layout` | release 3.0: 1.1's sources synthesized at 1.0 ns and laid out in the compact outline with spare cells, into `build/compact/` |
+| `make compact-views`, `make compact-own-checks`, `make compact-spare-check` | the derivative's views of both modes, its own checks, and the spare check on its placed block |
+| `make area-accounting`, `make congestion-map` | area by cell class and hold buffers by cause of a final DEF; the global router's usage per gcell (needs matplotlib) |
+| `make sdc-derived` | the grade's and the derivative's functional constraints against their template |
 | `make reset-paths` | each reset's assertion to the handshake outputs that it gates, on a sign-off run's layout |
 | `make synth`, `make floorplan place cts grt route eco final` | single stages into `build/` |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC per mode and corner into `build/views/`, read back and checked, with the M7 track report |
 | `make own-checks` | the M7 track report, the Vt share, the scan shift run and the reset run |
 | `make closure-tables` | worst paths by class and the named risks of a sign-off run |
-| `make picture PICTURE_RUN=NAME`, `make eco-picture PICTURE_RUN=NAME`, `make grade-picture PICTURE_RUN=NAME` | the floorplan pictures, from the final DEF of 1.0, of the ECO and of the grade |
+| `make picture PICTURE_RUN=NAME`, `make eco-picture PICTURE_RUN=NAME`, `make grade-picture PICTURE_RUN=NAME`, `make compact-picture PICTURE_RUN=NAME` | the floorplan pictures, from the final DEF of 1.0, of the ECO, of the grade and of the derivative |
 | `make sim`, `make lanes` | every bench run in the simulator, four-state, at two lanes and at one and three |
 | `make model` | the protocol models (needs the Debian package rumur; not in CI) |
 
@@ -142,7 +180,8 @@ its RTL is 1.1's (G1).
 The project needs the installed tools named in `tools/README.rst`, OpenROAD-flow-scripts
 with its ASAP7 platform, KLayout for the picture, and the sign-off command `signoff`,
 which judges the block (`signoff run signoff/shadow_sampler.toml` for 1.0,
-`signoff/shadow_sampler_eco.toml` for 1.1 and `signoff/shadow_sampler_1200.toml` for 2.0). Which tool runs each
+`signoff/shadow_sampler_eco.toml` for 1.1, `signoff/shadow_sampler_1200.toml` for 2.0 and
+`signoff/shadow_sampler_compact.toml` for 3.0). Which tool runs each
 step is described in `tools/`. `build/` may be a link to a cache folder; every result
 rebuilds from the committed files.
 
@@ -151,7 +190,7 @@ rebuilds from the committed files.
 - `doc/specification.rst`: arithmetic, pipeline, buffers, ring, clocks, resets, floorplan and the derived sizes
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/integration.rst`: pins, halo, reserved tracks, clocks, port budgets, hand-off constraints, ring, resets, scan and power for the top level
-- `doc/release_1.0.rst`, `doc/release_1.1.rst`, `doc/release_2.0.rst`: what each release contains, its figures and its known limits
+- `doc/release_1.0.rst`, `doc/release_1.1.rst`, `doc/release_2.0.rst`, `doc/release_3.0.rst`: what each release contains, its figures and its known limits
 - `doc/eco_1.1.rst`: the plan of the release 1.1 ECO
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/verification.rst`: the test plan and the project's own checks
