@@ -316,14 +316,15 @@ proc clock_port {net} {
   return ""
 }
 
-# A chain link may pass through the buffers and inverters that repair added.
+# A chain link may pass through the buffers and inverters that repair added, ten deep
+# where it taps a rebuffered functional net.
 proc buffered {net} {
   set reached [list $net]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     foreach each $reached {
       foreach iterm [$each getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
           set output [pin_net $inst Y]
           if {$output ne "" && $output ni $reached} {
             lappend reached $output
@@ -503,7 +504,7 @@ if {!$stitched} {
     set worst [expr {max($worst, [llength $sinks])}]
     foreach iterm $sinks {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         set output [pin_net $inst Y]
         if {$output ne "" && $output ni $tree} {
           lappend tree $output
