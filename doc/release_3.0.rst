@@ -15,7 +15,7 @@ the same checkout, and ``make signoff`` from an empty build folder builds all fo
 their views, and runs the project's own checks and the sign-off command on each
 configuration. The release commit is built so from a clean clone, and ``signoff run
 signoff/shadow_sampler_compact.toml --release`` then judges that build. The record of both
-runs, *Release 3.0* in ``runs/``, names the commit.
+runs, *Release 3.0* in ``runs/``, names the commit: 017198d.
 
 Changes
 =======
@@ -63,7 +63,8 @@ views within 0.69 ps of flat timing on every bit of every port.
 Figures
 =======
 
-Every figure is from *Compact 3*.
+Every figure is from *Compact 3*, whose final DEF the release build reproduced byte for
+byte.
 
 =================================== ==========================================
 Figure                              Value

@@ -35,6 +35,7 @@ compact 2, global route 65773af  global route +20   0      n/a    1        n/a  
 compact 2, sign-off     65773af  sign-off     +33   0      -0.5   1        0     13,889     51,847    *Compact 2*
 compact 3, global route 1e3ec50  global route +13   0      n/a    0        n/a   13,963     n/a       *Compact 3*
 compact 3, sign-off     1e3ec50  sign-off     +28   0      +2.5   0        0     13,842     51,218    *Compact 3*
+release 3.0, clean      017198d  sign-off     +28   0      +2.5   0        0     13,842     51,218    *Release 3.0*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with

@@ -24,7 +24,7 @@ results travel back to the west edge.
 
 ## Status
 
-**Release 3.0**, the compact derivative, is in release at commit d685817: release 1.1's block at 1.0 GHz, cycle
+**Release 3.0**, the compact derivative, is commit 017198d: release 1.1's block at 1.0 GHz, cycle
 for cycle, in a die of 169.506 x 130.410 um (22,105 um2, 79.7% of 1.0's), with 1.0's
 ports on the same edges in the same order and 42 clusters of spare cells. It is a new
 implementation from synthesis to GDS in `build/compact/` (`make compact-layout`), with
@@ -36,7 +36,14 @@ routed with no overflow and passed sign-off; the signed-off layout (*Compact 3*)
 the SRAM band at its nominal height, pads hold only where it misses (2,936 hold buffers
 against 1.1's 4,753) and ends with `SIGNOFF PASS shadow_sampler_compact: 29 passed` and
 the own checks, views checks of both modes, floorplan, spare and reset-path checks
-passing. The clean-clone build and release run of that commit are still open. The review of the derivative's plan found nine faults, C1 to C9 in
+passing. A clean clone of 017198d with an empty build folder passed `make signoff` in 78
+minutes, which built 1.0, the 1.1 ECO, the grade and the derivative with the views of
+all four and ended with `SIGNOFF PASS` for each (`shadow_sampler: 29 passed`,
+`shadow_sampler_eco: 31 passed`, `shadow_sampler_1200: 30 passed`,
+`shadow_sampler_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults`),
+with the final DEFs of 1.0, 1.1 and 2.0 byte for byte as released. `signoff run
+signoff/shadow_sampler_compact.toml --release` on that build passed as well (*Release
+3.0* in `runs/`). The review of the derivative's plan found nine faults, C1 to C9 in
 `doc/design_review.rst`, each fixed or covered.
 
 ![Floorplan of the compact derivative](doc/images/floorplan_3_0.png)
@@ -129,7 +136,7 @@ not checked is listed below the table.
 The 1.0 figures are from the release run of 2ef8213 and equal those of *Sign-off 2*; the
 1.1 figures are from the release run of 2439d97 and equal those of *ECO 1.1*; the 2.0
 figures are from the release run of c97073f and equal those of *Grade 2*; the 3.0
-figures are from the sign-off run of *Compact 3* (commit 1e3ec50's flow). In 3.0
+figures are from the release run of 017198d and equal those of *Compact 3*. In 3.0
 the worst setup end is the lane 0 transform at +28.2 ps and the worst hold end the fill
 data into an SRAM at +2.5 ps (*Compact 3*). In 2.0 the
 worst setup paths are again the blend multiplies, at +22.0 ps, with every class above
