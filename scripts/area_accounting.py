@@ -7,6 +7,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from rst_text import heading, table
+
 CLASSES = ("SRAMs", "registers", "logic", "clock tree", "hold buffers", "spares", "taps", "fill and decap")
 
 SPARE = re.compile(r"spare_")
@@ -584,23 +586,6 @@ def hold_tables(netlist, holds):
                     length_rows)
     starts = table(["Cause"] + [capital(name) for name in source_names], source_rows)
     return cause_table, lengths, starts, {"roots": len(roots), "paths": len(paths)}
-
-
-# Text
-
-def table(header, rows):
-    cells = [header] + [[str(cell) for cell in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in cells[1:]:
-        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
-
-
-def heading(text, mark):
-    return f"{text}\n{mark * len(text)}"
 
 
 def main():

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from rst_text import heading, table
+
 RUNS = (("func", "SS"), ("shift", "SS"), ("func", "FF"))
 CLASS_ENDS = 1000
 AGREEMENT_PS = 0.5
@@ -265,21 +267,6 @@ def ps(value):
 
 def literal(text):
     return f"``{text}``"
-
-
-def table(header, rows):
-    cells = [header] + [[str(cell) for cell in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in cells[1:]:
-        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
-
-
-def heading(text, mark):
-    return f"{text}\n{mark * len(text)}"
 
 
 def worst_table(ends, count):

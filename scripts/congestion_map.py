@@ -12,6 +12,8 @@ from functools import reduce
 
 import numpy as np
 
+from rst_text import table as rst_table
+
 ROUTING_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 SHARES = (0.5, 0.7, 0.9, 1.0)
 TIGHTEST_LISTED = 12
@@ -782,17 +784,6 @@ def statistics(values):
             "over70": float((values > 0.7).mean())}
 
 
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(),
-             rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
-
-
 def percent(value):
     return f"{100 * value:.1f}%"
 
@@ -857,7 +848,7 @@ def summary(arguments, layout, gcell, x_edges, y_edges, demands, crossings, coun
                      f"{data['taken']['SRAMs']:.0f}", f"{data['taken']['blockages']:.0f}",
                      f"{data['taken']['supply']:.0f}", f"{free:.0f}", f"{demands[name].sum():.0f}",
                      percent(demands[name].sum() / free)])
-    lines += table(header, body)
+    lines += rst_table(header, body).split("\n")
     lines += ["", "Tracks, capacity and demand are summed over the gcells (track-gcells and "
               "net-gcells).", ""]
 
@@ -880,7 +871,7 @@ def summary(arguments, layout, gcell, x_edges, y_edges, demands, crossings, coun
                      percent(sum(crossings.values()) / total_capacity),
                      percent(sum(final[name][1] for name in ROUTING_LAYERS)
                              / sum(resources[name][1] for name in ROUTING_LAYERS))])
-        lines += table(header, body)
+        lines += rst_table(header, body).split("\n")
         lines += [
             "",
             "Here capacity is counted on gcell edges like the router's, each edge taking the smaller "
@@ -913,7 +904,7 @@ def summary(arguments, layout, gcell, x_edges, y_edges, demands, crossings, coun
     values = worst[np.isfinite(worst)]
     body.append(["Worst", str(len(values))] + [percent((values > share).mean()) for share in SHARES]
                 + [percent(values.max())])
-    lines += table(header, body)
+    lines += rst_table(header, body).split("\n")
     lines += ["", "The shares are of the gcells with free tracks on the layer; the last row takes "
               "the worst layer of every gcell.", ""]
 
@@ -933,7 +924,7 @@ def summary(arguments, layout, gcell, x_edges, y_edges, demands, crossings, coun
         body.append([percent(value), name, f"{demands[name][row, column]:.0f}",
                      f"{supply[name]['free'][row, column]:.1f}", box, label[row, column] or "margin",
                      "yes" if holds[row, column] else "no"])
-    lines += table(header, body)
+    lines += rst_table(header, body).split("\n")
     lines += [""]
 
     lines += ["Regions", "-------", ""]
@@ -960,7 +951,7 @@ def summary(arguments, layout, gcell, x_edges, y_edges, demands, crossings, coun
     groups += [(name, label == name, int((cell_labels == name).sum())) for name in names]
     for name, mask, cells in groups:
         add(name, mask, cells)
-    lines += table(header, body)
+    lines += rst_table(header, body).split("\n")
     lines += [
         "",
         f"Figures are of the worst-layer usage. The first row takes every core gcell that overlaps "
@@ -983,7 +974,7 @@ def summary(arguments, layout, gcell, x_edges, y_edges, demands, crossings, coun
                      str(outside["count"]), percent(outside["mean"]), percent(outside["p95"])])
     lines += [f"Within each region, the gcells holding {arguments.highlight_label} cells against the "
               "rest:", ""]
-    lines += table(header, body)
+    lines += rst_table(header, body).split("\n")
     lines += [""]
 
     header = ["Gcells"] + list(ROUTING_LAYERS)
@@ -996,7 +987,7 @@ def summary(arguments, layout, gcell, x_edges, y_edges, demands, crossings, coun
             row.append(percent(values.mean()) if len(values) else "")
         body.append(row)
     lines += ["The mean usage of each layer over the same gcells:", ""]
-    lines += table(header, body)
+    lines += rst_table(header, body).split("\n")
     lines += [""]
     return lines
 
