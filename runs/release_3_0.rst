@@ -60,6 +60,7 @@ eight (fixed in 017198d). The second, from 017198d, was killed with the shell th
 started it after the disk filled up with old build folders; those were removed. Neither
 had reached a verdict on the derivative. The DEFs of the first were the same four.
 
-Release 3.0 is commit 017198d. The commits after it add this record, the release notes
-and the README's status. None of them changes the RTL, the patches, the constraints, the
-flow or a sign-off configuration.
+Release 3.0 is commit 017198d. The commits after it add this record, the release notes,
+the README's status and the CI timing, and give the report scripts one table writer
+(the closure tables and area accounting of *Compact 3* came out the same). None of them
+changes the RTL, the patches, the constraints, the flow or a sign-off configuration.
