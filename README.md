@@ -44,7 +44,7 @@ all four and ended with `SIGNOFF PASS` for each (`shadow_sampler: 29 passed`,
 with the final DEFs of 1.0, 1.1 and 2.0 byte for byte as released. `signoff run
 signoff/shadow_sampler_compact.toml --release` on that build passed as well (*Release
 3.0* in `runs/`). The review of the derivative's plan found nine faults, C1 to C9 in
-`doc/design_review.rst`, each fixed or covered.
+`doc/design_review.rst`, each fixed; a functional ECO that uses the spares (C1) has not been run.
 
 ![Floorplan of the compact derivative](doc/images/floorplan_3_0.png)
 
