@@ -114,7 +114,7 @@ must follow these rules:
    cut or that was raised during it, and a node ignores a commit write while its
    own request is still high.
 4. After a ring reset, leave at least 6 idle cycles after ``ring_rst_n`` rises, then
-   write every register again and commit: staging is cleared.
+   write every register again, ``control`` included, and commit: staging is cleared.
 
 Every node decodes every pair, so all nodes of a chain hold the same configuration.
 
@@ -123,7 +123,7 @@ Configuration registers
 
 Cascade ``c`` (0 to 3) occupies addresses ``32*c`` to ``32*c + 31``. Multi-byte fields
 are little-endian, and the bits of a field's top byte above its width are ignored.
-Writes to reserved addresses and to addresses from ``0x81`` to ``0xFF`` are ignored.
+Writes to reserved addresses and to addresses from ``0x82`` to ``0xFF`` are ignored.
 Reset clears every register to zero.
 
 ====== ============ ===== ==================================================
@@ -151,6 +151,10 @@ Offset Field        Bytes Meaning
 Address  Register   Meaning
 ======== ========== ====================================================
 ``0x80`` commit     a write with any data commits the staging registers
+``0x81`` control    bit 0, ``outside``: the result of a fragment that no
+                    cascade contains, ``lit = 255`` with 0 (the reset
+                    value) and ``lit = 0`` with 1; bits 7:1 reserved.
+                    Added in release 3.1, ignored before
 ======== ========== ====================================================
 
 Configuration
@@ -163,9 +167,9 @@ register and the blend, the pending copy becomes active, every tile and held wor
 the block is invalidated, and ``frag_ready`` rises again. Each fragment is therefore
 filtered under exactly one configuration: fragments taken before ``frag_ready``
 falls use the old one, and fragments taken after it rises use the new one, the
-``compare`` bits of release 1.1 included. Results
-already in the queues leave as usual. The first fragments after a commit miss on
-every tile.
+``compare`` bits of release 1.1 and the ``outside`` bit of release 3.1 included.
+Results already in the queues leave as usual. The first fragments after a commit miss
+on every tile.
 
 Where requests meet
 ===================
@@ -183,6 +187,7 @@ A result queue full and a conflict                   the same stall; the order o
 A commit during traffic                              see Configuration
 A commit that flips a cascade's ``compare`` bit       fragments taken before ``frag_ready`` falls compare in the old direction, those taken after ``frag_ready`` rises in the new one (release 1.1)
 Selected and next cascade with opposite directions   each footprint is compared in its own cascade's direction (release 1.1)
+A commit that flips ``outside``                      a fragment in no cascade gets the old value's result when taken before ``frag_ready`` falls, and the new value's when taken after it rises (release 3.1)
 Two commits closer than the minimum gap              not allowed; the outcome is undefined
 A staging write between a commit and its gap's end   not allowed; the pending copy may hold either value
 =================================================== =================================================================
@@ -200,19 +205,19 @@ completes at the edge after it, and no ring byte is taken or sent.
 ======================= ======================= ==========================================================================================
 Reset                   Minimum low time        Clears
 ======================= ======================= ==========================================================================================
-``rst_n`` alone         16 ``clk`` cycles       pipeline, result queues, miss handler, tags, held words, pending and active configuration
-``ring_rst_n`` alone    4 ``ring_clk`` cycles   ring node and staging registers; the core keeps its active configuration
+``rst_n`` alone         16 ``clk`` cycles       pipeline, result queues, miss handler, tags, held words, pending and active configuration, release 3.1's ``outside`` included
+``ring_rst_n`` alone    4 ``ring_clk`` cycles   ring node and staging registers, ``control`` included; the core keeps its active configuration
 both together           both minimums           everything
 ======================= ======================= ==========================================================================================
 
 A core reset cancels an outstanding miss request: the L1 resets its side of the miss
 and fill channels with ``rst_n``, drops ``fill_valid`` before ``rst_n`` rises, and never
 sends the rest of the beats. A beat offered while ``fill_ready`` is low is never taken. After a core
-reset the active configuration is zero, so every fragment falls in no cascade and gets
-``lit = 255`` until the master commits again. A commit cut by either reset is either
-completed with the old staging values or dropped, and the active configuration is
-never a mix of two. A ring node leaving reset takes no byte until it has seen an idle
-cycle. The first fragment after the core reset ends can move at the first edge after
+reset the active configuration is zero, ``outside`` included, so every fragment falls in
+no cascade and gets ``lit = 255`` until the master commits again. A commit cut by
+either reset is either completed with the old staging values or dropped, and the active
+configuration is never a mix of two. A ring node leaving reset takes no byte until it
+has seen an idle cycle. The first fragment after the core reset ends can move at the first edge after
 the block leaves reset.
 
 Scan

@@ -51,7 +51,8 @@ Cascade selection
 Cascade ``c`` (0 to 3) contains a fragment when ``x0[c] <= x < x1[c]`` and
 ``y0[c] <= y < y1[c]``. The selected cascade ``s`` is the lowest-numbered cascade
 that contains the fragment. Cascade 0 is the innermost. A fragment that no cascade
-contains gets ``lit = 255`` and reads no bank.
+contains reads no bank. It gets ``lit = 255``, or ``lit = 0`` when the ``outside`` bit
+of release 3.1 is set.
 
 The edge distance is ``d = min(x - x0[s], x1[s] - 1 - x, y - y0[s], y1[s] - 1 - y)``,
 a 20-bit unsigned value. The blend weight is::
@@ -63,6 +64,14 @@ The next cascade is ``n = s + 1``. It is read only when ``weight < 255``. The
 master writes ``recip`` as ``255 * 2^16 / band`` rounded down and held at 65,535, so
 bands under 256 units saturate, and a band of 0 turns the ramp off. Because the upper
 bounds are exclusive 20-bit values, the coordinate ``0xFFFFF`` lies in no cascade.
+
+Release 3.1 adds the ``control`` register, whose bit 0, ``outside``, chooses the result
+of a fragment that no cascade contains. With ``outside = 0``, the reset value, the
+result is 1.1's ``lit = 255``. With ``outside = 1`` it is ``lit = 0``. A fragment that
+some cascade contains gets the same result under both values, and nothing else at the
+ports changes, the latency included. For example, a fragment with tag ``0x3A`` and
+``x = 0xFFFFF`` returns ``0x3AFF`` with ``outside = 0`` and ``0x3A00`` with
+``outside = 1``.
 
 Coordinate transform
 --------------------
@@ -234,6 +243,19 @@ XF1 splits each 20x12 multiply at bit 6 of the scale into two partial products, 
 XF2 adds them with the offset and does the whole 20x16 blend multiply. A fragment in
 no cascade leaves the selector as cascade 3 with ``in_cascade`` low.
 
+Outside fragments
+-----------------
+
+``in_cascade`` travels with the fragment to the ``BLEND`` register, and the blend
+gives ``lit = 255`` while it is low. Release 3.1 joins the active ``outside`` bit at
+that register alone. The ``BLEND`` register loads ``in_cascade`` as the fragment's own
+bit OR ``outside``, and ``lit`` keeps its one multiplexer. No second multiplexer is
+needed because a fragment that no cascade contains clears both of its ``needed`` bits
+in ``FP``, so the depth filter lights none of its texels and both of its lit sums are
+zero. Taken as contained, it rounds to ``(0 * 255 + 2^23) >> 24 = 0``. ``outside``
+changes only when a configuration is applied, with no fragment between ``IN`` and
+``BLEND``, so each fragment is blended under the value of its own configuration.
+
 Result credit
 -------------
 
@@ -297,8 +319,9 @@ Register map
 The staging registers and the commit register are listed in the *Shadow sampler
 interface*, section Configuration registers. Each cascade has 29 bytes of fields in a
 32-byte window in release 1.0 and 30 in release 1.1, whose ``compare`` bit sits at
-offset 29. The commit register sits at ``0x80``. A reset clears every staging
-register to zero.
+offset 29. The commit register sits at ``0x80``, and release 3.1 puts the ``control``
+register at ``0x81``, of which only bit 0 is kept. A reset clears every staging register
+to zero.
 
 Commit
 ------
@@ -322,6 +345,14 @@ copy waits overwrites it. ``apply`` is a registered one-cycle pulse: the active 
 the tags and the held words change at the edge that ends it, and the input buffers
 open again in the same cycle. ``pipeline_empty`` must be a function of the current
 cycle's registers, because a fragment can be taken at the same edge as the copy.
+
+Release 3.1's ``control`` bit is staged, committed and applied like a cascade's
+``compare`` bit. The node writes a pair at ``0x81`` into ``staging_control``, a register
+of its own on the delayed reset. ``load`` copies it into ``pending_control``, and
+``apply`` copies that into ``active_control``. All three flops run on the free clock of
+their domain. A ring reset clears ``staging_control``, and a core reset clears
+``pending_control`` and ``active_control``, so after a core reset a fragment in no
+cascade gets 255 until the master commits again.
 
 The staging registers must stay unchanged from the commit write until the acknowledge
 has come back and dropped. The minimum gap that the master must leave after the data
@@ -379,6 +410,8 @@ cycle before the request rises until the acknowledge has dropped. The copy there
 needs only that the staging outputs settle at the pending registers within one core
 period, and the constraints bound every staging-to-pending path by
 ``set_max_delay 1.0 ns`` (``-ignore_clock_latency``) with the hold check removed.
+Release 3.1's ``staging_control`` to ``pending_control`` is one more such path and
+takes the same bound.
 The request and acknowledge paths into their first synchronizer stage get the same
 bound, so that a synchronizer stage keeps most of a cycle to settle.
 
