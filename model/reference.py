@@ -18,7 +18,8 @@ WEIGHT_FULL = 255
 LIT_FULL = 255
 WINDOW_BYTES = 32
 COMMIT_ADDRESS = 0x80
-RELEASES = ("1.0", "1.1")
+CONTROL_ADDRESS = 0x81
+RELEASES = ("1.0", "1.1", "3.1")
 RELEASE = "1.1"
 
 TexelSource = Callable[[int, int, int], int]
@@ -82,6 +83,19 @@ def register_map(release: str = RELEASE) -> tuple:
     if release not in RELEASES:
         raise ValueError(f"unknown release {release!r}")
     return REGISTER_MAP_1_0 if release == "1.0" else REGISTER_MAP
+
+
+def has_control(release: str = RELEASE) -> bool:
+    """Whether a release has the ``control`` register at 0x81 (from 3.1 on)."""
+    register_map(release)
+    return release == "3.1"
+
+
+def check_outside(outside: int, release: str = RELEASE) -> None:
+    if outside not in (0, 1):
+        raise ValueError(f"outside = {outside}, not 0 or 1")
+    if outside and not has_control(release):
+        raise ValueError(f"outside = 1, but release {release} has no control register")
 
 
 def check_config(config: Sequence[CascadeConfig], release: str = RELEASE) -> None:
@@ -187,9 +201,13 @@ def fill_beats(cascade: int, tile_x: int, tile_y: int,
 # Configuration ring
 
 def ring_stream(config: Sequence[CascadeConfig], commit_data: int = 0,
-                release: str = RELEASE) -> list[tuple[int, int]]:
-    """(address, data) pairs that write every field of every cascade, then the commit."""
+                release: str = RELEASE, outside: int = 0) -> list[tuple[int, int]]:
+    """(address, data) pairs that write every field of every cascade, then the commit.
+
+    From release 3.1 on, the ``control`` pair goes between the cascades and the commit.
+    """
     check_config(config, release)
+    check_outside(outside, release)
     pairs = []
     for cascade, entry in enumerate(config):
         base = WINDOW_BYTES * cascade
@@ -197,6 +215,8 @@ def ring_stream(config: Sequence[CascadeConfig], commit_data: int = 0,
             value = getattr(entry, name) & ((1 << width) - 1)
             for index in range(size):
                 pairs.append((base + offset + index, (value >> (8 * index)) & 0xFF))
+    if has_control(release):
+        pairs.append((CONTROL_ADDRESS, outside))
     pairs.append((COMMIT_ADDRESS, commit_data & 0xFF))
     return pairs
 
@@ -234,6 +254,22 @@ def decode_ring_stream(pairs: Sequence[tuple[int, int]],
             values[name] = value
         config.append(CascadeConfig(**values))
     return config, commits
+
+
+def decode_outside(pairs: Sequence[tuple[int, int]], outside: int = 0,
+                   release: str = RELEASE) -> int:
+    """The ``outside`` bit that staging holds after the pairs, from ``outside`` on.
+
+    Only bit 0 of a write to 0x81 counts. Releases before 3.1 ignore 0x81, as they
+    ignore every address above the commit, so their bit stays 0.
+    """
+    check_outside(outside, release)
+    if not has_control(release):
+        return 0
+    for address, data in pairs:
+        if address == CONTROL_ADDRESS:
+            outside = data & 1
+    return outside
 
 
 # Texel source
@@ -398,6 +434,11 @@ def blend(lit_selected: int, lit_next: int, weight: int) -> int:
 
 # Whole sample
 
+def outside_lit(outside: int = 0) -> int:
+    """``lit`` of a fragment that no cascade contains: 255 as in 1.1, or 0 with outside 1."""
+    return 0 if outside else LIT_FULL
+
+
 @dataclass
 class Footprint:
     cascade: int
@@ -448,12 +489,17 @@ def footprint(entry: CascadeConfig, cascade: int, fragment: Fragment,
 
 
 def evaluate(config: Sequence[CascadeConfig], fragment: Fragment,
-             texel: TexelSource | None = None) -> Sample:
-    """Every intermediate value of one fragment, stage by stage."""
+             texel: TexelSource | None = None, outside: int = 0) -> Sample:
+    """Every intermediate value of one fragment, stage by stage.
+
+    ``outside`` is the bit of the control register (release 3.1), which only a
+    fragment in no cascade sees.
+    """
+    check_outside(outside, "3.1")
     source = texel or texel_depth
     selected = select_cascade(config, fragment.x, fragment.y)
     if selected is None:
-        return Sample(fragment, None, 0, WEIGHT_FULL)
+        return Sample(fragment, None, 0, WEIGHT_FULL, lit=outside_lit(outside))
 
     entry = config[selected]
     distance = edge_distance(entry, fragment.x, fragment.y)
@@ -470,6 +516,6 @@ def evaluate(config: Sequence[CascadeConfig], fragment: Fragment,
 
 
 def sample(config: Sequence[CascadeConfig], fragment: Fragment,
-           texel: TexelSource | None = None) -> int:
+           texel: TexelSource | None = None, outside: int = 0) -> int:
     """The 16-bit result word ``{tag, lit}`` of one fragment."""
-    return evaluate(config, fragment, texel).result
+    return evaluate(config, fragment, texel, outside).result

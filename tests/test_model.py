@@ -480,6 +480,82 @@ def test_ring_stream_rejects_wide_field():
         ref.ring_stream(config)
 
 
+# Control register of release 3.1
+
+def outside_points(config):
+    """Points in no cascade: beside every bound, the corners of the space and its last coordinate."""
+    points = [(0, 0), (FULL, FULL), (FULL, 1 << 19), (1 << 19, FULL), (0, FULL)]
+    for entry in config:
+        middle = (entry.y0 + entry.y1) // 2
+        points += [(entry.x0 - 1, middle), (entry.x1, middle), (middle, entry.y0 - 1), (middle, entry.y1)]
+    return [(x, y) for x, y in points
+            if 0 <= x <= FULL and 0 <= y <= FULL and ref.select_cascade(config, x, y) is None]
+
+
+@pytest.mark.parametrize("outside, lit", [(0, 255), (1, 0)])
+def test_outside_gives_lit_of_fragment_in_no_cascade(outside, lit):
+    config = nested_config()
+    config[3] = replace(config[3], x0=1 << 17, x1=7 << 17, y0=1 << 17, y1=7 << 17)
+    points = outside_points(config)
+    assert len(points) >= 8
+    for tag, (x, y) in enumerate(points):
+        fragment = Fragment(x=x, y=y, depth=0x8000, tag=0x40 + tag)
+        sample = ref.evaluate(config, fragment, outside=outside)
+        assert sample.selected is None and sample.footprints == []
+        assert ref.sample(config, fragment, outside=outside) == (0x40 + tag) << 8 | lit
+
+
+def test_outside_leaves_contained_fragments_alone():
+    config = nested_config()
+    center = 1 << 19
+    for step in range(300):
+        fragment = Fragment(x=center + 1693 * step, y=center - 1031 * step, depth=(step * 211) & 0xFFFF)
+        if ref.select_cascade(config, fragment.x, fragment.y) is None:
+            continue
+        assert ref.sample(config, fragment, outside=1) == ref.sample(config, fragment)
+
+
+def test_zero_lit_sums_blend_to_zero():
+    # The RTL takes outside as a contained fragment whose lit sums are both zero
+    assert all(ref.blend(0, 0, weight) == 0 for weight in range(256))
+
+
+def test_ring_stream_of_release_3_1():
+    config = nested_config()
+    for outside in (0, 1):
+        pairs = ref.ring_stream(config, commit_data=0x80, release="3.1", outside=outside)
+        assert len(pairs) == 4 * 30 + 2
+        assert pairs[-2:] == [(0x81, outside), (0x80, 0x80)]
+        assert ref.decode_ring_stream(pairs, release="3.1") == (config, 1)
+        assert ref.decode_outside(pairs, release="3.1") == outside
+    assert ref.ring_stream(config, release="3.1") == ref.ring_stream(config)[:-1] + [(0x81, 0), (0x80, 0)]
+
+
+@pytest.mark.parametrize("data, outside", [(0x01, 1), (0x7F, 1), (0xFF, 1), (0xFE, 0), (0x80, 0), (0x02, 0)])
+def test_control_decode_takes_bit_0_of_0x81(data, outside):
+    assert ref.decode_outside([(0x81, data)], release="3.1") == outside
+    assert ref.decode_outside([(0x81, data)], outside=1 - outside, release="3.1") == outside
+
+
+def test_control_decode_ignores_other_addresses():
+    others = [0x01, 0x80, 0x82, 0x83, 0x85, 0x89, 0x91, 0xA1, 0xC1, 0xFF, 0x9D]
+    for outside in (0, 1):
+        pairs = [(address, 1 - outside) for address in others]
+        assert ref.decode_outside([(0x81, outside)] + pairs, release="3.1") == outside
+        assert ref.decode_outside(pairs, outside=outside, release="3.1") == outside
+    config, _ = ref.decode_ring_stream([(0x81, 0xFF), (0x82, 0xFF)], release="3.1")
+    assert config == [CascadeConfig()] * 4
+
+
+def test_releases_before_3_1_have_no_control():
+    assert ref.decode_outside([(0x81, 0x01)], release="1.1") == 0
+    assert ref.decode_outside([(0x81, 0x01)], release="1.0") == 0
+    with pytest.raises(ValueError):
+        ref.ring_stream(nested_config(), release="1.1", outside=1)
+    with pytest.raises(ValueError):
+        ref.sample(nested_config(), Fragment(0, 0, 0), outside=2)
+
+
 # Served set of the throughput model
 
 def lane_needs(group, tag, block):
