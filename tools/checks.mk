@@ -35,7 +35,7 @@ define layout_check
 	@mkdir -p $(dir $(2))logs
 	@rm -f $(2)
 	@CHECK_LEFS="$(CHECKS_LEFS)" CHECK_DEF="$(3)" CHECK_ABSTRACT="$(4)" CHECK_REPORT=$(2) \
-	  CHECK_CONFIG=$(LAYOUT_CONFIG) CHECK_UTILIZATION=$(FLOORPLAN_UTILIZATION) \
+	  CHECK_CONFIG=$(LAYOUT_CONFIG) CHECK_UTILIZATION=$(FLOORPLAN_UTILIZATION) CHECK_SPARES_USED=$(FLOORPLAN_SPARES_USED) \
 	  timeout $(CHECKS_SECONDS) laypnr -exit -threads $(CHECKS_THREADS) -no_splash $(1) \
 	  > $(dir $(2))logs/$(notdir $(basename $(2))).log 2>&1; \
 	status=$$?; log=$(dir $(2))logs/$(notdir $(basename $(2))).log; \
@@ -45,21 +45,38 @@ define layout_check
 	  echo "FAIL $(notdir $(1)): exit $$status, log $$log"; exit 1; fi
 endef
 
+# Layout facts for the Python checks, from the same reader: facts file, DEF or database,
+# and the routing layers whose gcells the global router filled in, if wanted. It passes
+# only when laypnr exits 0 and the file ends with its count of facts.
+define layout_facts
+	@mkdir -p $(dir $(1))logs
+	@rm -f $(1)
+	@CHECK_LEFS="$(CHECKS_LEFS)" CHECK_DEF="$(2)" CHECK_GCELLS="$(3)" CHECK_REPORT=$(1) \
+	  timeout $(CHECKS_SECONDS) laypnr -exit -threads $(CHECKS_THREADS) -no_splash scripts/layout_facts.tcl \
+	  > $(dir $(1))logs/$(notdir $(basename $(1))).log 2>&1; \
+	status=$$?; log=$(dir $(1))logs/$(notdir $(basename $(1))).log; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(1) 2>/dev/null | grep -q '^end of facts'; then \
+	  tail -n 2 $(1) 2>/dev/null; grep -E '^(\[ERROR|Error)' $$log | tail -n 5; \
+	  echo "FAIL layout facts of $(2): exit $$status, log $$log"; exit 1; fi
+endef
+
 # Report, DEF and the block's abstract, if any
 m7_tracks = $(call layout_check,scripts/m7_tracks.tcl,$(1),$(2),$(3),^M7 TRACKS PASS$$)
 
 # Report and placed DEF, against the utilization that the configuration's outline was
 # sized for
 FLOORPLAN_UTILIZATION ?= 46
+FLOORPLAN_SPARES_USED ?=
 floorplan_check = $(call layout_check,scripts/floorplan_check.tcl,$(1),$(2),, 0 failed$$)
 
 # Reserved M7 tracks, with the hand-off LEF when it has been written
 m7-tracks:
 	$(call m7_tracks,$(CHECKS_DIR)/m7_tracks.txt,$(CHECKS_DEF),$(TRACKS_LEF))
 
-# Vt mix, utilization and cell count
+# Vt mix, cell count and utilization, against the target of the configuration
 design-figures:
-	python3 scripts/design_figures.py --slvt-limit $(SLVT_BUDGET) $(CHECKS_DEF)
+	python3 scripts/design_figures.py --slvt-limit $(SLVT_BUDGET) --utilization-target $(FLOORPLAN_UTILIZATION) \
+	  $(CHECKS_DEF)
 
 # Cell models for netlist runs
 # The kit's models are RVT only, so run-time copies take the LVT and SLVT names. Their
