@@ -41,22 +41,28 @@ early:
 floorplan-check:
 	$(call floorplan_check,$(CHECKS_DIR)/floorplan_check.txt,$(LAYOUT_WORK)/shadow_sampler_placed.def)
 
-# Spare cell clusters: members, tie nets, distance from every cell site and, against the
-# reference DEF when one is given, that no later stage moved or rewired a spare. The limits
-# come from the specification, so the target has no defaults for them.
+# Spare cell clusters: members, tie nets, distance from every cell site, the spares that
+# an ECO has taken and, against the reference layout when one is given, that no spare
+# moved or changed master. SPARE_USED names a file of the spares that the layout is meant
+# to use, one a line, and the check then fails on any other use. The limits come from the
+# specification, so the target has no defaults for them.
 SPARE_DEF ?= $(LAYOUT_WORK)/shadow_sampler_placed.def
 SPARE_REFERENCE_DEF ?=
+SPARE_USED ?=
 SPARE_REPORT ?= $(CHECKS_DIR)/spare_check.txt
 SPARE_HALO ?= 1.08
+SPARE_FACTS = $(basename $(SPARE_REPORT))
 
 .PHONY: spare-check
 
 spare-check:
 	@test -n "$(SPARE_MAX_DISTANCE)" && test -n "$(SPARE_CLUSTERS)" || \
 	  { echo "spare-check: set SPARE_MAX_DISTANCE (um) and SPARE_CLUSTERS"; exit 1; }
+	$(call layout_facts,$(SPARE_FACTS)_layout.facts,$(SPARE_DEF))
+	$(if $(SPARE_REFERENCE_DEF),$(call layout_facts,$(SPARE_FACTS)_reference.facts,$(SPARE_REFERENCE_DEF)))
 	python3 scripts/spare_check.py --max-distance $(SPARE_MAX_DISTANCE) --clusters $(SPARE_CLUSTERS) \
-	  --halo $(SPARE_HALO) --platform $(ASAP7_DIR) --report $(SPARE_REPORT) \
-	  $(if $(SPARE_REFERENCE_DEF),--reference $(SPARE_REFERENCE_DEF)) $(SPARE_DEF)
+	  --halo $(SPARE_HALO) --report $(SPARE_REPORT) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  $(if $(SPARE_REFERENCE_DEF),--reference $(SPARE_FACTS)_reference.facts) $(SPARE_FACTS)_layout.facts
 
 # Release 1.1's bench, coverage and mutants on the patched sources
 ECO_CONFIG := signoff/shadow_sampler_eco.toml
@@ -195,24 +201,26 @@ AREA_OUT ?= build/area/area_accounting.rst
 AREA_LEFS ?= $(SYNTH_LEFS)
 
 .PHONY: area-accounting
+area-accounting: CHECKS_LEFS = $(AREA_LEFS)
 area-accounting:
-	python3 scripts/area_accounting.py $(AREA_DEF) --title "$(AREA_TITLE)" --out $(AREA_OUT) --lef $(AREA_LEFS)
+	$(call layout_facts,$(basename $(AREA_OUT)).facts,$(AREA_DEF))
+	python3 scripts/area_accounting.py $(basename $(AREA_OUT)).facts --title "$(AREA_TITLE)" --out $(AREA_OUT)
 
 # Global-route congestion of a layout, read against the fetch crossbar, for instance
-#   make congestion-map CONGESTION_RUN="Compact 1" \
-#     CONGESTION_GUIDES=build/compact1/layout/results/asap7/shadow_sampler/base/route.guide \
-#     CONGESTION_DEF=build/compact1/layout/shadow_sampler_routed.def
-# The DEF must be of the same run as the guides. The router's totals are taken from the log
-# beside the guides.
+#   make congestion-map CONGESTION_RUN="Compact 3" \
+#     CONGESTION_GUIDES=build/compact/layout/results/asap7/shadow_sampler/base/route.guide
+# The router's usage of every gcell is read from the global route's database beside the
+# guides, and its totals from the log of the same step.
 CONGESTION_GUIDES ?= $(LAYOUT_RESULTS)/route.guide
-CONGESTION_DEF ?= $(LAYOUT_WORK)/shadow_sampler_routed.def
+CONGESTION_DB ?= $(dir $(CONGESTION_GUIDES))5_1_grt.odb
 CONGESTION_LOG ?= $(subst /results/,/logs/,$(dir $(CONGESTION_GUIDES)))5_1_grt.log
 CONGESTION_PICTURE ?= build/congestion/congestion.png
 CONGESTION_SUMMARY ?= build/congestion/congestion.rst
-CONGESTION_LEFS ?= $(SYNTH_LEFS)
+CONGESTION_FACTS = $(basename $(CONGESTION_SUMMARY)).facts
 
 .PHONY: congestion-map
 congestion-map:
 	@test -n "$(CONGESTION_RUN)" || { echo "congestion-map: set CONGESTION_RUN to the run that made $(CONGESTION_GUIDES)"; exit 1; }
-	python3 scripts/congestion_map.py $(CONGESTION_GUIDES) $(CONGESTION_DEF) $(CONGESTION_PICTURE) \
-	  $(CONGESTION_SUMMARY) "$(CONGESTION_RUN)" --lef $(CONGESTION_LEFS) --router-log $(CONGESTION_LOG)
+	$(call layout_facts,$(CONGESTION_FACTS),$(CONGESTION_DB),M2 M3 M4 M5 M6 M7)
+	python3 scripts/congestion_map.py $(CONGESTION_FACTS) $(CONGESTION_GUIDES) $(CONGESTION_PICTURE) \
+	  $(CONGESTION_SUMMARY) "$(CONGESTION_RUN)" --router-log $(CONGESTION_LOG)

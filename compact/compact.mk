@@ -21,8 +21,9 @@ COMPACT_VIEWS_VARS = VIEWS_SHIFT_WRITER=held
 $(eval $(call derivative_rules,compact,COMPACT))
 
 # Spare cells on the placed block against the floorplan, and on the final block against
-# the placed one, with the specification's cluster count and distance
-COMPACT_SPARES = SPARE_MAX_DISTANCE=26 SPARE_CLUSTERS=42
+# the placed one, with the specification's cluster count and distance. Release 3.0 uses
+# no spare, so an empty list of used spares makes any rewiring of one fail.
+COMPACT_SPARES = SPARE_MAX_DISTANCE=26 SPARE_CLUSTERS=42 SPARE_USED=/dev/null
 COMPACT_LAYOUT = $(COMPACT_DIR)/layout
 
 .PHONY: compact-spare-check compact-final-spare-check

@@ -717,8 +717,9 @@ The SLVT share is the number of SLVT cells over all standard cells that have a l
 function, so taps, fill and decap cells are left out of both counts. The utilization is
 the area of the standard cells, taps and macros over the core, taken as the box around
 the rows (26,301 um2). It counts every cell at its own size as the DEF holds it, scan
-flops, repair buffers and the clock tree included, so it lies above the 46% of the
-floorplan. The floorplan check of CI holds that figure on the netlist as synthesized.
+flops, repair buffers and the clock tree included, so it lies above the configuration's
+target at the floorplan (``FLOORPLAN_UTILIZATION``: 46% for 1.0, 59% for the compact
+derivative), which the report gives beside it. The floorplan check of CI holds that figure on the netlist as synthesized.
 The utilization and the cell count against the planned 50,000 are reported and not
 judged.
 
@@ -1096,17 +1097,41 @@ Spare cells
 
 ``make compact-spare-check`` (CI, on the placed DEF against the floorplan DEF) and
 ``make compact-final-spare-check`` (in ``make signoff``, on the final DEF against the
-placed one) run ``scripts/spare_check.py``. It reads the DEF and the LEFs, and fails when
-a cluster is missing or has a cell too few, too many or of another master, when a spare
-is not fixed, when a tie net has a pin other than its tie and its cluster's inputs, when
-an output is connected, when a cluster does not sit in two adjacent rows, when a point
-of the rows (sampled every 0.25 um along the row edges, outside the SRAMs and their
-halos) is farther than 26 um from every cluster, or when a spare differs in master,
-place, orientation or connections from the reference DEF. An unreadable input fails it
-too. It was seen to fail on copies of a DEF with a cluster member removed, a master
-changed, an input on a design net, an output connected, a cluster moved away, a spare
-moved by one site and no spares at all, and on *Compact 1*'s layout, whose farthest point
-of the rows was 35.2 um from a cluster.
+placed one) run ``scripts/spare_check.py``. The layout is read by the router's own LEF and
+DEF readers, in the same session script as the M7 and floorplan checks, and handed to the
+script as plain text (*Tools*, Layout facts). The check fails when a
+cluster is missing or has a cell too few, too many or of another master, when a spare is
+not fixed, when a tie net has a pin other than its tie and its cluster's inputs, when a
+cluster does not sit in two adjacent rows, when a point of the rows (sampled every
+0.25 um along the row edges, outside the SRAMs and their halos) is farther than 26 um
+from every cluster, or when a spare is missing from the reference layout or differs from
+it in master, place or orientation. An unreadable input fails it too.
+
+The check also counts the spares that a metal-only ECO has taken, by master and by
+cluster. A spare is used when one of its inputs has left its cluster's tie net or its
+output drives a load, and the report names each used spare with the net that it drives.
+Every free spare must still be tied as placed, with all inputs on its own tie net and its
+output open, and every used spare must drive a load and have no open input. With
+``SPARE_USED`` naming a file of spare instances, one a line, the check also fails when
+the used spares differ from the list. The derivative's own targets give it an empty list
+(``/dev/null``), because release 3.0 uses no spare, so any rewiring of one by a later
+stage fails there. For a metal-only ECO on 3.0's final DEF the call is, for example::
+
+   make spare-check SPARE_MAX_DISTANCE=26 SPARE_CLUSTERS=42 SPARE_DEF=ECO_FINAL.def \
+     SPARE_REFERENCE_DEF=build/compact/layout/final/6_final.def SPARE_USED=eco_spares.txt
+
+Against 3.0's final DEF as reference, the check passes on that DEF itself with 0 of 504
+spares used, and on a copy in which two inverters of cluster c05 were wired in front of
+the ``A`` pin of one cell, with both listed. It fails on copies with an input of
+``spare_c05_nand0`` moved from the tie net to a design net (used, output open, and not
+on the empty list), with that input left on no net (a free spare not tied),
+with ``spare_c10_inv0`` moved by one site, and with ``spare_c03_buf1`` removed or made a
+``BUFx3``. It fails on the inverter pair too when the list names only the first
+inverter. With its former DEF parser it was also seen to fail on a cluster moved away,
+on no spares at all and on *Compact 1*'s layout, whose farthest point of the rows was
+35.2 um from a cluster. On the floorplan, placed and final DEFs of *Compact 3* the report
+is line for line the one of that parser, apart from the new counts and the wording of
+the reference line.
 
 The floorplan check takes each configuration's settings and utilization target, counts
 the spare flops apart from the chains, and fails with "chain 0 holds the spare
@@ -1115,22 +1140,30 @@ spare_c00_flop0" on a placed DEF with a spare linked into chain 0.
 Area and hold buffers
 ---------------------
 
-``make area-accounting`` (``scripts/area_accounting.py``) reads a final DEF and the LEFs
-and gives cells and area by class and the hold buffers by cause, following each chain of
-hold buffers forward to the pins it ends at. It fails on a missing file, a master that no
-LEF holds, a DEF that ends early or whose counts do not match its own headers, and on a
-hold cell that is not a buffer; each of these was tried.
+``make area-accounting`` (``scripts/area_accounting.py``) reads a final layout through the
+same layout facts as the spare check and gives cells and area by class and the hold
+buffers by cause, following each chain of hold buffers forward to the pins it ends at. It
+fails on a missing file, a master that no LEF holds, a DEF that ends early, a facts file
+cut short, and on a hold cell that is not a buffer; each of these was tried. Its reports
+on the final DEFs of 1.0 and *Compact 3* and on the placed DEF of *Compact 3* are byte
+for byte those of its former DEF parser.
 
 Congestion map
 --------------
 
 ``make congestion-map`` (``scripts/congestion_map.py``) draws the global router's usage
-per gcell from its guides and the DEF of the same run. Its demand agreed with the
-router's own report to within 2% on every layer of *Compact 1* and of 1.0, and its M3 to
-M7 capacity to within 2.5%; on M2 it counts more tracks than the router, which seems to
-drop the tracks next to the rails too. It stops on a missing or cut guide file or DEF,
-on guides of another layout, and on an unset run name. It needs matplotlib, which CI does
-not install, since CI does not draw the map.
+of every gcell, as the router keeps it in the database of the global route: the tracks
+that it counts as taken in the gcell over the tracks that cross it. Taken tracks include
+the blockages, the supply wiring, the SRAM obstructions and the router's 25% adjustment,
+so a gcell over an SRAM is always full on M2 to M4 and is greyed out. The router keeps no
+per-gcell demand of its own apart from these, so the nets per gcell in the summary are
+the script's own count from the guides, marked "own" there, as is the count of gcell
+edges that the guides cross. That count agrees with the router's demand in its log to
+within 1.3% on every layer of *Compact 3*. The map and tables of *Compact 1* were drawn by
+an earlier form of the script, which set its own count of nets against its own count of
+free tracks. The map stops on a missing database or one without gcells, on guides of
+another layout or off the router's gcell grid, and on an unset run name. It needs
+matplotlib, which CI does not install, since CI does not draw the map.
 
 Derived constraints
 -------------------

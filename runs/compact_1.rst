@@ -41,11 +41,15 @@ so the smaller die shortened the wires by about as much as the repairs added. Th
 estimated worst setup slack at global route was +9.0 ps with no failing end (1.0:
 +11 ps), so the outline went to detailed routing unchanged.
 
-The congestion map below is drawn by ``make congestion-map`` from the router's guides
-and the routed DEF of the same run: each gcell's usage on its busiest layer, horizontal
-and vertical layers apart, against the tracks left free by the SRAMs, the straps, the
-pads and the reserved M7 tracks. Its demand agrees with the router's report to within
-2% on every layer.
+The layer table and the tightest gcell above are the router's own figures, from its log.
+The congestion map below and the figures that follow it are not: they are the script's
+own estimate, drawn by the first form of ``make congestion-map``. It counted the nets of
+the router's guides in each gcell and set them against its own count of the tracks left
+free by the SRAMs, the straps, the pads and the reserved M7 tracks, with no derating, and
+shows each gcell's usage on its busiest layer, horizontal and vertical layers apart. Its
+count of nets agrees with the router's demand to within 2% on every layer, but its
+per-gcell usage has no counterpart in the router. The script now draws the router's own
+usage of every gcell instead (*Shadow sampler verification plan*, Congestion map).
 
 .. image:: ../doc/images/congestion_compact_1.png
 

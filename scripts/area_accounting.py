@@ -7,6 +7,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from layout_facts import Facts, FactsError
 from rst_text import heading, table
 
 CLASSES = ("SRAMs", "registers", "logic", "clock tree", "hold buffers", "spares", "taps", "fill and decap")
@@ -57,155 +58,31 @@ class InputError(Exception):
     pass
 
 
-# LEF masters and sites
-
-def read_lef(paths):
-    masters = {}
-    sites = {}
-    for path in paths:
-        name = pin = site = None
-        with open(path) as lef:
-            for number, line in enumerate(lef, 1):
-                words = line.split()
-                if not words:
-                    continue
-                try:
-                    if words[0] == "MACRO" and len(words) == 2:
-                        name = words[1]
-                        masters[name] = {"class": None, "size": None, "pins": {}}
-                    elif words[0] == "SITE" and len(words) == 2 and name is None:
-                        site = words[1]
-                    elif site and words[0] == "SIZE":
-                        sites[site] = (float(words[1]), float(words[3]))
-                    elif site and words == ["END", site]:
-                        site = None
-                    elif name is None:
-                        continue
-                    elif words[0] == "CLASS" and pin is None and masters[name]["class"] is None:
-                        masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                    elif words[0] == "SIZE" and pin is None:
-                        masters[name]["size"] = (float(words[1]), float(words[3]))
-                    elif words[0] == "PIN":
-                        pin = words[1]
-                        masters[name]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
-                    elif words[0] == "DIRECTION" and pin:
-                        masters[name]["pins"][pin]["direction"] = words[1]
-                    elif words[0] == "USE" and pin:
-                        masters[name]["pins"][pin]["use"] = words[1]
-                    elif words[0] == "END" and len(words) == 2 and words[1] == pin:
-                        pin = None
-                    elif words[0] == "END" and len(words) == 2 and words[1] == name:
-                        name = None
-                except (IndexError, ValueError) as error:
-                    raise InputError(f"{path}:{number}: cannot read '{line.strip()}' ({error})")
-    for name, master in masters.items():
-        if master["class"] is None or master["size"] is None:
-            raise InputError(f"LEF macro {name} has no class or size")
-        for pin, fields in master["pins"].items():
-            if fields["direction"] is None:
-                raise InputError(f"LEF macro {name} pin {pin} has no direction")
-    if not masters:
-        raise InputError(f"no LEF macros in {' '.join(paths)}")
-    return masters, sites
-
-
-# DEF components, pins and net connections
+# Layout facts
 
 class Layout:
+    """Cells, ports, net connections and clock-typed nets of a layout, and its masters with
+    sizes in microns."""
+
     def __init__(self, path):
-        self.path = path
-        self.units = None
-        self.die = None
-        self.rows = []
-        self.cells = {}
-        self.ports = {}
-        self.nets = {}
-        self.clock_flagged = set()
-        announced = {}
-        section = None
-        statement = ""
-        net = None
-        with open(path) as handle:
-            for number, line in enumerate(handle, 1):
-                try:
-                    if section is None:
-                        section = self.header(line, announced)
-                        continue
-                    if line.startswith("END " + section):
-                        if statement or net:
-                            raise InputError(f"{path}:{number}: {section} ends inside a statement")
-                        section = None
-                        continue
-                    if section == "NETS":
-                        net = self.net_line(line, net)
-                        continue
-                    statement += " " + line.strip()
-                    if not statement.endswith(";"):
-                        continue
-                    words = statement.split()
-                    statement = ""
-                    if words[0] != "-":
-                        raise InputError(f"{path}:{number}: unexpected '{' '.join(words[:4])}'")
-                    if section == "COMPONENTS":
-                        self.cells[words[1]] = words[2]
-                    elif section == "PINS":
-                        self.ports[words[1]] = words[words.index("DIRECTION") + 1] \
-                            if "DIRECTION" in words else "INPUT"
-                except (IndexError, ValueError) as error:
-                    raise InputError(f"{path}:{number}: cannot read '{line.strip()}' ({error})")
-        if section is not None:
-            raise InputError(f"{path}: the file ends inside {section}")
-        if self.units is None or self.die is None or not self.rows:
-            raise InputError(f"{path}: no units, die area or rows")
-        for section, found in (("COMPONENTS", self.cells), ("PINS", self.ports), ("NETS", self.nets)):
-            if section not in announced:
-                raise InputError(f"{path}: no {section} section")
-            if len(found) != announced[section]:
-                raise InputError(f"{path}: {len(found)} {section.lower()} read, {announced[section]} announced")
-
-    def header(self, line, announced):
-        words = line.split()
-        if not words:
-            return None
-        if words[0] == "UNITS":
-            self.units = int(words[3])
-        elif words[0] == "DIEAREA":
-            self.die = tuple(int(value) for value in (words[2], words[3], words[6], words[7]))
-        elif words[0] == "ROW":
-            self.rows.append((words[2], int(words[3]), int(words[4]), int(words[7]), int(words[9]),
-                              int(words[11]), int(words[12])))
-        elif words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) == 3:
-            announced[words[0]] = int(words[1])
-            return words[0]
-        return None
-
-    # A net's connections come before its first routing keyword and may run over lines.
-    def net_line(self, line, net):
-        text = line.strip()
-        if net is None:
-            if not text.startswith("- "):
-                raise InputError(f"net statement starts with '{text[:40]}'")
-            name = text.split()[1]
-            net = {"name": name, "header": text[2 + len(name):], "open": True}
-        elif net["open"]:
-            net["header"] += " " + text
-        if net["open"]:
-            header = net["header"]
-            cut = min([header.find(key) for key in ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD")
-                       if key in header] or [len(header)])
-            if cut < len(header) or header.rstrip().endswith(";"):
-                connections = header[:cut].rstrip().rstrip(";")
-                self.nets[net["name"]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
-                if connections.count("(") != len(self.nets[net["name"]]):
-                    raise InputError(f"net {net['name']}: cannot read its connections")
-                if re.search(r"\+ USE CLOCK\b", connections):
-                    self.clock_flagged.add(net["name"])
-                net["open"] = False
-        if text.endswith(";"):
-            if net["open"]:
-                raise InputError(f"net {net['name']} ends before its connections do")
-            return None
-        return net
+        try:
+            facts = Facts(path)
+        except FactsError as error:
+            raise InputError(str(error))
+        self.path = facts.layout
+        self.units = facts.units
+        self.die = facts.die
+        self.core = tuple(value / facts.units for value in facts.core())
+        self.cells = {name: inst["master"] for name, inst in facts.instances.items()}
+        self.ports = facts.ports
+        self.nets = {name: net["pins"] for name, net in facts.nets.items()}
+        self.clock_flagged = {name for name, net in facts.nets.items() if net["type"] == "CLOCK"}
+        self.masters = {
+            name: {"class": master["class"],
+                   "size": tuple(value / facts.units for value in master["size"]),
+                   "pins": {pin: {"direction": direction, "use": use}
+                            for pin, (direction, use) in master["pins"].items()}}
+            for name, master in facts.masters.items()}
 
 
 # Connectivity
@@ -216,7 +93,7 @@ class Netlist:
         self.masters = masters
         unknown = sorted({master for master in layout.cells.values() if master not in masters})
         if unknown:
-            raise InputError(f"{len(unknown)} masters have no LEF macro: {', '.join(unknown[:5])}")
+            raise InputError(f"{len(unknown)} masters are not in the layout's library: {', '.join(unknown[:5])}")
         self.pins = defaultdict(dict)
         self.drivers = defaultdict(list)
         self.loads = defaultdict(list)
@@ -311,18 +188,6 @@ def area(masters, master):
     return width * height
 
 
-def core_box(layout, sites):
-    boxes = []
-    for site, x, y, columns, rows, step_x, step_y in layout.rows:
-        if site not in sites:
-            raise InputError(f"rows on the site {site}, which no LEF file defines")
-        width, height = sites[site]
-        boxes.append((x, y, x + (columns - 1) * step_x + width * layout.units,
-                      y + (rows - 1) * step_y + height * layout.units))
-    return tuple(value / layout.units for value in (min(box[0] for box in boxes), min(box[1] for box in boxes),
-                                                     max(box[2] for box in boxes), max(box[3] for box in boxes)))
-
-
 def name_pattern(name):
     match = re.match(r"[A-Za-z_]*[A-Za-z]", name)
     return (match.group(0) if match else name) + "*"
@@ -341,9 +206,9 @@ def classify_cells(netlist, clock_cells):
             if not master.startswith("fakeram_"):
                 raise InputError(f"{instance} is the block {master}, not an SRAM")
             name, part = "SRAMs", master
-        elif master.startswith("TAPCELL") or lef_class.startswith(("CORE WELLTAP", "ENDCAP")):
+        elif master.startswith("TAPCELL") or lef_class.startswith(("CORE_WELLTAP", "ENDCAP")):
             name, part = "taps", f"{name_pattern(instance)} ({master.split('_')[0]})"
-        elif master.startswith(("FILLER", "DECAP")) or lef_class.startswith("CORE SPACER"):
+        elif master.startswith(("FILLER", "DECAP")) or lef_class.startswith("CORE_SPACER"):
             name, part = "fill and decap", "decap cells (DECAP*)" if master.startswith("DECAP") \
                 else "fill cells (FILLER*)"
         elif HOLD.match(instance):
@@ -590,29 +455,24 @@ def hold_tables(netlist, holds):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", metavar="DEF", help="final DEF of the block")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("facts", help="facts of the block's final layout")
     parser.add_argument("--title", required=True, help="name of the layout, such as 'release 1.1'")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file] + arguments.lef:
-        if not os.path.isfile(path):
-            raise InputError(f"no file '{path}'")
-    masters, sites = read_lef(arguments.lef)
-    layout = Layout(arguments.def_file)
-    netlist = Netlist(layout, masters)
+    layout = Layout(arguments.facts)
+    netlist = Netlist(layout, layout.masters)
     clock_cells, clock_nets = netlist.clock_tree()
     if not clock_nets:
-        raise InputError(f"{arguments.def_file}: no net reaches a clock pin")
+        raise InputError(f"{layout.path}: no net reaches a clock pin")
     classes, parts = classify_cells(netlist, clock_cells)
     counts = Counter(classes.values())
     for name in ("registers", "logic"):
         if not counts[name]:
-            raise InputError(f"{arguments.def_file}: no {name} cells, so this is no final layout of the block")
+            raise InputError(f"{layout.path}: no {name} cells, so this is no final layout of the block")
     holds = {instance for instance, name in classes.items() if name == "hold buffers"}
 
-    core = core_box(layout, sites)
+    core = layout.core
     die = [value / layout.units for value in layout.die]
     summary, parts_table, core_area, cell_area = area_tables(netlist, classes, parts, core)
     causes, lengths, starts, figures = hold_tables(netlist, holds) if holds else ("No hold buffers.", "", "", {})
@@ -624,7 +484,7 @@ def main():
         "",
         heading(title, "="),
         "",
-        f"Layout ``{os.path.relpath(arguments.def_file)}``, {len(layout.cells):,} instances. Cell "
+        f"Layout ``{os.path.relpath(layout.path)}``, {len(layout.cells):,} instances. Cell "
         f"areas are the LEF sizes of the masters. The core is the box around the rows, {core[2] - core[0]:.3f} by "
         f"{core[3] - core[1]:.3f} um ({core_area:,.1f} um2) in a die of {die[2] - die[0]:.3f} by "
         f"{die[3] - die[1]:.3f} um.",

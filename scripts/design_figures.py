@@ -7,7 +7,6 @@ import re
 import sys
 
 PLANNED_CELLS = 50000
-UTILIZATION_TARGET = 46.0
 LEF_FILES = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
              "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef")
 SLVT_SUFFIX = "_ASAP7_75t_SL"
@@ -98,6 +97,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF", help="floorplan, placed or final DEF")
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="percent of the cells")
+    parser.add_argument("--utilization-target", type=float, required=True,
+                        help="percent of the core that the configuration's floorplan was sized for")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
@@ -148,7 +149,7 @@ def main():
     print(f"  SLVT share: {slvt:,} of {cells:,} cells, {share:.1f}% (limit {arguments.slvt_limit:g}%; "
           f"{100.0 * slvt / (cells + taps):.1f}% with the taps counted)")
     print(f"  utilization: {utilization:.1f}% of the {core:,.0f} um2 core by cells, taps and macros "
-          f"(target {UTILIZATION_TARGET:g}% at the floorplan)")
+          f"(target {arguments.utilization_target:g}% at the floorplan)")
     if share > arguments.slvt_limit:
         print("DESIGN FIGURES FAIL")
         return 1

@@ -12,14 +12,18 @@ proc finish {verdict code} {
   exit $code
 }
 
-# Inputs
+# Inputs: the LEF files and a DEF, or a database of the flow, which holds its own LEFs
 # A reader error ends the check as failed, because a layout read in part could pass. The
 # reader's own message is in the session log.
 set inputs {}
-foreach lef $::env(CHECK_LEFS) {
-  lappend inputs read_lef $lef
+if {[file extension $::env(CHECK_DEF)] eq ".odb"} {
+  lappend inputs read_db $::env(CHECK_DEF)
+} else {
+  foreach lef $::env(CHECK_LEFS) {
+    lappend inputs read_lef $lef
+  }
+  lappend inputs read_def $::env(CHECK_DEF)
 }
-lappend inputs read_def $::env(CHECK_DEF)
 if {[info exists ::env(CHECK_ABSTRACT)] && $::env(CHECK_ABSTRACT) ne ""} {
   lappend inputs read_lef $::env(CHECK_ABSTRACT)
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell clusters of a shadow_sampler DEF."""
+"""Spare cell clusters of a shadow_sampler layout, and their use by a metal-only ECO."""
 
 import argparse
 import os
@@ -7,9 +7,9 @@ import re
 import sys
 import time
 
+from layout_facts import Facts, FactsError
+
 SUFFIX = "_ASAP7_75t_L"
-CELL_LEF = "asap7sc7p5t_28_L_1x_220121a.lef"
-MACRO_LEF = "fakeram_256x64.lef"
 
 MEMBERS = {
     "inv0": "INVx2", "inv1": "INVx2",
@@ -37,261 +37,18 @@ PINS = {
 }
 
 SPARE_NAME = re.compile(r"spare_c(\d{2,})_(\w+)")
-SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "PINS",
-                    "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "SCANCHAINS",
-                    "GROUPS", "STYLES"}
-COMPONENT_KEYS = {"SOURCE", "WEIGHT", "REGION", "HALO", "ROUTEHALO", "EEQMASTER", "GENERATE",
-                  "PROPERTY", "MASKSHIFT"}
-ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+PLACED = ("PLACED", "FIXED", "COVER")
 DETAILS_LISTED = 12
-
-
-class InputError(Exception):
-    pass
 
 
 def count(number, noun):
     return f"{number} {noun if number == 1 else noun + 's'}"
 
 
-def read_lef(path):
-    """Class, size in microns, signal pins with their directions and supply pins of every
-    macro and site of a LEF file."""
-    masters = {}
-    name = pin = None
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if len(words) == 2 and words[0] in ("MACRO", "SITE") and name is None:
-                name = words[1]
-                masters[name] = {"class": None, "size": None, "pins": {}, "supplies": set()}
-            elif name is None:
-                continue
-            elif words[:1] == ["CLASS"] and masters[name]["class"] is None:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif words[:1] == ["SIZE"] and pin is None:
-                if len(words) < 4 or words[2] != "BY":
-                    raise InputError(f"{path}: bad SIZE of {name}")
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif words[:1] == ["PIN"] and len(words) == 2:
-                pin = words[1]
-                masters[name]["pins"][pin] = None
-            elif words[:1] == ["DIRECTION"] and pin in masters[name]["pins"]:
-                masters[name]["pins"][pin] = words[1]
-            elif words[:1] == ["USE"] and pin is not None and words[1] in ("POWER", "GROUND"):
-                masters[name]["pins"].pop(pin, None)
-                masters[name]["supplies"].add(pin)
-            elif words[:1] == ["END"] and len(words) == 2 and words[1] == pin:
-                pin = None
-            elif words == ["END", name]:
-                name = None
-    for master_name, master in masters.items():
-        if master["size"] is None:
-            raise InputError(f"{path}: {master_name} has no SIZE")
-    return masters
-
-
-def statements(lines, section, path):
-    """Token lists of the statements of a DEF section, up to its END line."""
-    tokens = []
-    for line in lines:
-        words = line.split()
-        if not words:
-            continue
-        if not tokens and words[0] == "END":
-            if words[1:] != [section]:
-                raise InputError(f"{path}: '{line.strip()}' inside {section}")
-            return
-        tokens.extend(words)
-        if words[-1] == ";":
-            yield tokens
-            tokens = []
-    raise InputError(f"{path}: {section} has no END")
-
-
-def net_statements(lines, path):
-    """Name and connections of every net. Routing after the first top-level '+' is skipped
-    unread, which keeps a routed DEF quick."""
-    tokens = []
-    routing = False
-    depth = 0
-    for line in lines:
-        words = line.split()
-        if not words:
-            continue
-        if not tokens and not routing and words[0] == "END":
-            if words[1:] != ["NETS"]:
-                raise InputError(f"{path}: '{line.strip()}' inside NETS")
-            return
-        if not routing:
-            for index, word in enumerate(words):
-                if word == "(":
-                    depth += 1
-                elif word == ")":
-                    depth -= 1
-                elif word == "+" and depth == 0:
-                    tokens.extend(words[:index])
-                    routing = True
-                    break
-            else:
-                tokens.extend(words)
-        if words[-1] == ";":
-            if not routing:
-                tokens.pop()
-            yield parse_net(tokens, path)
-            tokens = []
-            routing = False
-            depth = 0
-    raise InputError(f"{path}: NETS has no END")
-
-
-def parse_net(tokens, path):
-    if len(tokens) < 2 or tokens[0] != "-":
-        raise InputError(f"{path}: unparsed net '{' '.join(tokens[:6])}'")
-    pins = []
-    index = 2
-    while index < len(tokens):
-        end = index + 3
-        if tokens[end:end + 2] == ["+", "SYNTHESIZED"]:
-            end += 2
-        if tokens[index] != "(" or end >= len(tokens) or tokens[end] != ")":
-            raise InputError(f"{path}: unparsed connection in net {tokens[1]}: "
-                             f"'{' '.join(tokens[index:index + 5])}'")
-        pins.append((tokens[index + 1], tokens[index + 2]))
-        index = end + 1
-    return tokens[1], pins
-
-
-def parse_component(tokens, path):
-    if len(tokens) < 4 or tokens[0] != "-" or tokens[-1] != ";":
-        raise InputError(f"{path}: unparsed component '{' '.join(tokens[:6])}'")
-    component = {"master": tokens[2], "status": None, "x": None, "y": None, "orient": None}
-    index = 3
-    last = len(tokens) - 1
-    while index < last:
-        if tokens[index] != "+" or index + 1 >= last:
-            raise InputError(f"{path}: unparsed component {tokens[1]} at '{tokens[index]}'")
-        key = tokens[index + 1]
-        if key in ("PLACED", "FIXED", "COVER"):
-            words = tokens[index + 2:index + 7]
-            if len(words) < 5 or words[0] != "(" or words[3] != ")" or words[4] not in ORIENTS:
-                raise InputError(f"{path}: unparsed placement of {tokens[1]}")
-            component.update(status=key, x=int(words[1]), y=int(words[2]), orient=words[4])
-            index += 7
-        elif key == "UNPLACED":
-            component["status"] = key
-            index += 2
-        elif key in COMPONENT_KEYS:
-            index += 2
-            while index < last and tokens[index] != "+":
-                index += 1
-        else:
-            raise InputError(f"{path}: unknown key {key} in component {tokens[1]}")
-    return tokens[1], component
-
-
-def read_def(path, sites):
-    """Units, die box, rows, components and the nets that touch a spare or use a wildcard."""
-    design = {"units": None, "die": None, "rows": [], "components": {}, "spare_nets": {},
-              "wildcards": [], "nets": 0}
-    ended = False
-    with open(path) as handle:
-        lines = iter(handle)
-        for line in lines:
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            key = words[0]
-            if key == "UNITS":
-                if words[1:3] != ["DISTANCE", "MICRONS"]:
-                    raise InputError(f"{path}: unparsed '{line.strip()}'")
-                design["units"] = int(words[3])
-            elif key == "DIEAREA":
-                while words[-1] != ";":
-                    words += next(lines).split()
-                numbers = [int(word) for word in words[1:-1] if word not in ("(", ")")]
-                if len(numbers) < 4 or len(numbers) % 2:
-                    raise InputError(f"{path}: unparsed DIEAREA")
-                design["die"] = (min(numbers[0::2]), min(numbers[1::2]),
-                                 max(numbers[0::2]), max(numbers[1::2]))
-            elif key == "ROW":
-                design["rows"].append(parse_row(words, path, sites))
-            elif key == "COMPONENTS":
-                expected = int(words[1])
-                for tokens in statements(lines, "COMPONENTS", path):
-                    name, component = parse_component(tokens, path)
-                    if name in design["components"]:
-                        raise InputError(f"{path}: component {name} given twice")
-                    design["components"][name] = component
-                if len(design["components"]) != expected:
-                    raise InputError(f"{path}: {len(design['components'])} components, "
-                                     f"{expected} announced")
-            elif key == "NETS":
-                expected = int(words[1])
-                for name, pins in net_statements(lines, path):
-                    design["nets"] += 1
-                    if any(component.startswith("spare_") for component, _ in pins):
-                        design["spare_nets"][name] = pins
-                    design["wildcards"] += [(name, pin) for component, pin in pins
-                                            if component == "*"]
-                if design["nets"] != expected:
-                    raise InputError(f"{path}: {design['nets']} nets, {expected} announced")
-            elif key in SKIPPED_SECTIONS:
-                for skipped in lines:
-                    if skipped.split()[:2] == ["END", key]:
-                        break
-                else:
-                    raise InputError(f"{path}: {key} has no END")
-            elif words[:2] == ["END", "DESIGN"]:
-                ended = True
-                break
-    missing = [part for part, value in (("UNITS", design["units"]), ("DIEAREA", design["die"]),
-                                        ("ROW", design["rows"]),
-                                        ("COMPONENTS", design["components"]))
-               if not value]
-    if missing or not ended:
-        raise InputError(f"{path}: no {', '.join(missing) or 'END DESIGN'}")
-    if design["nets"] == 0:
-        raise InputError(f"{path}: no NETS")
-    return design
-
-
-def parse_row(words, path, sites):
-    match = re.fullmatch(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+)(?: DO (\d+) BY (\d+))?"
-                         r"(?: STEP (-?\d+) (-?\d+))?(?: \+ .*)? ;", " ".join(words))
-    if not match or match.group(5) not in ORIENTS:
-        raise InputError(f"{path}: unparsed '{' '.join(words)}'")
-    _, site, x, y, orient, columns, rows, step_x, step_y = match.groups()
-    if site not in sites:
-        raise InputError(f"{path}: row {match.group(1)} on the unknown site {site}")
-    return {"site": site, "x": int(x), "y": int(y), "orient": orient,
-            "columns": int(columns or 1), "rows": int(rows or 1),
-            "step_x": int(step_x or 0), "step_y": int(step_y or 0)}
-
-
-def row_boxes(design, sites):
-    units = design["units"]
-    boxes = []
-    for row in design["rows"]:
-        width, height = (round(size * units) for size in sites[row["site"]]["size"])
-        boxes.append((row["x"], row["y"],
-                      row["x"] + (row["columns"] - 1) * row["step_x"] + width,
-                      row["y"] + (row["rows"] - 1) * row["step_y"] + height))
-    return boxes
-
-
-def placed_box(component, size, units):
-    width, height = (round(value * units) for value in size)
-    if component["orient"] in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
-
-
-def placement(component, units):
-    if component["x"] is None:
-        return component["status"] or "none"
-    return (f"{component['status']} ({component['x'] / units:.3f}, {component['y'] / units:.3f}) "
-            f"{component['orient']}")
+def placement(inst, units):
+    if inst["status"] not in PLACED:
+        return inst["status"]
+    return f"{inst['status']} ({inst['x'] / units:.3f}, {inst['y'] / units:.3f}) {inst['orient']}"
 
 
 def free_intervals(rows, blocks):
@@ -332,28 +89,39 @@ def largest_distance(stretches, positions, step):
     return worst, points
 
 
-def spare_connections(design):
-    """Nets of every spare pin, from the nets that touch a spare."""
+def spare_connections(facts):
+    """Nets of every spare pin, and the pins of every net that touches a spare."""
     connections = {}
-    for net, pins in design["spare_nets"].items():
-        for component, pin in pins:
-            if component.startswith("spare_"):
-                connections.setdefault(component, {}).setdefault(pin, []).append(net)
-    return connections
+    spare_nets = {}
+    for net, fields in facts.nets.items():
+        for inst, pin in fields["pins"]:
+            if inst.startswith("spare_"):
+                connections.setdefault(inst, {}).setdefault(pin, []).append(net)
+                spare_nets[net] = fields["pins"]
+    return connections, spare_nets
+
+
+def read_used_list(path):
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            names.update(words)
+    return names
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", metavar="DEF", help="floorplan, placed or final DEF")
+    parser.add_argument("facts", help="facts of the floorplan, placed or final layout")
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest distance in um from a cell site to the nearest cluster")
     parser.add_argument("--clusters", type=int, required=True, help="fewest clusters")
-    parser.add_argument("--reference", metavar="DEF", help="earlier DEF of the same layout")
+    parser.add_argument("--reference", metavar="FACTS", help="facts of an earlier layout of the block")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spare instances that the layout is meant to use, one a line")
     parser.add_argument("--halo", type=float, default=1.08, help="macro halo in um")
     parser.add_argument("--grid", type=float, default=0.25, help="sampling step in um")
     parser.add_argument("--report", required=True, help="copy of the report")
-    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""),
-                                                            "platforms", "asap7"))
     arguments = parser.parse_args()
 
     lines = []
@@ -385,7 +153,16 @@ def main():
         return 1 if failures else 0
 
     started = time.monotonic()
-    say(f"spare check of {arguments.def_file}")
+    try:
+        design = Facts(arguments.facts)
+        reference = Facts(arguments.reference) if arguments.reference else None
+        expected_used = read_used_list(arguments.used) if arguments.used else None
+    except (FactsError, OSError, UnicodeDecodeError) as error:
+        say(f"spare check of {arguments.facts}")
+        say(f"  cannot read the input: {error}")
+        failures.append("unreadable input")
+        return finish()
+    say(f"spare check of {design.layout}")
     if arguments.max_distance <= 0 or arguments.clusters < 1 or arguments.halo < 0 \
             or not 0 < arguments.grid <= 1:
         say("  limits: distance and cluster count must be positive, the halo not negative, "
@@ -393,30 +170,18 @@ def main():
         failures.append("bad limits")
         return finish()
 
-    # Libraries and layouts
-    try:
-        cells = read_lef(os.path.join(arguments.platform, "lef", CELL_LEF))
-        macros = {name: master for name, master in
-                  read_lef(os.path.join(arguments.platform, "lef", MACRO_LEF)).items()
-                  if (master["class"] or "").startswith("BLOCK")}
-        sites = {name: master for name, master in cells.items() if master["class"] == "CORE"
-                 and name not in macros and not name.endswith(SUFFIX)}
-        if not macros or not sites:
-            raise InputError("no macro or site in the LEF files")
-        for master, (inputs, output) in PINS.items():
-            lef_pins = cells.get(master + SUFFIX, {}).get("pins", {})
-            expected = dict.fromkeys(inputs, "INPUT") | {output: "OUTPUT"}
-            if lef_pins != expected:
-                raise InputError(f"{master + SUFFIX} has the pins {lef_pins} in the LEF, "
-                                 f"not {expected}")
-        design = read_def(arguments.def_file, sites)
-        reference = read_def(arguments.reference, sites) if arguments.reference else None
-    except (InputError, OSError, ValueError, IndexError, StopIteration) as error:
-        say(f"  cannot read the input: {type(error).__name__}: {error}")
-        failures.append("unreadable input")
-        return finish()
-    units = design["units"]
-    components = design["components"]
+    # Library
+    masters = design.masters
+    for master, (inputs, output) in PINS.items():
+        found = design.signal_pins(master + SUFFIX) if master + SUFFIX in masters else None
+        expected = dict.fromkeys(inputs, "INPUT") | {output: "OUTPUT"}
+        if found != expected:
+            say(f"  library: {master + SUFFIX} has the pins {found}, not {expected}")
+            failures.append("unexpected spare masters")
+            return finish()
+    macros = {name for name, master in masters.items() if master["class"] == "BLOCK"}
+    units = design.units
+    components = design.instances
 
     # Clusters and their members
     clusters = {}
@@ -456,7 +221,7 @@ def main():
             if component["master"] != master + SUFFIX:
                 wrong_masters.append(f"{name} is {component['master']}, not {master + SUFFIX}")
             if component["status"] != "FIXED":
-                not_fixed.append(f"{name} is {component['status'] or 'without placement'}")
+                not_fixed.append(f"{name} is {component['status']}")
 
     # Spares by master and their share
     by_master = {}
@@ -471,10 +236,10 @@ def main():
     for name, component in components.items():
         master = component["master"]
         if master in macros:
-            if component["status"] not in ("PLACED", "FIXED", "COVER"):
+            if component["status"] not in PLACED:
                 fail("unplaced macro", [f"{name} has no placement"])
                 continue
-            macro_boxes.append(placed_box(component, macros[master]["size"], units))
+            macro_boxes.append(design.box(name))
         elif not (name.startswith("spare_") or master.startswith(("TAPCELL", "FILLER", "DECAP"))):
             logic += 1
     say("  spares by master:")
@@ -490,64 +255,109 @@ def main():
     if not_fixed:
         fail(f"{count(len(not_fixed), 'spare')} not FIXED", not_fixed)
 
-    # Tie nets, inputs and outputs
-    connections = spare_connections(design)
+    # Tie nets
+    connections, spare_nets = spare_connections(design)
     stray_pins = []
     for name, pins in connections.items():
         match = SPARE_NAME.fullmatch(name)
         member = match.group(2) if match else None
-        if name not in components:
-            stray_pins.append(f"net pin of {name}, which is no component")
-        elif member in MEMBERS:
+        if member in MEMBERS:
             inputs, output = PINS[MEMBERS[member]]
-            supplies = cells[MEMBERS[member] + SUFFIX]["supplies"]
             stray_pins += [f"{name} {pin} on {', '.join(nets)} is no pin of {MEMBERS[member]}"
-                           for pin, nets in pins.items()
-                           if pin not in inputs + (output,) and pin not in supplies]
-    spare_pins = {pin for inputs, output in PINS.values() for pin in inputs + (output,)}
-    stray_pins += [f"net {net} connects pin {pin} of every component"
-                   for net, pin in design["wildcards"] if pin in spare_pins]
-    off_tie = []
-    driven = []
+                           for pin, nets in pins.items() if pin not in inputs + (output,)]
+    tie_faults = []
     tie_nets = {}
+    cluster_tie = {}
     for number, members in sorted(clusters.items()):
         tie_name = members.get(TIE)
         outputs = connections.get(tie_name, {}).get(TIE_PIN, []) if tie_name else []
         if tie_name and len(outputs) != 1:
-            off_tie.append(f"{tie_name} {TIE_PIN} on {len(outputs)} nets")
+            tie_faults.append(f"{tie_name} {TIE_PIN} on {len(outputs)} nets")
         tie_net = outputs[0] if len(outputs) == 1 else None
         if tie_net is None:
-            off_tie.append(f"{labels[number]} has no tie net")
-        expected = {(tie_name, TIE_PIN)}
-        for member, name in members.items():
-            inputs, output = PINS[MEMBERS[member]]
-            pins = connections.get(name, {})
-            for pin in inputs:
-                expected.add((name, pin))
-                nets = pins.get(pin, [])
-                if tie_net and nets != [tie_net]:
-                    off_tie.append(f"{name} {pin} on {', '.join(nets) or 'no net'}, "
-                                   f"not the tie net {tie_net}")
-            if member != TIE and pins.get(output):
-                driven.append(f"{name} {output} on {', '.join(pins[output])}")
-        if tie_net:
-            tie_nets[tie_net] = labels[number]
-            extra = [f"{component} {pin}" for component, pin in design["spare_nets"][tie_net]
-                     if (component, pin) not in expected]
-            if extra:
-                off_tie.append(f"tie net {tie_net} of {labels[number]} also has "
-                               f"{', '.join(extra[:4])}" + (" ..." if len(extra) > 4 else ""))
+            tie_faults.append(f"{labels[number]} has no tie net")
+            continue
+        cluster_tie[number] = tie_net
+        tie_nets[tie_net] = labels[number]
+        members_pins = {(name, pin) for member, name in members.items()
+                        for pin in PINS[MEMBERS[member]][0]} | {(tie_name, TIE_PIN)}
+        extra = [f"{inst} {pin}" for inst, pin in spare_nets[tie_net] if (inst, pin) not in members_pins]
+        if extra:
+            tie_faults.append(f"tie net {tie_net} of {labels[number]} also has "
+                              f"{', '.join(extra[:4])}" + (" ..." if len(extra) > 4 else ""))
     say(f"  tie nets: {len(tie_nets)} of {len(clusters)} clusters, "
-        f"{sum(len(design['spare_nets'][net]) for net in tie_nets)} pins")
-    if off_tie:
-        fail(f"{count(len(off_tie), 'tie net fault')}", off_tie)
-    if driven:
-        fail(f"{count(len(driven), 'spare output')} connected", driven)
+        f"{sum(len(spare_nets[net]) for net in tie_nets)} pins")
+    if tie_faults:
+        fail(f"{count(len(tie_faults), 'tie net fault')}", tie_faults)
     if stray_pins:
         fail(f"{count(len(stray_pins), 'unexpected spare pin')}", stray_pins)
 
+    # Use of the spares
+    # A spare is used when an input has left its tie net or its output drives a load. A free
+    # one must be fully tied, and a used one must drive a load, or the edit is half done.
+    used = {}
+    loose = []
+    undriven = []
+    by_master_use = {}
+    by_cluster_use = {}
+    for number, members in sorted(clusters.items()):
+        tie_net = cluster_tie.get(number)
+        for member, name in sorted(members.items()):
+            if member == TIE:
+                continue
+            inputs, output = PINS[MEMBERS[member]]
+            pins = connections.get(name, {})
+            off_tie = {pin: pins.get(pin, []) for pin in inputs if pins.get(pin) != [tie_net]}
+            output_nets = pins.get(output, [])
+            loads = [(inst, pin) for net in output_nets for inst, pin in spare_nets[net]
+                     if (inst, pin) != (name, output)]
+            is_used = any(off_tie.values()) or bool(loads)
+            master = components[name]["master"]
+            by_master_use.setdefault(master, [0, 0])[0 if is_used else 1] += 1
+            by_cluster_use.setdefault(labels[number], [])
+            if is_used:
+                used[name] = (output_nets, off_tie)
+                by_cluster_use[labels[number]].append(member)
+                if not loads:
+                    undriven.append(f"{name} {output} " + (f"on {', '.join(output_nets)} drives no load"
+                                                           if output_nets else "is open"))
+                undriven += [f"{name} {pin} on no net" for pin, nets in off_tie.items() if not nets]
+            else:
+                loose += [f"{name} {pin} on no net, not the tie net {tie_net}"
+                          for pin in off_tie if tie_net]
+                if output_nets:
+                    loose.append(f"{name} {output} on {', '.join(output_nets)}, not open")
+    logic_spares = sum(sum(pair) for pair in by_master_use.values())
+    say(f"  use: {len(used)} of {logic_spares} spare logic cells used, {logic_spares - len(used)} free")
+    say(f"    {'master':<24} {'used':>5} {'free':>5}")
+    for master, (used_count, free_count) in sorted(by_master_use.items()):
+        say(f"    {master:<24} {used_count:5d} {free_count:5d}")
+    busy = {label: members for label, members in by_cluster_use.items() if members}
+    for label, members in busy.items():
+        say(f"    cluster {label}: {len(members)} used ({', '.join(members)}), "
+            f"{len(MEMBERS) - 1 - len(members)} free")
+    say(f"    {count(len(by_cluster_use) - len(busy), 'cluster')} with every spare free")
+    for name, (output_nets, off_tie) in sorted(used.items()):
+        inputs = ", ".join(f"{pin} on {', '.join(nets) or 'no net'}" for pin, nets in off_tie.items())
+        say(f"    {name} drives {', '.join(output_nets) or 'no net'}"
+            + (f", inputs {inputs}" if inputs else ""))
+    if loose:
+        fail(f"{count(len(loose), 'free spare pin')} not tied as placed", loose)
+    if undriven:
+        fail(f"{count(len(undriven), 'used spare pin')} left open", undriven)
+    if expected_used is not None:
+        unknown = sorted(expected_used - {name for name in components if name.startswith("spare_")})
+        surplus = sorted(set(used) - expected_used)
+        short = sorted(expected_used - set(used) - set(unknown))
+        say(f"  expected use: {count(len(expected_used), 'spare')} listed in {arguments.used}")
+        if unknown:
+            fail(f"{count(len(unknown), 'listed name')} of no spare", unknown)
+        if surplus or short:
+            fail("used spares differ from the list", [f"{name} used, not listed" for name in surplus]
+                 + [f"{name} listed, not used" for name in short])
+
     # Rows and positions
-    rows = row_boxes(design, sites)
+    rows = [row[2:] for row in design.rows]
     rows_at = {}
     for box in rows:
         rows_at.setdefault(box[1], []).append(box)
@@ -558,11 +368,9 @@ def main():
         boxes = []
         row_ys = set()
         for name in members.values():
-            component = components[name]
-            if component["status"] not in ("PLACED", "FIXED", "COVER"):
+            if components[name]["status"] not in PLACED:
                 continue
-            size = cells.get(component["master"], {}).get("size", (0.0, 0.0))
-            box = placed_box(component, size, units)
+            box = design.box(name)
             boxes.append(box)
             if not any(x1 <= box[0] and box[2] <= x2 for x1, _, x2, _ in rows_at.get(box[1], [])):
                 row_faults.append(f"{name} at ({box[0] / units:.3f}, {box[1] / units:.3f}) "
@@ -605,34 +413,27 @@ def main():
             fail(f"distance {distance:.2f} um over {limit:g} um")
 
     # Untouched
+    # Only presence, master and placement are compared, because a metal-only ECO rewires
+    # spares by design. Their wiring is judged above, as use.
     if reference is None:
-        say("  untouched: no reference DEF given")
+        say("  untouched: no reference layout given")
     else:
-        old_connections = spare_connections(reference)
-        old_spares = {name for name in reference["components"] if name.startswith("spare_")}
+        old = reference.instances
+        old_spares = {name for name in old if name.startswith("spare_")}
         new_spares = {name for name in components if name.startswith("spare_")}
         changes = [f"{name} only in the reference" for name in sorted(old_spares - new_spares)]
         changes += [f"{name} not in the reference" for name in sorted(new_spares - old_spares)]
         for name in sorted(old_spares & new_spares):
-            old = reference["components"][name]
-            new = components[name]
-            if old["master"] != new["master"]:
-                changes.append(f"{name} master {old['master']} became {new['master']}")
-            old_place = placement(old, reference["units"])
-            new_place = placement(new, units)
+            if old[name]["master"] != components[name]["master"]:
+                changes.append(f"{name} master {old[name]['master']} became {components[name]['master']}")
+            old_place = placement(old[name], reference.units)
+            new_place = placement(components[name], units)
             if old_place != new_place:
                 changes.append(f"{name} placement {old_place} became {new_place}")
-            old_pins = {pin: sorted(nets) for pin, nets in old_connections.get(name, {}).items()}
-            new_pins = {pin: sorted(nets) for pin, nets in connections.get(name, {}).items()}
-            for pin in sorted(set(old_pins) | set(new_pins)):
-                if old_pins.get(pin) != new_pins.get(pin):
-                    before = ", ".join(old_pins.get(pin, [])) or "no net"
-                    after = ", ".join(new_pins.get(pin, [])) or "no net"
-                    changes.append(f"{name} {pin} on {before} became {after}")
         say(f"  untouched: {len(old_spares & new_spares)} spares compared with "
-            f"{arguments.reference}, {count(len(changes), 'change')}")
+            f"{reference.layout}, {count(len(changes), 'change')} of place or master")
         if not old_spares:
-            fail("no spares in the reference DEF")
+            fail("no spares in the reference layout")
         if changes:
             fail(f"{count(len(changes), 'change')} against the reference", changes)
 

@@ -53,8 +53,9 @@ marked. The SRAM rows and their channels are 1.0's, the band between them keeps 
 and the strips and side regions take the smaller die: 8.5 and 10.8 um to the north and
 south edges, 32 um to the west and east. The lane fronts and configuration still fill
 the west, the tag tables and scheduler the east, the read and held registers the band.
-The global router's congestion map of the first attempt (`doc/images/congestion_compact_1.png`)
-shows the band as the busiest part of the die and the crossbar no busier than the rest.
+The congestion map of the first attempt (`doc/images/congestion_compact_1.png`), our own
+count of the global router's guides against the free tracks, shows the band as the busiest
+part of the die and the crossbar no busier than the rest.
 
 **Release 2.0** is commit c97073f: release 1.1's block at 1.2 GHz (0.833 ns), cycle for
 cycle, in 1.0's outline with 1.0's pins and pin order, for the same slots of the GPU. It
