@@ -13,6 +13,7 @@ include eco/eco.mk
 include derivatives/derivative.mk
 include grade/grade.mk
 include compact/compact.mk
+include eco/outside/outside.mk
 include model/murphi/model.mk
 
 .PHONY: ci sdc-derived model-test function equiv-placed early floorplan-check layout signoff picture
@@ -82,7 +83,7 @@ CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mu
   grade-floorplan grade-place grade-exceptions-kept grade-placed-checks grade-equiv-placed grade-early \
   grade-floorplan-check compact-src compact-same-rtl compact-synth compact-floorplan compact-place \
   compact-exceptions-kept compact-placed-checks compact-equiv-placed compact-early compact-floorplan-check \
-  compact-spare-check
+  compact-spare-check outside-sim outside-mutants
 
 ci:
 	@passed=0; failed=0; \

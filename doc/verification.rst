@@ -1216,3 +1216,314 @@ check failed on them: the writer gave ``scan_in[14]`` the setup of its first flo
 input for the other state of ``scan_en``, 7.25 ps over flat timing. Written with
 ``scan_en`` held, as flat timing holds it, all four views are within 0.69 ps. The
 grade keeps ``scan_en`` free, with which its views pass and without which they fail.
+
+Release 3.1
+===========
+
+Release 3.1 adds the ``control`` register at ``0x81`` to the compact derivative. Its bit
+0, ``outside``, gives a fragment that no cascade contains ``lit = 0`` instead of 255
+(*Shadow sampler specification*, Cascade selection). As in 1.1, the RTL and the bench
+change by patches: ``eco/outside/rtl.patch`` and ``eco/outside/tb.patch`` follow 1.1's
+two, and ``make compact-eco-src`` applies all four to a copy in ``build/compact_eco/src``
+(``COMPACT_ECO_DIR`` names another folder, and the file lists follow it). ``make
+compact-eco-sim`` runs the twelve runs of ``eco/outside/design.json`` on that copy, and
+``make outside-sim`` the four new tests alone. In the model, ``sample`` and ``evaluate``
+take the bit as ``outside=1``, and ``ring_stream`` and ``decode_outside`` know the register
+in release ``"3.1"``.
+
+Runs and vectors
+----------------
+
+The twelve runs are 1.1's, and each new test follows a 1.1 run that had no second test.
+The peak and workload runs stay alone for their figures. A new test takes its vectors
+from ``tests/cases_3_1``, named by ``+then_cases``, while the first test keeps its own
+from ``tests/cases_1_1``, so the 1.1 part of every run is unchanged. A folder named
+without a slash, in ``+cases`` too, is one of ``tests/``, because the plusargs of a run
+become the name of its log file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - What the second test covers
+   * - ``+test=miss +then=outside +then_cases=cases_3_1``
+     - fragments under the reset value before the first commit, then six configurations,
+       each written in full: ``outside`` 1 and 0 over the workload's cascades with
+       cascade 3 cut to ``0x20000`` to ``0xE0000``, over four squares with gaps between
+       them, over no cascade at all and over the workload's own cascades, where only row
+       and column ``0xFFFFF`` lie outside. In each, fragments beside every bound and
+       corner, at the corners of the space and at random in no cascade, and as many
+       contained ones, in both lanes. The control bytes are ``0x01``, ``0xFE``, ``0x7F``,
+       ``0x80``, ``0xA5`` and ``0xFF``.
+   * - ``+test=core_reset +then=outside_reset +then_cases=cases_3_1``
+     - a ring reset and a core reset, each alone and in traffic, and ring resets around
+       commits of ``outside = 1`` (see Outside through resets below)
+   * - ``+test=both_resets +then=outside_flip +then_cases=cases_3_1``
+     - the commit test's sequence over four configurations whose ``outside`` bits are 1,
+       0, 1 and 0 (with directions of their own), with a fragment in no cascade after
+       every third workload group in each lane. Five of its six commits flip ``outside``
+       with such fragments in flight, and the master stages configuration 2 (0) while
+       the copy of 3 (1) waits behind a full result queue.
+   * - ``+test=random +seed=1 +then=outside_random +then_cases=cases_3_1``
+     - the random test over three random configurations with ``outside`` 1, 0 and 1 and
+       random reserved bits, with one fragment in five in no cascade of any of them
+
+``tests/generate_cases.py --release 3.1`` writes the four sets. Besides the files of
+Vector files above, each set has ``NAME.control.hex``: the count of configurations, then
+the byte that the master writes to ``0x81`` for each, reserved bits included. The
+expected results take ``outside`` from bit 0 of that byte. The 1.0 and 1.1 sets written
+by the changed generator are identical to the committed ones.
+
+Ring master
+-----------
+
+When a test has control bytes, the master writes ``0x81`` ahead of the cascades, in
+every full write and whenever the byte differs from what it last staged there. A full
+write then puts the pair to ``0x01`` after it, so a decode that drops address bit 7
+takes bit 0 of cascade 0's ``x0``. After each full write the master also sends pairs to
+``0x82``, ``0x83``, ``0x85``, ``0x89``, ``0x91``, ``0xA1``, ``0xC1`` and ``0xFF``, whose
+bit 0 is the opposite of the staged ``outside`` bit, and the node must ignore them. A
+ring reset clears the master's copy of the byte, as it does for the cascades. Tests
+without the file never write ``0x81``, as in 1.1.
+
+Outside through resets
+----------------------
+
+In ``outside_reset``, lane 0 carries only fragments in no cascade, so one is in the
+pipeline at every reset and one is offered at the first edge after a core reset, where
+the bench already requires a fragment to move. Lane 1 reads one tile of each cascade,
+with a fragment in no cascade after every second one. With traffic running throughout,
+the master goes through five steps.
+
+#. It writes configuration 1 (``outside = 1``) in full.
+#. It asserts the ring reset, after which fragments must keep ``outside = 1``. It then
+   writes every register of configuration 2 except ``0x81`` and commits, and
+   ``outside`` must read 0.
+#. After a second ring reset it writes configuration 3 in full, so the pair to ``0x81``
+   (``0xFF``) is the first one after the six idle cycles.
+#. It asserts the core reset, after which every fragment gets ``lit = 255``, and then
+   commits configuration 4. That differs from 3 in its biases alone, so ``0x81`` is not
+   written, and the 1 that staging kept must come back. A second core reset recommits 3.
+#. It asserts a ring reset in each of 17 ring cycles around a commit, alternating
+   configurations 3 and 4, and then writes the same configuration in full and commits.
+   Both have ``outside = 1``, so a cut commit that is copied with the bit cleared ahead
+   of the rest of staging gives ``lit = 255`` where either choice gives 0.
+
+Generator checks
+----------------
+
+=================== ====================================================================
+Case                Requirement
+=================== ====================================================================
+``outside``         per configuration and lane, 30 fragments in no cascade (41 to 45
+                    found), and under ``outside = 1`` 40 contained fragments with
+                    ``lit`` other than 0 and 255 (50 to 57); among the full writes, both
+                    values, a byte with bit 7 apart from bit 0, reserved bits set over
+                    ``outside = 0``, and bit 0 of the byte at ``0x01`` apart from
+                    ``outside``
+``outside_flip``    every commit of the commit test changes a quarter of the results,
+                    and each lane has 600 fragments in no cascade (800)
+``outside_reset``   configurations 3 and 4 have the same control byte; the commits from
+                    1 to 2 and from 2 to 3 change a quarter of lane 1's contained
+                    results, and that from 3 to 4 a tenth
+``outside_random``  per configuration and lane, 150 fragments in no cascade (184)
+=================== ====================================================================
+
+Fault patches
+-------------
+
+Each file ``tests/faults/outside_*.patch`` changes one added line of
+``eco/outside/rtl.patch``. Its first line says that it is a deliberate test bug, what
+it breaks and which tests catch it. ``tests/outside_mutants.py`` applies each one to a
+copy of the patch with ``patch -p1 -F0``, writes the sources from the copy and runs the
+tests, four simulations at a time. It fails when a patch does not apply exactly, when the
+unchanged sources fail a test or when a fault survives. ``make outside-mutants`` runs the
+four new tests, in about 30 s, and ``make outside-mutants OUTSIDE_TESTS=`` every one of
+the 22 tests alone, in about 2 minutes 15 seconds. All 18 faults are caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 30 10
+
+   * - Patch
+     - Fault
+     - Caught by (tests alone)
+     - Runs
+   * - ``outside_ignored``
+     - the ``BLEND`` register ignores ``outside``
+     - the four new tests
+     - 4
+   * - ``outside_xor``
+     - ``outside`` also takes contained fragments out of their cascade
+     - the four new tests
+     - 4
+   * - ``outside_lane_0_only``
+     - only lane 0's blend sees ``outside``
+     - the four new tests
+     - 4
+   * - ``outside_pending_not_loaded``
+     - the pending copy never takes the staged bit
+     - the four new tests
+     - 4
+   * - ``outside_pending_from_compare``
+     - the pending copy takes cascade 0's ``compare`` bit
+     - ``outside``, ``outside_flip``, ``outside_random``, ``directed``, ``direction``,
+       ``random``
+     - 4
+   * - ``outside_active_from_staging``
+     - apply takes staging instead of the pending copy
+     - ``outside_reset``, ``outside_flip``
+     - 2
+   * - ``outside_active_at_load``
+     - ``outside`` applied at the copy instead of at apply
+     - ``outside_reset``, ``outside_flip``, ``outside_random``
+     - 3
+   * - ``outside_active_reset_lost``
+     - the active bit kept through a core reset
+     - ``outside_reset``, ``outside_random``, and ``outside`` from X
+     - 2
+   * - ``outside_active_reset_one``
+     - the active bit reset to 1
+     - ``outside``, ``outside_reset``, ``outside_random`` and four 1.1 tests
+     - 5
+   * - ``outside_staging_reset_lost``
+     - the staging bit kept through a ring reset
+     - ``outside_reset``, and four 1.1 tests from X
+     - 1
+   * - ``outside_staging_reset_one``
+     - the staging bit reset to 1
+     - ``outside_reset`` and four 1.1 tests
+     - 4
+   * - ``outside_reset_undelayed``
+     - the staging bit reset from the undelayed ring enable
+     - ``outside_reset`` only
+     - 1
+   * - ``outside_bit_7``
+     - ``outside`` taken from bit 7
+     - the four new tests
+     - 4
+   * - ``outside_reserved_taken``
+     - any set bit of the byte sets ``outside``
+     - ``outside``, ``outside_flip``, ``outside_random``
+     - 3
+   * - ``outside_address_7_ignored``
+     - writes to ``0x01`` set ``outside``
+     - the four new tests, ``directed``, ``random``
+     - 5
+   * - ``outside_commit_taken``
+     - the data byte of every commit sets ``outside``
+     - the four new tests and four 1.1 tests
+     - 6
+   * - ``outside_odd_aliases``
+     - every odd address above ``0x80`` writes control
+     - the four new tests, ``direction``
+     - 5
+   * - ``outside_write_0x82``
+     - writes to ``0x82`` and ``0x83`` reach control
+     - the four new tests
+     - 4
+
+The tests were run alone in the four-state simulator. The last column counts the runs of
+``eco/outside/design.json`` that fail in the sign-off simulator (Verilator), of 12. That
+simulator starts from zeros, so it does not see the unknown bits marked "from X", and
+catches those two faults through the resets of ``outside_reset`` and ``outside_random``
+alone.
+
+``pending_control`` reset to 1 is not a fault at the ports, and there is no patch for it.
+``apply`` follows only a ``load`` since the last core reset, because ``accept_hold`` is
+set by ``load`` alone, and every ``load`` writes the pending copy. The reset value of
+``pending_control`` can therefore never reach the active bit. The change passed the 22
+tests alone in the four-state simulator and the twelve runs in both simulators.
+
+New checks seen to fail
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Check
+     - Bad input
+     - Result
+   * - the four new tests
+     - 1.1's RTL with the release 3.1 bench
+     - the four runs with a new test fail, each with at least 40 wrong results
+       (``lit = 255`` where 0 is expected), and the eight others pass
+   * - pairs beside ``0x81``
+     - ``outside_write_0x82``
+     - caught, and passes every new test without the pairs
+   * - ``0x81`` ahead of the cascades
+     - ``outside_address_7_ignored``
+     - caught, and passes the four new tests when ``0x81`` is written after the cascades
+   * - control file
+     - ``outside`` with no ``outside.control.hex``
+     - fails, ``lit = 255`` where 0 is expected
+   * - control file
+     - ``outside.control.hex`` a byte short
+     - fails at load, no byte for configuration 6, in both simulators
+   * - reserved bits written in full
+     - ``outside`` with control bytes 0 and 1 alone
+     - the generator stops
+   * - counts in no cascade
+     - ``outside`` with contained points in place of the outside ones
+     - the generator stops, 0 of 30
+   * - commits tell apart
+     - ``outside_flip`` with four equal configurations
+     - the generator stops, 0 of 1,600
+   * - recommit leaves ``0x81``
+     - ``outside_reset`` with ``0x7F`` as configuration 4's byte
+     - the generator stops
+   * - fault script
+     - a fault patch with a changed context line, one with its hunk 3 lines off, and
+       the ``pending_control`` reset to 1 above
+     - fails on each: the hunk is rejected, it applies with an offset, the fault survives
+   * - model tests
+     - six wrong models (``outside`` ignored, bit 7, ``0x82`` decoded, contained
+       fragments at 0, no control pair, 1.1 decoding ``0x81``) and a rounding of
+       ``+ 2^24``
+     - each fails at least one of the 13 new tests
+
+Results of release 3.1
+----------------------
+
+Every run passes on the patched RTL in the sign-off simulator (Verilator) and in the
+four-state simulator. The peak run gives ``peak_fragments_per_lane_cycle`` 1.000 and
+``latency_cycles`` 14, and the workload ``fragments_per_lane_cycle`` 0.922, as in 1.1.
+
+======================================================================= =========
+Run                                                                     CPU (s)
+======================================================================= =========
+``+test=directed +then=direction``                                      1.41
+``+test=peak``                                                          0.04
+``+test=conflict +then=mixed``                                          0.81
+``+test=stall +then=equality``                                          0.87
+``+test=miss +then=outside +then_cases=cases_3_1``                      1.31
+``+test=backpressure +then=clamp``                                      1.07
+``+test=commit +then=flip``                                             0.19
+``+test=core_reset +then=outside_reset +then_cases=cases_3_1``          1.86
+``+test=ring_reset +then=compare_reset``                                1.35
+``+test=both_resets +then=outside_flip +then_cases=cases_3_1``          0.37
+``+test=workload``                                                      0.42
+``+test=random +seed=1 +then=outside_random +then_cases=cases_3_1``     0.81
+======================================================================= =========
+
+The times are from the bench check of the sign-off command on the patched sources. The
+twelve runs took 10.5 s of CPU together, and 12.9 s in an earlier check while the
+machine was busier, against 10.2 s in 1.1. The check took 88 s with its build. ``make
+compact-eco-sim`` takes about 15 s and ``make outside-sim`` about 8 s. In the four-state
+simulator every run also passes at ``LANES`` 1 and 3, with the four new tests alone as
+well, and the random run passes at seeds 2 to 7.
+
+What is not checked
+-------------------
+
+The bench sees ``outside`` only in results. An ``outside`` bit applied a few cycles late
+is not a fault at the ports, because the first fragment taken after ``apply`` reaches
+``BLEND`` about 13 cycles later, and no check sees it. The new tests time no result, so the
+claim that nothing else changes cycle for cycle rests on the 1.1 runs, whose timed
+entries, peak and workload figures are unchanged. Only ``outside_random`` has vectors for
+lane 2, so the other new tests leave it idle at ``LANES`` 3. The gate-level runs,
+coverage and the mutant draw of the sign-off command were not run for release 3.1 here,
+and the fault patches were run by ``tests/outside_mutants.py``, not by the sign-off
+command.
