@@ -14,6 +14,7 @@ include derivatives/derivative.mk
 include grade/grade.mk
 include compact/compact.mk
 include eco/outside/outside.mk
+include tools/spare_eco.mk
 include model/murphi/model.mk
 
 .PHONY: ci sdc-derived model-test function equiv-placed early floorplan-check layout signoff picture
@@ -135,6 +136,11 @@ signoff:
 	$(MAKE) --no-print-directory compact-layout
 	$(MAKE) --no-print-directory compact-views
 	$(MAKE) --no-print-directory compact-clock-report
+	$(MAKE) --no-print-directory compact-eco-src
+	$(MAKE) --no-print-directory compact-eco-synth
+	$(MAKE) --no-print-directory spare-eco
+	$(MAKE) --no-print-directory compact-eco-views
+	$(MAKE) --no-print-directory compact-eco-clock-report
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
@@ -142,6 +148,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-compact-eco || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the final layouts of 1.0 and of the ECO

@@ -6,7 +6,8 @@
 # VAR_DIR, VAR_DESIGN, VAR_SDC, VAR_FLOW_CONFIG, VAR_CONFIG, VAR_SIGNOFF and VAR_PATCHES
 # must be set first. VAR_LAYOUT_VARS may add settings of the layout runs, VAR_UTILIZATION
 # sets the floorplan check's target, VAR_FINAL_CHECKS adds checks of the final layout and
-# VAR_VIEWS_VARS settings of its views. Targets are named PREFIX-STAGE.
+# VAR_VIEWS_VARS settings of its views, and VAR_METAL_ONLY, when set, says how a metal-only
+# ECO builds its layout instead. Targets are named PREFIX-STAGE.
 
 DERIVATIVE_STAGES := synth floorplan place placed-checks cts grt route eco final
 
@@ -46,10 +47,14 @@ $(1)-bench: SIM_PERIOD =
 $(1)-bench:
 	$$(call sim_run,rtl,)
 
+# A derivative made by a metal-only ECO keeps its synthesis, for the equivalence check, and
+# refuses the layout stages, which would place and route it again.
 $(DERIVATIVE_STAGES:%=$(1)-%):
+	$$(if $$(and $$($(2)_METAL_ONLY),$$(filter-out $(1)-synth,$$@)),@echo "$$@: $$($(2)_METAL_ONLY)"; exit 1)
 	$$(MAKE) --no-print-directory $$(@:$(1)-%=%) $$($(2)_VARS)
 
 $(1)-layout:
+	$$(if $$($(2)_METAL_ONLY),@echo "$$@: $$($(2)_METAL_ONLY)"; exit 1)
 	for stage in $(filter-out placed-checks,$(DERIVATIVE_STAGES)); do \
 	  $$(MAKE) --no-print-directory $(1)-$$$$stage || exit 1; done
 

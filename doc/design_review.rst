@@ -352,3 +352,68 @@ all free) and the spares in the flow and the timing ECO held. Findings C1 to C9 
      - minor
      - Corrected in the specification.
      - none (text)
+
+Outside control (release 3.1)
+=============================
+
+The plan of the metal-only ECO (*Release 3.1 ECO plan*) was reviewed by a reader with no
+part in it, who had the requirements, the specification and interface with their 3.1
+parts, the plan, the RTL patch, the spare map and the ECO scripts, and a first layout of
+the ECO (*Outside 1*) with its timing. The cases worked were the commit rule with an
+outside fragment in BLEND when the pending copy is applied, the crossing of the new bit
+against the configuration's schemes, each reset alone in mid traffic, the join on the
+``lit`` path at SS and hold at FF on the rerouted nets, the spares at each join point by
+master, the clock leaf of each new flop, the scan stitching, and the held masks. These
+held: ``busy`` covers CMP and BLEND, so the active copy never changes with a fragment in
+BLEND, the new bit is written at least two ring edges before the commit, both reset nets
+are those of the RTL, the blend classes keep 3.0's slack (29.4 ps at worst), the rerouted
+data nets keep at least 15.3 ps of hold at FF and the two clock leaves' registers at least
+9.5 ps, the spares used match the plan's table, and no touched net had or has a shape on
+M6 to M9 or V5 to V8. The reviewer also evaluated every input combination of the five
+changed cones against the patched RTL's next state with no mismatch. Findings O1 to O7
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - ``spare_c19_flop1`` drove the active copy over 149 um of wire (38.9 fF) to both lanes. Sign-off's electrical check failed at SS and TT in both modes: 5 pins over the 320 ps slew limit, worst ``spare_c30_nand0/B`` at 531 ps.
+     - major
+     - The flop drives only its local loads, and three spare buffers repeat the bit to the lanes (``spare_c19_buf0`` to lane 1, ``spare_c19_buf1`` and ``spare_c20_buf0`` to lane 0). The join keeps over 500 ps of setup slack.
+     - sign-off ``electrical`` and ``slack`` on every ECO layout (*Outside 2*: 13 of 13 and 42 of 42)
+   * - O2
+     - ``make spare-eco-equiv``, the equivalence tool on the final netlist against the RTL through the patched synthesis, ended inconclusive after 919 s: 265 registers had no partner, so nothing in the flow proved the ECO netlist.
+     - major
+     - Sign-off's ``equiv`` check compares the final netlist with the synthesis of the patched RTL and ``rtl`` with the patched RTL; both pass on the ECO. The equivalence tool's own run with the resets named is recorded in *Outside 2*; it stays a listed weakness where it does not end in a proof.
+     - sign-off ``equiv`` (6 of 6) and ``rtl``; a layout built from a map with two AO22 inputs swapped fails ``equiv`` ("1 registers of the final netlist have no partner: spare_c19_flop1")
+   * - O3
+     - The sign-off ``crossings`` check failed on the new entry: its RTL names matched nothing in the layout, whose crossing it had taken by the spare names, and the staging entry already covers the RTL names.
+     - moderate
+     - The new entry names only ``spare_c13_flop0`` to ``spare_c19_flop0``.
+     - sign-off ``crossings`` (8 of 8)
+   * - O4
+     - The floorplan and scan check stopped each chain at a spare flop ("chain 0 holds the spare spare_c19_flop0 ... 831 scan flops are on no chain"), so the ECO could not pass its own sign-off target, though the chains are right (442, 442 and 423 flops, scan shift clean).
+     - moderate
+     - The check takes the list of used spares that the map gives, treats those as scan flops on their chains, and still fails on any other spare.
+     - ``make compact-eco-final-floorplan-check`` (7 of 7); the same check without the list fails on the three chains
+   * - O5
+     - ``make signoff`` neither built nor signed off release 3.1, and the derivative rules gave the ECO full layout targets that would place and route it again in the ECO's folder.
+     - moderate
+     - ``make signoff`` builds the patched sources and their synthesis, the ECO, its views and clock report, and runs ``signoff-compact-eco``. The ECO's layout targets stop with a message.
+     - the release build of 3.1
+   * - O6
+     - The flow judged the route only by the scratch session's report. In the first trial that report was clean while sign-off found a corner spacing fault between the touched net ``_007719_`` and ``net2032`` (the router's minimum-area patches were missing from the held wiring).
+     - minor
+     - The held wiring takes the patches, and the final stage runs the router's design rule check on the whole spliced layout and stops on any violation.
+     - the final stage; the held wiring without patches gives 2 violations there (corner and end-of-line spacing of ``_007719_`` against ``net2032``) and the stage stops
+   * - O7
+     - The scratch session had no clocks, so the global router found no clock net and the clock layer setting did nothing.
+     - minor
+     - The route session reads the libraries and constraints first (886 clock nets found). The two touched leaves are routed like 3.0's, mostly on M2 and M3 at their sinks.
+     - the route session's log; the wiring table of *Outside 2*

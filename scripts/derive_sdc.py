@@ -8,23 +8,30 @@ from pathlib import Path
 
 TEMPLATE = Path("constraints/derived_func.sdc.in")
 
-# Core period in ps of each configuration
+# Core period in ps of each configuration, and the part that it adds to the template
 CONFIGURATIONS = {
-    Path("constraints/shadow_sampler_1200_func.sdc"): ("1.2 GHz grade", 833),
-    Path("constraints/shadow_sampler_compact_func.sdc"): ("compact derivative", 1000),
+    Path("constraints/shadow_sampler_1200_func.sdc"): ("1.2 GHz grade", 833, None),
+    Path("constraints/shadow_sampler_compact_func.sdc"): ("compact derivative", 1000, None),
+    Path("constraints/shadow_sampler_compact_eco_func.sdc"):
+        ("compact derivative with the outside control of release 3.1", 1000,
+         Path("constraints/outside_eco_func.sdc.in")),
 }
 
 # Port budgets as shares of the core period, as in release 1.0
 SHARES = {"west": 0.45, "north": 0.55, "scan": 0.30}
 
-NOTICE = "# Written by scripts/derive_sdc.py from constraints/derived_func.sdc.in: edit those.\n"
+NOTICE = "# Written by scripts/derive_sdc.py from constraints/derived_func.sdc.in{}: edit those.\n"
 
 
 def number(value):
     return f"{round(value, 3):g}"
 
 
-def derive(template, title, period):
+def derive(template, title, period, addition=None):
+    notice = ""
+    if addition:
+        template = template + addition.read_text()
+        notice = f" and {addition}"
     text = template.replace("@title@", title).replace("@period@", str(period))
     for name, share in SHARES.items():
         text = text.replace(f"@{name}@", number(period * share))
@@ -32,7 +39,7 @@ def derive(template, title, period):
         leftover = [line for line in text.splitlines() if "@" in line]
         raise SystemExit(f"derive_sdc: placeholders left: {leftover}")
     first, rest = text.split("\n", 1)
-    return f"{first}\n{NOTICE}{rest}"
+    return f"{first}\n{NOTICE.format(notice)}{rest}"
 
 
 def main():
@@ -42,8 +49,8 @@ def main():
 
     template = TEMPLATE.read_text()
     stale = 0
-    for path, (title, period) in CONFIGURATIONS.items():
-        text = derive(template, title, period)
+    for path, (title, period, addition) in CONFIGURATIONS.items():
+        text = derive(template, title, period, addition)
         if not args.check:
             path.write_text(text)
             print(f"derive_sdc: wrote {path}")

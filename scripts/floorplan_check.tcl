@@ -366,6 +366,14 @@ proc captures_across {flop} {
   return 0
 }
 
+# Spare flops that a metal-only ECO has taken into the logic are scan flops like the rest.
+set used_spares {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set handle [open $::env(CHECK_SPARES_USED)]
+  set used_spares [split [string trim [read $handle]] \n]
+  close $handle
+}
+
 set problems {}
 set scan_flops {}
 set plain {}
@@ -374,7 +382,8 @@ set placed_logic 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]] && [string match SDFH* $master]} {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* $master]
+      && [$inst getName] ni $used_spares} {
     incr spare_flops
     continue
   }
@@ -437,7 +446,7 @@ if {!$stitched} {
         break
       }
       set flop [lindex $following 0]
-      if {[string match spare_* [$flop getName]]} {
+      if {[string match spare_* [$flop getName]] && [$flop getName] ni $used_spares} {
         lappend problems "chain $chain holds the spare [$flop getName]"
         break
       }
