@@ -12,11 +12,12 @@ from __future__ import annotations
 import argparse
 import json
 import shutil
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass
 from pathlib import Path
+
+from bench_verdicts import report, run_verdicts
 
 ROOT = Path(__file__).resolve().parent.parent
 JOBS = 4
@@ -118,20 +119,10 @@ def rtl_files(design: Path, copy: Path) -> list[str]:
 
 
 def run_bench(files: list[str], runs: list[str], folder: Path) -> dict[str, bool]:
-    """Outcome of each run, from the target's pass and FAIL lines."""
     command = ["make", "--no-print-directory", "-C", str(ROOT), "eco-bench",
                f"ECO_SIM_RTL={' '.join(files)}", f"ECO_SIM_RUNS={' '.join(runs)}",
                f"ECO_SIM_DIR={folder}"]
-    output = subprocess.run(command, capture_output=True, text=True).stdout
-    outcome = {}
-    for line in output.splitlines():
-        words = line.split()
-        if len(words) >= 3 and words[0] in ("pass", "FAIL"):
-            outcome[words[2].rstrip(":")] = words[0] == "pass"
-    missing = [run for run in runs if run not in outcome]
-    if missing:
-        raise RuntimeError(f"no verdict for {', '.join(missing)} in {folder}:\n{output}")
-    return outcome
+    return run_verdicts(command, runs, str(folder))
 
 
 def prepare(mutant: Mutant | None, source: Path, work: Path) -> Path:
@@ -188,17 +179,8 @@ def main() -> int:
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         outcomes = dict(zip(chosen, pool.map(run, chosen)))
 
-    caught = 0
-    for mutant in chosen:
-        failing = [name.replace("+test=", "").replace(",+", " +") for name, passed in outcomes[mutant].items()
-                   if not passed]
-        caught += bool(failing)
-        verdict = "caught" if failing else "MISSED"
-        print(f"{verdict:<7} {mutant.name:<24} {mutant.meaning}")
-        print(f"        {'by ' + ', '.join(failing) if failing else 'no test fails'}")
-    print(f"{caught} of {len(chosen)} mutants caught, {len(runs)} runs each")
-    return 0 if caught == len(chosen) else 1
-
+    return report([(mutant.name, mutant.meaning, outcomes[mutant]) for mutant in chosen], "mutants",
+                  len(runs), 24)
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -20,6 +20,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from bench_verdicts import report, run_verdicts
+
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = ROOT / "eco" / "outside" / "design.json"
 RTL_PATCH = Path("eco/outside/rtl.patch")
@@ -97,16 +99,7 @@ def run_bench(folder: Path, runs: list[str]) -> dict[str, bool]:
                f"COMPACT_ECO_RTL={source_files(design['files'], folder)}",
                f"COMPACT_ECO_BENCH={source_files(design['bench']['files'], folder)}",
                f"COMPACT_ECO_RUNS={' '.join(runs)}"]
-    output = subprocess.run(command, capture_output=True, text=True).stdout
-    outcome = {}
-    for line in output.splitlines():
-        words = line.split()
-        if len(words) >= 3 and words[0] in ("pass", "FAIL"):
-            outcome[words[2].rstrip(":")] = words[0] == "pass"
-    missing = [name for name in runs if name not in outcome]
-    if missing:
-        raise RuntimeError(f"no verdict for {', '.join(missing)} in {folder}:\n{output}")
-    return outcome
+    return run_verdicts(command, runs, str(folder))
 
 
 def main() -> int:
@@ -155,17 +148,8 @@ def main() -> int:
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         outcomes = dict(zip(faults, pool.map(lambda fault: run_bench(folders[fault], runs), faults)))
 
-    caught = 0
-    for fault in faults:
-        failing = [name.replace("+test=", "").replace(",+", " +") for name, passed in outcomes[fault].items()
-                   if not passed]
-        caught += bool(failing)
-        verdict = "caught" if failing else "MISSED"
-        print(f"{verdict:<7} {fault.stem:<30} {meaning(fault)}")
-        print(f"        {'by ' + ', '.join(failing) if failing else 'no test fails'}")
-    print(f"{caught} of {len(faults)} fault patches caught, {len(runs)} runs each")
-    return 0 if caught == len(faults) else 1
-
+    return report([(fault.stem, meaning(fault), outcomes[fault]) for fault in faults], "fault patches",
+                  len(runs), 30)
 
 if __name__ == "__main__":
     sys.exit(main())
