@@ -84,7 +84,7 @@ CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mu
   grade-floorplan grade-place grade-exceptions-kept grade-placed-checks grade-equiv-placed grade-early \
   grade-floorplan-check compact-src compact-same-rtl compact-synth compact-floorplan compact-place \
   compact-exceptions-kept compact-placed-checks compact-equiv-placed compact-early compact-floorplan-check \
-  compact-spare-check outside-sim outside-mutants
+  compact-spare-check outside-sim outside-mutants outside-lockstep outside-lockstep-fails
 
 ci:
 	@passed=0; failed=0; \

@@ -774,6 +774,14 @@ per cycle. A later RTL change for the derivative needs the proof or lock-step ru
 *1.2 GHz grade* asks for. Area comes from the implementation alone: the outline, the
 floorplan, synthesis, sizing and fewer hold buffers.
 
+Release 3.1 is such a change (*Outside fragments*). ``make outside-lockstep`` runs 3.1's
+RTL and 1.1's side by side under 1.1's bench, every module of each renamed by release,
+and compares every output of the top at every edge of both clocks. All twelve of 1.1's
+runs pass it at ``LANES`` 1, 2 and 3, so without a 1 written to ``outside`` the new RTL
+is 1.1's at the ports, cycle for cycle. The same comparison stops at ``res_data`` under
+3.1's bench, which writes the 1, and on a copy of 3.1 with the miss request delayed by a
+register, which 1.1's bench alone passes.
+
 Constraints
 -----------
 
