@@ -82,3 +82,26 @@ spare-eco-wiring:
 	done
 	python3 scripts/eco_wiring_table.py $(COMPACT_ECO_WIRING)/before.txt $(COMPACT_ECO_WIRING)/after.txt \
 	  | tee $(COMPACT_ECO_WIRING)/table.rst
+
+# Worst setup and hold through the ECO's nets in both modes at SS and FF, timed in laypnr
+# from the ECO's sign-off run
+COMPACT_ECO_PATHS = $(COMPACT_ECO_DIR)/checks/paths
+COMPACT_ECO_RUN ?= build/signoff/$(COMPACT_ECO_SIGNOFF)
+
+.PHONY: spare-eco-paths
+spare-eco-paths: CLOSURE_LIB_DIR = $(abspath $(COMPACT_ECO_PATHS))/liberty
+spare-eco-paths:
+	@mkdir -p $(COMPACT_ECO_PATHS)
+	$(call liberty_copies,$(CLOSURE_LIB_DIR))
+	awk '$$2 == "drives" || $$3 == "drives" {print $$NF} NF == 3 && $$1 ~ /\/(A|B|A1|A2|B1|B2|D)$$/ {print $$3}' \
+	  $(COMPACT_ECO_OUT)/eco_map.txt | grep -v '^eco_$$' | sort -u > $(COMPACT_ECO_PATHS)/nets.txt
+	@for mode in func shift; do for corner in SS FF; do \
+	  libs="$(call closure_libs,SS)"; [ $$corner = FF ] && libs="$(call closure_libs,FF)"; \
+	  TIMING_LIBS="$$libs" TIMING_LEFS="$(CLOSURE_LEFS)" TIMING_DEF=$(COMPACT_ECO_RUN)/layout/final.def \
+	  TIMING_SDC=$(COMPACT_ECO_RUN)/timing/$$mode/$$corner/effective.sdc TIMING_SPEF=$(COMPACT_ECO_RUN)/parasitics/$$corner.spef \
+	  ECO_PATHS_NETS=$(COMPACT_ECO_PATHS)/nets.txt ECO_PATHS_REPORT=$(COMPACT_ECO_PATHS)/$${mode}_$$corner.txt \
+	  timeout 900 laypnr -exit -threads $(CHECKS_THREADS) -no_splash scripts/eco_paths.tcl \
+	  > $(COMPACT_ECO_PATHS)/$${mode}_$$corner.log 2>&1 || { tail -n 20 $(COMPACT_ECO_PATHS)/$${mode}_$$corner.log; exit 1; }; \
+	  tail -n 1 $(COMPACT_ECO_PATHS)/$${mode}_$$corner.txt | grep -q 'ECO PATHS DONE' || exit 1; \
+	  echo "$$mode $$corner"; grep '^worst' $(COMPACT_ECO_PATHS)/$${mode}_$$corner.txt; \
+	done; done
