@@ -600,9 +600,67 @@ free tracks of M2 to M6. A spare flop takes its clock from the nearest leaf net 
 domain, which adds a sink to the tree and should be timed for hold. It stays off the scan
 chains unless the fix also links it in. The base layers, the fill and the M7, M8 and M9
 wiring of the block stay as they are, so the GDS of the base layers and the abstract's
-cell boundary do not change. The functional ECO scripts of release 1.1 leave the spares
-out of their chain count and scan-enable search and keep their do-not-touch, but a fix
-that uses spares has not been run on the derivative.
+cell boundary do not change. Release 3.1 is such a fix (below).
+
+Outside control (release 3.1)
+=============================
+
+Release 3.1 is release 3.0 with the configuration register ``control`` at ``0x81``
+(*Shadow sampler interface*), made in metal on 3.0's routed block from its spare cells
+(*Outside 2* in ``runs/``). The ports, pins, outline, base layers and the masks from M6 up
+are 3.0's, which sign-off's ``frozen`` check confirms against 3.0's final DEF, so the top
+level keeps its floorplan and grid and takes new views only. ``make compact-eco-views``
+writes them into ``build/compact_eco/views/``, the same files as 3.0's, within 0.69 ps of
+flat timing on every bit of every port.
+
+Configuration sequence
+----------------------
+
+The master writes ``control`` (bit 0 ``outside``, bits 7:1 zero) with the rest of the
+configuration, in any order before the commit write to ``0x80``, and then follows 1.1's
+sequence. A ring reset clears the staging copy, so after one the master writes
+``control`` again before the next commit, or that commit applies ``outside = 0``. A core
+reset clears the pending and active copies, so an outside fragment gets 255 from then
+until the next commit is applied. A master that never writes ``0x81`` sees 1.1's
+behaviour.
+
+What changed inside
+-------------------
+
+The three registers are spare flops: ``spare_c13_flop0`` holds ``staging_control`` on
+``ring_clk``, ``spare_c19_flop0`` and ``spare_c19_flop1`` the pending and active copies
+on ``clk``, each on a free leaf of its clock's tree. In the views and the netlist they
+carry those spare names. Scan chains 0 and 1 hold 442 flops and ring chain 23 holds 423,
+one more each; the other chains are 3.0's, and every chain still delivers its input
+after its length in shift cycles, inverted when the length is odd. The two clock leaves
+that took a sink moved sign-off's clock latency at SS from 226.7 to 227.2 ps, with the
+skew at 23.2 ps. ``make compact-eco-clock-report`` extracts its parasitics from the
+ECO's final DEF and reads a mean arrival of 250.4 ps at SS, 4 ps later than 3.0's report
+in *Compact derivative*, which took the flow's own parasitics. 3.0's final DEF extracted
+the same way gives 250.3 ps. Timing, power and drop are 3.0's
+to the reported digit (*Outside 2*).
+
+Spares left
+-----------
+
+The fix used 26 of the 504 spares. 36 clusters are whole. What is left in the others:
+
+======= ============================================= ===================================
+Cluster Place (um)                                    Free
+======= ============================================= ===================================
+c08     28.2, 24.3 (south-west, lane 1's BLEND)       all but ``inv0`` and ``nand0``
+c13     20.2, 56.2 (west, ring node)                  ``inv1``, ``buf0``, ``buf1``, ``flop1``
+c19     4.2, 63.2 (west edge, commit logic)           ``inv1``
+c20     82.1, 64.8 (centre of the band)               all but ``buf0``
+c27     22.2, 79.4 (west)                             all but ``mux0`` and ``nor0``
+c30     138.2, 101.5 (north-east, lane 0's BLEND)     all but ``inv0`` and ``nand0``
+======= ============================================= ===================================
+
+By master, 80 ``INVx2``, 81 ``BUFx2``, 78 ``NAND2x1``, 79 ``NOR2x1``, 40 ``AOI22x1``, 39
+``AO22x1`` and 81 ``SDFHx1`` are free. A next fix near the ring node or the commit logic
+takes clusters 10, 21, 22 and 27 before 13 and 19. Every free spare keeps its inputs on
+its tie net, which the spare check confirms on every build (``make
+compact-eco-final-spare-check``).
 
 Estimates and unchecked items
 =============================

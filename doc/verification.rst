@@ -1523,7 +1523,56 @@ is not a fault at the ports, because the first fragment taken after ``apply`` re
 ``BLEND`` about 13 cycles later, and no check sees it. The new tests time no result, so the
 claim that nothing else changes cycle for cycle rests on the 1.1 runs, whose timed
 entries, peak and workload figures are unchanged. Only ``outside_random`` has vectors for
-lane 2, so the other new tests leave it idle at ``LANES`` 3. The gate-level runs,
-coverage and the mutant draw of the sign-off command were not run for release 3.1 here,
-and the fault patches were run by ``tests/outside_mutants.py``, not by the sign-off
-command.
+lane 2, so the other new tests leave it idle at ``LANES`` 3. The reset value of
+``pending_control`` cannot reach the ports, because ``apply`` follows a ``load`` after
+every core reset, so a patch that sets it to 1 survives and is not among the faults.
+
+In the sign-off run of the ECO's layout (*Outside 2*) the gate-level runs (24 of 24),
+coverage (3 of 3), the mutant draw (2 of 2) and the 18 fault patches (18 of 18) passed
+as well.
+
+Lock-step run against 1.1
+-------------------------
+
+The bench checks values, order and count, and latency only where nothing conflicts, so
+it cannot show that 3.1 is 1.1 at the ports cycle for cycle. ``make outside-lockstep``
+does: both releases' RTL are copied with every module and package renamed by release
+(``eco/outside/lockstep/rename.py``), and a wrapper named ``shadow_sampler`` runs both on
+the same inputs under 1.1's bench, drives the ports from 3.1 and compares all nine
+outputs with ``!==`` at every rising edge of ``clk`` and ``ring_clk``. The first
+difference stops the run with the port, clock, cycle and both values. All twelve of
+1.1's runs pass at ``LANES`` 2 (from 1,920 to 171,890 core cycles a run) in about 20 s,
+and at ``LANES`` 1 and 3 as well. ``make outside-lockstep-fails`` runs the same
+comparison under 3.1's bench on the miss run followed by ``outside``, which writes a 1 to
+``outside``, and passes only if it stops at ``res_data`` (it does, at core cycle 54,339:
+``33ff33ff`` against ``330033ff``). A copy of 3.1 whose miss request was delayed by one
+register passed all twelve bench runs and failed all twelve lock-step runs. CI runs both
+targets.
+
+Layout checks of the ECO
+------------------------
+
+The metal-only ECO is judged by sign-off's ``frozen`` table on 3.0's final DEF (base
+layers, ports, pins, pin order, outline, and M6 to M9 with V5 to V8), ``equiv`` against
+the synthesis of the patched sources and ``rtl`` against the patched RTL, and by the
+project's own checks of the final layout. Each of those was seen to fail once:
+
+============================== =========================================== ===============================================
+Check                          Bad input                                   Result
+============================== =========================================== ===============================================
+Sign-off ``equiv``             a layout from a map with the AO22 of the    fails: ``1 registers of the final netlist
+                               active copy's next state fed with its two   have no partner: spare_c19_flop1``
+                               data inputs swapped
+Design rule check of the final held wiring copied without the router's     stops: 2 violations of ``_007719_`` against
+stage (``spare_final.tcl``)    minimum-area patches                        ``net2032`` (corner and end-of-line spacing)
+Floorplan check, scan part     the ECO's final DEF without the list of     fails: chains 0, 1 and 23 "hold the spare",
+                               used spares                                 831 scan flops on no chain
+Spare check with the used list a copy of 3.0's DEF with a spare's input    fails: the spare is used and not listed
+                               moved to a signal net
+============================== =========================================== ===============================================
+
+``make compact-eco-final-spare-check`` lists the used spares from the map
+(``eco/outside/spares.tcl``) and fails on any other use, on a used spare with an open
+input or output, and on a free spare with an input off its tie net. ``make
+spare-eco-wiring`` and ``make spare-eco-paths`` give the touched nets' wiring by layer
+and the worst setup and hold through the new nets; they report and do not judge.

@@ -36,6 +36,9 @@ compact 2, sign-off     65773af  sign-off     +33   0      -0.5   1        0    
 compact 3, global route 1e3ec50  global route +13   0      n/a    0        n/a   13,963     n/a       *Compact 3*
 compact 3, sign-off     1e3ec50  sign-off     +28   0      +2.5   0        0     13,842     51,218    *Compact 3*
 release 3.0, clean      017198d  sign-off     +28   0      +2.5   0        0     13,842     51,218    *Release 3.0*
+outside 1, first run    bfb1dd2  --only       +28   0      +2.5   n/a      1     13,842     51,218    *Outside 1*
+outside 1, second run   bfb1dd2  --only       +28   0      +2.5   n/a      0     13,842     51,218    *Outside 1*
+outside 2, sign-off     e1f4ade  sign-off     +28   0      +2.5   0        0     13,842     51,218    *Outside 2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
@@ -58,3 +61,7 @@ alone, on a layout that was not kept.
 *Closure 1* holds the worst paths by class, the named timing risks and the hold ECO's
 before and after for the layout of *Sign-off 2*, with the generated tables in
 ``runs/closure_tables.rst``.
+
+The *Outside 1* rows ran sign-off's ``frozen``, ``routing`` and ``slack`` checks alone, on
+the first layouts of release 3.1's ECO, made with the flow as it then stood on top of the
+commit named. Their DRC column counts sign-off's routing violations.

@@ -47,6 +47,22 @@ shadow_sampler_compact,setup_slack_ns,0.028206
 shadow_sampler_compact,synth_cells,43959
 shadow_sampler_compact,timed_endpoints,43736
 shadow_sampler_compact,wire_length_um,379782
+shadow_sampler_compact_eco,bench_fragments_per_lane_cycle,0.922
+shadow_sampler_compact_eco,bench_latency_cycles,14
+shadow_sampler_compact_eco,bench_peak_fragments_per_lane_cycle,1
+shadow_sampler_compact_eco,cell_area_um2,8224.11
+shadow_sampler_compact_eco,core_area_um2,20828.3
+shadow_sampler_compact_eco,die_area_um2,22105.3
+shadow_sampler_compact_eco,excepted_endpoints,3306
+shadow_sampler_compact_eco,exceptions,21
+shadow_sampler_compact_eco,hold_slack_ns,0.002498
+shadow_sampler_compact_eco,max_delays_ns,6
+shadow_sampler_compact_eco,period_ns,1
+shadow_sampler_compact_eco,power_mw,67.551
+shadow_sampler_compact_eco,setup_slack_ns,0.02837
+shadow_sampler_compact_eco,synth_cells,43652
+shadow_sampler_compact_eco,timed_endpoints,43748
+shadow_sampler_compact_eco,wire_length_um,380643
 shadow_sampler_eco,bench_fragments_per_lane_cycle,0.922
 shadow_sampler_eco,bench_latency_cycles,14
 shadow_sampler_eco,bench_peak_fragments_per_lane_cycle,1

@@ -5,8 +5,9 @@ block, used by all six shader cores, that takes fragments in light space, picks 
 innermost of four shadow-map cascades, fetches a 2x2 depth footprint from that cascade
 and the next, compares and filters both, and returns an 8-bit lit fraction. It is
 hardened flat in ASAP7 at 1.0 GHz with two fragment lanes and eight 256x64 SRAMs.
-Release 2.0 is the same block at 1.2 GHz, and release 3.0 a compact derivative at 1.0 GHz
-in 80% of the area, with spare cells for metal-only fixes.
+Release 2.0 is the same block at 1.2 GHz, release 3.0 a compact derivative at 1.0 GHz
+in 80% of the area, with spare cells for metal-only fixes, and release 3.1 the derivative
+with an outside-value control built from those spares in metal alone.
 
 ![Floorplan of the routed block](doc/images/floorplan.png)
 
@@ -23,6 +24,30 @@ filter, blend and result queue take the strip between its SRAM row and the die e
 results travel back to the west edge.
 
 ## Status
+
+**Release 3.1** adds the configuration register `control` at ring address `0x81` to the
+compact derivative: its bit 0, `outside`, gives a fragment that no cascade contains
+`lit = 0` in place of 255, staged, committed and applied with the rest of the
+configuration. It is a metal-only ECO on 3.0's routed block (`make spare-eco`, plan in
+`doc/eco_3.1.rst`): the RTL change (`eco/outside/rtl.patch`) is mapped onto 26 of the
+504 spare cells (`eco/outside/spares.tcl`), and 56 nets are routed again on M2 to M5
+around the held wiring, so the base layers and the masks from M6 up are 3.0's, which
+sign-off's `frozen` check confirms with every cell count at zero. The working build
+(*Outside 2* in `runs/`) passed `signoff-compact-eco`: the sign-off command's 30 checks
+but `record`, which then had no row for the new configuration and has one now, with
+`equiv` against the synthesis of the patched RTL, `rtl`, the bench's twelve runs and the
+18 faults of the new logic among them, and the own checks, floorplan, spare and
+reset-path checks and views of both modes within 0.69 ps. The review of the plan found
+seven faults, O1 to O7 in `doc/design_review.rst`, each fixed.
+The release build from a clean clone is recorded in *Release 3.1* in `runs/` once it has
+run; until then the 3.1 column below is from *Outside 2*.
+
+![Floorplan of release 3.1](doc/images/floorplan_3_1.png)
+
+The final DEF of *Outside 2*, drawn by `make compact-eco-picture`, with the 26 spare cells
+that release 3.1 uses marked: clusters 13, 19 and 27 beside the ring node and the commit
+logic on the west, cluster 20 in the middle repeating the active bit, and clusters 30
+and 8 beside the BLEND registers of lane 0 (north-east) and lane 1 (south-west).
 
 **Release 3.0**, the compact derivative, is commit 017198d: release 1.1's block at 1.0 GHz, cycle
 for cycle, in a die of 169.506 x 130.410 um (22,105 um2, 79.7% of 1.0's), with 1.0's
@@ -114,30 +139,32 @@ signoff/shadow_sampler.toml --release` on that build passed as well (*Release 1.
 `runs/`). `signoff/pending` is empty, so nothing is open against the targets; what was
 not checked is listed below the table.
 
-| Target | Required | 1.0 | 1.1 | 2.0 | 3.0 |
-|---|---|---|---|---|---|
-| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps |
-| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps |
-| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
-| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 | 0.922 |
-| Latency | at most 18 cycles (2.0, 3.0: exactly 1.1's 14) | 14 | 14 | 14 | 14 |
-| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 | 51,218 |
-| Outline | 1.3 to 1 (3.0: at most 22,186 um2) | 189.864 x 146.070 um | unchanged (frozen) | 1.0's, with its pins (frozen) | 169.506 x 130.410 um, 22,105 um2 |
-| Pins | 3.0: 1.0's ports, edges and order | | | | frozen on 1.0's |
-| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% | 4.0% |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW) | 0.81% | 0.81% | 1.17% | 0.66% |
-| Power, workload (TT) | reported | 67.5 mW | 67.6 mW | 81.1 mW | 67.5 mW |
-| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free | 883 of 883 free |
-| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver | 24 chains deliver, spares off the chains |
-| Spare cells | 3.0: about 1% of the logic, within a stated distance | n/a | n/a | n/a | 504 in 42 clusters (1.0%), every row within 25.3 um |
-| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps of flat timing | Liberty of both modes within 0.69 ps, every bit |
-| ECO changes | ports, pins, outline, placement and tree frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout | n/a, a new layout |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Required | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 |
+|---|---|---|---|---|---|---|
+| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps | setup +28.4 ps |
+| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps | +2.5 ps |
+| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 |
+| Latency | at most 18 cycles (2.0, 3.0, 3.1: exactly 1.1's 14) | 14 | 14 | 14 | 14 | 14 |
+| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 | 51,218 | 51,218 (none added) |
+| Outline | 1.3 to 1 (3.0: at most 22,186 um2) | 189.864 x 146.070 um | unchanged (frozen) | 1.0's, with its pins (frozen) | 169.506 x 130.410 um, 22,105 um2 | 3.0's (frozen) |
+| Pins | 3.0: 1.0's ports, edges and order | | | | frozen on 1.0's | frozen on 3.0's |
+| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% | 4.0% | 4.0% |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW) | 0.81% | 0.81% | 1.17% | 0.66% | 0.66% |
+| Power, workload (TT) | reported | 67.5 mW | 67.6 mW | 81.1 mW | 67.5 mW | 67.6 mW |
+| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free | 883 of 883 free | 883 of 883 free |
+| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver | 24 chains deliver, spares off the chains | 24 chains deliver, the 3 new flops on chains 0, 1 and 23 |
+| Spare cells | 3.0: about 1% of the logic, within a stated distance | n/a | n/a | n/a | 504 in 42 clusters (1.0%), every row within 25.3 um | 26 used, 478 free and tied |
+| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps of flat timing | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.69 ps, every bit |
+| ECO changes | 1.1: ports, pins, outline, placement and tree frozen; 3.1: base layers and M6 to M9 frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout | n/a, a new layout | metal only: no cell added, removed, resized or moved; 56 nets on M2 to M5; M6 to M9 and base layers as 3.0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The 1.0 figures are from the release run of 2ef8213 and equal those of *Sign-off 2*; the
 1.1 figures are from the release run of 2439d97 and equal those of *ECO 1.1*; the 2.0
 figures are from the release run of c97073f and equal those of *Grade 2*; the 3.0
-figures are from the release run of 017198d and equal those of *Compact 3*. In 3.0
+figures are from the release run of 017198d and equal those of *Compact 3*; the 3.1
+figures are from *Outside 2*, where the worst ends are 3.0's and the worst through the
+new nets are +606.3 ps of setup at SS and +24.7 ps of hold at FF. In 3.0
 the worst setup end is the lane 0 transform at +28.2 ps and the worst hold end the fill
 data into an SRAM at +2.5 ps (*Compact 3*). In 2.0 the
 worst setup paths are again the blend multiplies, at +22.0 ps, with every class above
@@ -154,9 +181,10 @@ their constraints leave the SRAM's setup and hold times without a derate and bou
 by a core period, which the grade corrects (G4, G6); both stay as signed off. The model
 writer's setup arcs are corrected by the views script, not by the writer, and its shift
 models take ``scan_en`` free on the grade and held on the derivative, whichever meets
-flat timing (*Integration notes*, Timing views). In 3.0 no functional ECO using the
-spares has been run, and the closure tables' own timing reads the worst setup end 2.8 ps
-below sign-off's. The bench
+flat timing (*Integration notes*, Timing views). In 3.0 the closure tables' own
+timing reads the worst setup end 2.8 ps below sign-off's. In 3.1 the equivalence tool's
+own run on the final netlist ended inconclusive, so the proof is sign-off's ``equiv``
+against the patched synthesis and its ``rtl`` check (*Outside 2*). The bench
 does not time stalls and handshakes against 1.1, so the grade is cycle for cycle because
 its RTL is 1.1's (G1).
 
@@ -164,14 +192,17 @@ its RTL is 1.1's (G1).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, and for 3.0 the spare check |
-| `make signoff` | every stage of 1.0 from synthesis to the GDS with the timing ECO, then the 1.1 ECO on it, the 1.2 GHz grade and the compact derivative, the hand-off views of all four with their checks, the project's own checks, the floorplan check on every final layout, the derivative's spare check, the sign-off command on each configuration and the reset paths of 2.0 and 3.0 |
+| `make ci` | the checks of every landing: the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, and for 3.0 the spare check; for 3.1 the new bench tests and the 18 fault patches of the new logic |
+| `make signoff` | every stage of 1.0 from synthesis to the GDS with the timing ECO, then the 1.1 ECO on it, the 1.2 GHz grade, the compact derivative and the 3.1 ECO on it, the hand-off views of all five with their checks, the project's own checks, the floorplan check on every final layout, the spare checks of 3.0 and 3.1, the sign-off command on each configuration and the reset paths of 2.0, 3.0 and 3.1 |
 | `make eco-all` | release 1.1: the patched sources, their synthesis and the ECO on 1.0's routed database, into `build/eco/` |
 | `make eco-sim`, `make eco-views`, `make eco-own-checks` | the 1.1 bench runs, and the views and own checks of the ECO |
 | `make grade-layout` | release 2.0: 1.1's sources synthesized at 833 ps and laid out with the grade's settings, into `build/grade/` |
 | `make grade-sim`, `make grade-views`, `make grade-own-checks` | the grade's bench runs, its views of both modes and its own checks |
 | `make compact-layout` | release 3.0: 1.1's sources synthesized at 1.0 ns and laid out in the compact outline with spare cells, into `build/compact/` |
 | `make compact-views`, `make compact-own-checks`, `make compact-spare-check` | the derivative's views of both modes, its own checks, and the spare check on its placed block |
+| `make spare-eco` | release 3.1: the metal-only ECO on 3.0's routed block, from `eco/outside/spares.tcl`, into `build/compact_eco/` (after `make compact-eco-src compact-eco-synth`) |
+| `make compact-eco-sim`, `make outside-mutants`, `make compact-eco-views`, `make compact-eco-final-spare-check` | 3.1's bench runs, the fault patches of its new logic, its views of both modes, and the spare check against 3.0's layout |
+| `make spare-eco-wiring`, `make spare-eco-paths`, `make compact-eco-picture` | the touched nets' wiring by layer before and after, the worst setup and hold through the new nets from the sign-off run, and the picture with the used spares marked |
 | `make area-accounting`, `make congestion-map` | area by cell class and hold buffers by cause of a final DEF; the global router's usage per gcell (needs matplotlib) |
 | `make sdc-derived` | the grade's and the derivative's functional constraints against their template |
 | `make reset-paths` | each reset's assertion to the handshake outputs that it gates, on a sign-off run's layout |
