@@ -14,7 +14,7 @@ are still built from the same checkout, and ``make signoff`` from an empty build
 builds all five with their views and runs the project's own checks and the sign-off
 command on each configuration. The release commit is built so from a clean clone, and
 ``signoff run signoff/shadow_sampler_compact_eco.toml --release`` then judges that build.
-The record of both runs, *Release 3.1* in ``runs/``, names the commit.
+The record of both runs, *Release 3.1* in ``runs/``, names the commit: 1818014.
 
 Changes
 =======
@@ -55,15 +55,16 @@ synthesis of the patched RTL and ``rtl`` with the patched RTL. The project's own
 of the ECO are the spare check against 3.0's layout with the list of spares that the map
 uses, the floorplan check with those flops on their chains, the design rule check of the
 spliced layout, scan shift through all 24 chains, the reset paths and the views.
-In *Outside 2* every check of the sign-off command passed but ``record``, for which the
-configuration's row was then written, and the project's checks of the ECO passed in the
-same build. The lock-step run of 3.1's RTL against 1.1's under 1.1's twelve runs, at
+In the release build it ended with ``SIGNOFF PASS shadow_sampler_compact_eco: 31 passed;
+not applicable: antenna, rebuilt, levels``, and the project's checks of the ECO passed in
+the same build. The lock-step run of 3.1's RTL against 1.1's under 1.1's twelve runs, at
 every output in every cycle, is in CI.
 
 Figures
 =======
 
-Figures of *Outside 2* (final DEF MD5 ``0842dc53``), against 3.0's in *Compact 3*.
+Figures of the release build, whose final DEF is that of *Outside 2* (MD5
+``0842dc53``), against 3.0's in *Compact 3*.
 
 =================================== ================= =================
 Figure                              3.0               3.1

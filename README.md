@@ -25,26 +25,30 @@ results travel back to the west edge.
 
 ## Status
 
-**Release 3.1** adds the configuration register `control` at ring address `0x81` to the
-compact derivative: its bit 0, `outside`, gives a fragment that no cascade contains
-`lit = 0` in place of 255, staged, committed and applied with the rest of the
-configuration. It is a metal-only ECO on 3.0's routed block (`make spare-eco`, plan in
-`doc/eco_3.1.rst`): the RTL change (`eco/outside/rtl.patch`) is mapped onto 26 of the
-504 spare cells (`eco/outside/spares.tcl`), and 56 nets are routed again on M2 to M5
-around the held wiring, so the base layers and the masks from M6 up are 3.0's, which
-sign-off's `frozen` check confirms with every cell count at zero. The working build
-(*Outside 2* in `runs/`) passed `signoff-compact-eco`: the sign-off command's 30 checks
-but `record`, which then had no row for the new configuration and has one now, with
-`equiv` against the synthesis of the patched RTL, `rtl`, the bench's twelve runs and the
-18 faults of the new logic among them, and the own checks, floorplan, spare and
-reset-path checks and views of both modes within 0.69 ps. The review of the plan found
-seven faults, O1 to O7 in `doc/design_review.rst`, each fixed.
-The release build from a clean clone is recorded in *Release 3.1* in `runs/` once it has
-run; until then the 3.1 column below is from *Outside 2*.
+**Release 3.1** is commit 1818014. It adds the configuration register `control` at ring
+address `0x81` to the compact derivative: its bit 0, `outside`, gives a fragment that no
+cascade contains `lit = 0` in place of 255, staged, committed and applied with the rest
+of the configuration, and everything else stays 1.1's at the ports, cycle for cycle,
+which a lock-step run against 1.1's RTL shows in CI. It is a metal-only ECO on 3.0's
+routed block (`make spare-eco`, plan in `doc/eco_3.1.rst`): the RTL change
+(`eco/outside/rtl.patch`) is mapped onto 26 of the 504 spare cells
+(`eco/outside/spares.tcl`), and 56 nets are routed again on M2 to M5 around the held
+wiring, so the base layers and the masks from M6 up are 3.0's, which sign-off's `frozen`
+check confirms with every cell count at zero. A clean clone of 1818014 with an empty
+build folder passed `make signoff` in 80 minutes, which built 1.0, the 1.1 ECO, the
+grade, the derivative and the 3.1 ECO on it with the views of all five and ended with
+`SIGNOFF PASS` for each, `shadow_sampler_compact_eco: 31 passed; not applicable:
+antenna, rebuilt, levels` among them (frozen, equiv against the synthesis of the patched
+RTL, rtl, the bench's twelve runs, the 18 faults of the new logic, goals and record among
+the passes), with the own checks, floorplan, spare and reset-path checks and the views
+of both modes within 0.69 ps passing, and the four earlier final DEFs byte for byte as
+released. `signoff run signoff/shadow_sampler_compact_eco.toml --release` on that build
+passed as well (*Release 3.1* in `runs/`). The review of the plan found seven faults, O1
+to O7 in `doc/design_review.rst`, each fixed.
 
 ![Floorplan of release 3.1](doc/images/floorplan_3_1.png)
 
-The final DEF of *Outside 2*, drawn by `make compact-eco-picture`, with the 26 spare cells
+The final DEF of the release run (that of *Outside 2*), drawn by `make compact-eco-picture`, with the 26 spare cells
 that release 3.1 uses marked: clusters 13, 19 and 27 beside the ring node and the commit
 logic on the west, cluster 20 in the middle repeating the active bit, and clusters 30
 and 8 beside the BLEND registers of lane 0 (north-east) and lane 1 (south-west).
@@ -163,7 +167,7 @@ The 1.0 figures are from the release run of 2ef8213 and equal those of *Sign-off
 1.1 figures are from the release run of 2439d97 and equal those of *ECO 1.1*; the 2.0
 figures are from the release run of c97073f and equal those of *Grade 2*; the 3.0
 figures are from the release run of 017198d and equal those of *Compact 3*; the 3.1
-figures are from *Outside 2*, where the worst ends are 3.0's and the worst through the
+figures are from the release run of 1818014 and equal those of *Outside 2*, where the worst ends are 3.0's and the worst through the
 new nets are +606.3 ps of setup at SS and +24.7 ps of hold at FF. In 3.0
 the worst setup end is the lane 0 transform at +28.2 ps and the worst hold end the fill
 data into an SRAM at +2.5 ps (*Compact 3*). In 2.0 the
