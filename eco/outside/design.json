@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/compact.mk",
     "sdc": [
-      "constraints/shadow_sampler_compact_func.sdc"
+      "constraints/shadow_sampler_compact_eco_func.sdc"
     ]
   },
   "goal": {
