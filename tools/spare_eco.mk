@@ -67,6 +67,40 @@ spare-eco-equiv:
 	$(MAKE) --no-print-directory equiv $(COMPACT_ECO_VARS) EQUIV_NETLIST=$(COMPACT_ECO_DIR)/layout/final/6_final.v \
 	  EQUIV_DIR=$(COMPACT_ECO_DIR)/equiv
 
+# The same check with the used spare flops paired with the registers they hold. eqcheck
+# pairs registers through the ladder of the synthesis stages, which names the synthesized
+# flops, so a copy of the stages gets a ladder with those rows moved onto the spares of the map.
+COMPACT_ECO_NETLIST = $(COMPACT_ECO_DIR)/layout/final/6_final.v
+COMPACT_ECO_MAPPED = $(COMPACT_ECO_DIR)/equiv_mapped
+COMPACT_ECO_FAULT = $(COMPACT_ECO_DIR)/equiv_fault
+
+spare_eco_ladder = rm -rf $(1)/stages && mkdir -p $(1) && cp -r $(COMPACT_ECO_DIR)/synth/stages $(1)/stages && \
+  python3 scripts/spare_ladder.py --map $(COMPACT_ECO_MAP) --netlist $(2) \
+  $(COMPACT_ECO_DIR)/synth/stages/ladder.txt $(1)/stages/ladder.txt | tee $(1)/pairs.txt
+
+spare_eco_mapped_equiv = $(MAKE) --no-print-directory equiv $(COMPACT_ECO_VARS) EQUIV_NETLIST=$(2) \
+  EQUIV_STAGES=$(1)/stages EQUIV_DIR=$(1)/run
+
+.PHONY: spare-eco-equiv-mapped spare-eco-equiv-fault
+
+spare-eco-equiv-mapped:
+	$(MAKE) --no-print-directory compact-eco-synth
+	$(call spare_eco_ladder,$(COMPACT_ECO_MAPPED),$(COMPACT_ECO_NETLIST))
+	$(call spare_eco_mapped_equiv,$(COMPACT_ECO_MAPPED),$(COMPACT_ECO_NETLIST))
+
+# The active copy's AO22 with its two data inputs swapped must be found not equivalent
+# (exit 1). No answer (exit 2) fails this target too.
+spare-eco-equiv-fault:
+	$(MAKE) --no-print-directory compact-eco-synth
+	mkdir -p $(COMPACT_ECO_FAULT)
+	python3 scripts/swap_pins.py $(COMPACT_ECO_NETLIST) $(COMPACT_ECO_FAULT)/6_final.v spare_c27_mux0 A2 B2
+	$(call spare_eco_ladder,$(COMPACT_ECO_FAULT),$(COMPACT_ECO_FAULT)/6_final.v)
+	@if $(call spare_eco_mapped_equiv,$(COMPACT_ECO_FAULT),$(COMPACT_ECO_FAULT)/6_final.v); then \
+	  echo "spare-eco-equiv-fault: the swapped AO22 passed"; exit 1; fi
+	@grep -q '"exit_code": *1,' $(COMPACT_ECO_FAULT)/run/report.json \
+	  || { echo "spare-eco-equiv-fault: no difference found"; exit 1; }
+	@grep -m 1 "Verdict" $(COMPACT_ECO_FAULT)/run/eqcheck.log
+
 # Wiring of the touched nets by layer, in 3.0's layout and in the ECO's, in laypnr sessions
 # through the shared layout reader
 COMPACT_ECO_WIRING = $(COMPACT_ECO_DIR)/checks/wiring

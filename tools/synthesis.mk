@@ -62,6 +62,7 @@ $(SYNTH_SDC): $(FUNC_SDC)
 # outputs are taken off both designs, because the RTL ties them low.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_LIBS = $(ASAP7_CELL_LIBS) $(SRAM_LIB)
 EQUIV_COMMA := ,
 EQUIV_EMPTY :=
@@ -90,7 +91,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 -c "$$remove_scan_out" $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
 	@echo "liberty_files: ['$(subst $(EQUIV_SPACE),'$(EQUIV_COMMA) ',$(strip $(EQUIV_LIBS)))']" >> $(EQUIV_DIR)/job.yaml
 	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
