@@ -144,6 +144,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory spare-eco-equiv-mapped || status=1; \
+	$(MAKE) --no-print-directory spare-eco-equiv-fault || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \

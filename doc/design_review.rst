@@ -390,8 +390,8 @@ follow.
    * - O2
      - ``make spare-eco-equiv``, the equivalence tool on the final netlist against the RTL through the patched synthesis, ended inconclusive after 919 s: 265 registers had no partner, so nothing in the flow proved the ECO netlist.
      - major
-     - Sign-off's ``equiv`` check compares the final netlist with the synthesis of the patched RTL and ``rtl`` with the patched RTL; both pass on the ECO. The equivalence tool's own run with the resets named is recorded in *Outside 2*; it stays a listed weakness where it does not end in a proof.
-     - sign-off ``equiv`` (6 of 6) and ``rtl``; a layout built from a map with two AO22 inputs swapped fails ``equiv`` ("1 registers of the final netlist have no partner: spare_c19_flop1")
+     - Sign-off's ``equiv`` check compares the final netlist with the synthesis of the patched RTL and ``rtl`` with the patched RTL; both pass on the ECO. The equivalence tool's own run with the resets named is recorded in *Outside 2*. A third run pairs each used spare flop with the register that the map gives it, and proves the final netlist equal to the RTL (*Outside 3*).
+     - sign-off ``equiv`` (6 of 6) and ``rtl``; a layout built from a map with two AO22 inputs swapped fails ``equiv`` ("1 registers of the final netlist have no partner: spare_c19_flop1"); ``make spare-eco-equiv-mapped`` (equivalent in 17 s) and ``make spare-eco-equiv-fault`` (two AO22 inputs swapped, not equivalent), both in ``make signoff``
    * - O3
      - The sign-off ``crossings`` check failed on the new entry: its RTL names matched nothing in the layout, whose crossing it had taken by the spare names, and the staging entry already covers the RTL names.
      - moderate

@@ -8,7 +8,12 @@ empty build folder at commit 8664f00, with the RTL frozen at a2f9deb, ended with
 ``SIGNOFF PASS shadow_sampler: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults``. The release commit is then built again from a clean clone with an
 empty build folder, and ``signoff run signoff/shadow_sampler.toml --release`` judges that
-build. The record of both runs, *Release 1.0* in ``runs/``, names the commit.
+build. The record of both runs, *Release 1.0* in ``runs/``, names the commit: 2ef8213.
+
+Later releases are built from the same checkout, which still builds 1.0. Its ``rtl/`` and
+``tb/`` are 1.0's, ``make layout views`` builds it into ``build/``, and ``signoff run
+signoff/shadow_sampler.toml`` judges it. ``make signoff`` builds and judges 1.0 first and
+each later release after it.
 
 Contents
 ========
@@ -34,6 +39,22 @@ Documents                      *Shadow sampler specification*, *Shadow sampler i
                                *Design review*, the run records in ``runs/``
 ============================== ==============================================================
 
+Layout
+======
+
+.. image:: images/floorplan.png
+
+The final DEF of *Sign-off 2*, drawn by ``make picture``, with the standard cells shaded
+by density and coloured by the unit whose registers sit nearby. Fragments and results
+use the west edge (lane 0 above ``clk`` and ``rst_n``, lane 1 below), fill and miss the
+north edge, and the ring and scan ports the south edge. The eight SRAMs stand in two
+rows, group 0 (even cascades) above and group 1 (odd cascades) below, each pair facing a
+pin channel, with the read and held registers on the centre band between the rows. The
+lane fronts and the configuration registers fill the west third, and the tag tables and
+bank scheduler the east. Each lane's crossbar, filter, blend and result queue take the
+strip between its SRAM row and the die edge (lane 0 north, lane 1 south), so read data
+leaves the channel mouths outwards and the results travel back to the west edge.
+
 Checks
 ======
 
@@ -47,10 +68,16 @@ no control output unknown after reset. ``make views`` read every hand-off SDC ba
 the views alone, matched all 533 ports of the LEF with the DEF, and found the Liberty
 arcs within 1.0 ps of flat timing of the routed block, against a tolerance of 2 ps.
 
+The release run passed as well. From a clean clone of 2ef8213 with an empty build folder,
+``make signoff`` ended with the same verdict, with the project's own checks and the views
+check passing in the same run, and ``signoff run signoff/shadow_sampler.toml --release``
+passed on that build.
+
 Figures
 =======
 
-Every figure is from *Sign-off 2*.
+Every figure is from *Sign-off 2*. The release run gave the same figures but for the
+mutant draw, in which it caught 30 of 30.
 
 =================================== ==========================================
 Figure                              Value
@@ -74,16 +101,19 @@ Mutants caught                      29 of 30, 20 of 20
 Known limits
 ============
 
-The SRAM has a typical timing view only, so every path into or out of a bank carries a
-10% derate and is an estimate, as are the SRAM power (its Liberty power with 3 mW added
-to each) and the drop. The activity behind the power comes from a simulation without
-cell delays, so glitch power is left out. The DRC deck ran on 57 of the die's 285
+The worst setup paths at SS are the carry chains of the blend multiplies (*Closure 1* in
+``runs/``). The SRAM has a typical timing view only, so every path into or out of a bank
+carries a 10% derate and is an estimate, as are the SRAM power (its Liberty power with
+3 mW added to each) and the drop. The activity behind the power comes from a simulation
+without cell delays, so glitch power is left out. The DRC deck ran on 57 of the die's 285
 windows of 10 um. ASAP7 has no antenna rules and no LVS deck for devices, so no antenna
 check was made and LVS traced the metal and vias to the cells' pins, with the SRAMs as
 black boxes. Equivalence was proved with ``scan_en`` low only, and 690 of the 32,236
 compare points against the RTL rest on random simulation. The shift mode has no timing
-view of its own. Hold at FF is +4.5 ps inside the block, at the SRAM write data, so the
-top level should keep hold margin for the difference between flat timing of the six
-copies and the block alone. The hand-off SDC times outputs up to 26 ps more
-pessimistically than the block's own constraints (*Integration notes*, Hand-off
-constraints).
+view of its own. The constraints leave the SRAM's setup and hold times without a derate
+and bound ``ring_rst_n`` by a core period. The 1.2 GHz grade corrects both
+(*Design review*, G4 and G6), and 1.0 stays as signed off. Hold at FF is +4.5 ps inside
+the block, at the SRAM write data, so the top level should keep hold margin for the
+difference between flat timing of the six copies and the block alone. The hand-off SDC
+times outputs up to 26 ps more pessimistically than the block's own constraints
+(*Integration notes*, Hand-off constraints).

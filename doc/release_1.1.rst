@@ -7,11 +7,13 @@ reversed depth (*Shadow sampler specification*, Compare and filter). It is the r
 1.0 block changed by a functional ECO (*Release 1.1 ECO plan*), with the same ports,
 pins, outline, placement, clock tree and power grid. Release 1.0 stays buildable from
 the same checkout: ``rtl/`` and ``tb/`` are 1.0's, and ``eco/`` holds the 1.1 patches.
+``make eco-all`` applies them to a copy of the RTL and bench, synthesizes that copy, cuts
+the changed cones into 1.0's routed block and streams the result out into ``build/eco/``.
 ``make signoff`` from an empty build folder builds 1.0, the ECO on it and the views of
 both, and runs the project's own checks and the sign-off command on both
 configurations. The release commit is built so from a clean clone, and
 ``signoff run signoff/shadow_sampler_eco.toml --release`` then judges that build. The
-record of both runs, *Release 1.1* in ``runs/``, names the commit.
+record of both runs, *Release 1.1* in ``runs/``, names the commit: 2439d97.
 
 Changes
 =======
@@ -32,24 +34,40 @@ Views                     ``make eco-views`` into ``build/eco/views/``, the same
 The *Integration notes*, section Release 1.1, give the chain table and what changed in
 the Liberty views, the power and the drop.
 
+.. image:: images/floorplan_1_1.png
+
+The final DEF of *ECO 1.1*, drawn by ``make eco-picture``, with the 467 cells that the
+ECO added marked as dots. The new compares sit between their inputs, 1.0's alignment
+selects on the centre band, and the ``lit`` registers of each lane's filter that they
+feed. The new direction registers lie near the pipeline stages that they join.
+
 Checks
 ======
 
 The ECO configuration (``signoff/shadow_sampler_eco.toml``) includes the same locked
-limits as 1.0 and adds a frozen table on the routed 1.0 database, goals on the cells
-added, removed and moved and the nets routed again, the crossing of the new staging
-bits and seven faults of the new logic. Its equivalence check compares the ECO layout
-with the resynthesized patched netlist, and its RTL check with the patched RTL. In
-*ECO 1.1* (commit 7e6094f) it ended with ``SIGNOFF PASS shadow_sampler_eco: 30 passed;
-not applicable: antenna, rebuilt, levels, record`` (``record`` because that run wrote
-the figures). The ECO's own checks passed in the same build: 989 of 989 reserved M7
-tracks free in its DEF and LEF, every chain delivering at its new length in shift, no
-control output unknown after reset, and its views within 1.00 ps of flat timing.
+limits as 1.0 and adds a frozen table on the routed 1.0 database (ports, pins, pin order,
+outline, placement, clock tree and the M8 and M9 grid), goals on the cells added, removed
+and moved and the nets routed again, the crossing of the new staging bits and seven
+faults of the new logic. Its equivalence check compares the ECO layout with the
+resynthesized patched netlist, and its RTL check with the patched RTL. In *ECO 1.1*
+(commit 7e6094f) it ended with ``SIGNOFF PASS shadow_sampler_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, record`` (``record`` because that run wrote the
+figures). The ECO's own checks passed in the same build: 989 of 989 reserved M7 tracks
+free in its DEF and LEF, every chain delivering at its new length in shift, no control
+output unknown after reset, and its views within 1.00 ps of flat timing.
+
+In the release run, ``make signoff`` from a clean clone of 2439d97 with an empty build
+folder ended with ``SIGNOFF PASS shadow_sampler: 29 passed`` for 1.0 and ``SIGNOFF PASS
+shadow_sampler_eco: 31 passed; not applicable: antenna, rebuilt, levels`` for 1.1. Frozen,
+equiv, rtl, goals, the seven faults of the new logic and the record were among the
+passes, and the own checks and views checks of both releases passed in the same run.
+``signoff run signoff/shadow_sampler_eco.toml --release`` passed on that build as well.
 
 Figures
 =======
 
-Every figure is from *ECO 1.1*.
+Every figure is from *ECO 1.1*, whose final DEF the release build reproduced byte for
+byte.
 
 =================================== ==========================================
 Figure                              Value

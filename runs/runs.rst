@@ -39,6 +39,7 @@ release 3.0, clean      017198d  sign-off     +28   0      +2.5   0        0    
 outside 1, first run    bfb1dd2  --only       +28   0      +2.5   n/a      1     13,842     51,218    *Outside 1*
 outside 1, second run   bfb1dd2  --only       +28   0      +2.5   n/a      0     13,842     51,218    *Outside 1*
 outside 2, sign-off     e1f4ade  sign-off     +28   0      +2.5   0        0     13,842     51,218    *Outside 2*
+outside 3, equivalence  a59ada0  equivalence  n/a   n/a    n/a    n/a      n/a   n/a        51,218    *Outside 3*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
