@@ -13,6 +13,7 @@ include eco/eco.mk
 include derivatives/derivative.mk
 include grade/grade.mk
 include compact/compact.mk
+include low_power/low_power.mk
 include eco/outside/outside.mk
 include tools/spare_eco.mk
 include model/murphi/model.mk
@@ -84,7 +85,10 @@ CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mu
   grade-floorplan grade-place grade-exceptions-kept grade-placed-checks grade-equiv-placed grade-early \
   grade-floorplan-check compact-src compact-same-rtl compact-synth compact-floorplan compact-place \
   compact-exceptions-kept compact-placed-checks compact-equiv-placed compact-early compact-floorplan-check \
-  compact-spare-check outside-sim outside-mutants outside-lockstep outside-lockstep-fails
+  compact-spare-check outside-sim outside-mutants outside-lockstep outside-lockstep-fails \
+  low-power-sim low-power-mutants low-power-lockstep low-power-lockstep-fails low-power-synth \
+  low-power-floorplan low-power-place low-power-exceptions-kept low-power-placed-checks \
+  low-power-equiv-placed low-power-early low-power-floorplan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -119,9 +123,9 @@ eco-views:
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS_VARS)
 
-# The whole build of release 1.0, the 1.1 ECO on it, the 1.2 GHz grade and the compact
-# derivative, the hand-off views of all four, the project's own checks and the sign-off
-# command on each configuration
+# The whole build of release 1.0, the 1.1 ECO on it, the 1.2 GHz grade, the compact
+# derivative with the 3.1 ECO on it and the low-power build, the hand-off views of all six,
+# the project's own checks and the sign-off command on each configuration
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
@@ -141,6 +145,10 @@ signoff:
 	$(MAKE) --no-print-directory spare-eco
 	$(MAKE) --no-print-directory compact-eco-views
 	$(MAKE) --no-print-directory compact-eco-clock-report
+	$(MAKE) --no-print-directory low-power-src
+	$(MAKE) --no-print-directory low-power-layout
+	$(MAKE) --no-print-directory low-power-views
+	$(MAKE) --no-print-directory low-power-clock-report
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
@@ -151,6 +159,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory signoff-compact-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-low-power || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the final layouts of 1.0 and of the ECO

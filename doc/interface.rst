@@ -7,6 +7,11 @@ the ports, the transfers on them, the configuration registers, and the outcome
 wherever two requests meet on one resource. The arithmetic that turns a fragment
 into a result is in the *Shadow sampler specification*, section Arithmetic.
 
+The low-power build (release 1.2) shows release 1.1's behaviour at every port, cycle for
+cycle, in operation and in reset. Its clock gates change no transfer, latency or reset
+value, so everything below that holds for 1.1 holds for it as well. Its scan chains are
+those of its own layout.
+
 Ports
 =====
 

@@ -922,3 +922,240 @@ them into the logic, and hangs a spare flop's clock on the nearest leaf net of i
 domain. The flop then has no scan path unless the fix also stitches it in. The project's
 spare check counts the spares by master on the final DEF, compares them with the placed
 DEF, and measures the largest distance from the core to the nearest cluster.
+
+Low-power build
+===============
+
+The low-power build, release 1.2, is release 1.1's block at 1.0 GHz with clock gates in
+front of the SRAMs and of the register groups that seldom load. It keeps 1.1's behaviour
+at every port cycle for cycle, in operation and in reset, and 1.0's outline,
+pins and pin order, so that the top level only swaps the abstract. The goal is the GPU's
+power budget of 55 mW per sampler on the workload, where 1.1 drew 67.6 mW at sign-off.
+Like the grade and the compact derivative it is a new implementation from synthesis to
+GDS with its own build folder, constraints and configuration. Its RTL is 1.1's with one
+patch in ``low_power/``, which adds 20 clock gates and changes no register's value in any cycle of operation.
+
+Where the clock goes
+--------------------
+
+In 1.1 every SRAM and most registers outside the pipeline are clocked in every cycle of
+their domain, although few of them take a new value. On the bench's workload run (18,750
+core cycles and 3,750 ring cycles, reset included) the groups that the build gates load
+as follows:
+
+================================= ============== ==========================================
+Group                             Size           Cycles in which it takes a new value
+================================= ============== ==========================================
+SRAM, group 0 (cascades 0 and 2)  4 macros       chip enable high in 10.6 to 10.9% of cycles
+SRAM, group 1 (cascades 1 and 3)  4 macros       chip enable high in 17.8% of cycles
+Pending and active copies         1,640 flops    a commit or a core reset, 24 cycles
+Staging registers (``ring_clk``)  820 flops      a register write or a ring reset, 62 ring cycles
+Held words                        64 flops       a read of the bank, 9.7 to 16.5% of cycles
+Miss request                      22 flops       the start of a miss, 26 cycles
+================================= ============== ==========================================
+
+1.1's sign-off power on that run (*Low power 1* in ``runs/``, the sign-off report of 1.1's
+layout as released) splits as follows. The SRAM's Liberty charges its clock-pin energy on
+every rising edge, whatever the chip enable, and 1,640 of the copies' flops and their 59
+leaf buffers see every edge too.
+
+========================================== ========= ================================================
+Part                                       1.1 (mW)  Instances
+========================================== ========= ================================================
+SRAMs, the fixed 3 mW each of the limits   24.00     8
+SRAMs, their own Liberty                   22.62     8 (internal 21.54, leakage 1.03)
+Registers                                  11.25     10,555, of which the copies 2.05 and staging 0.21
+Clock tree and gates                       5.54      643 buffers (0.60 in the copies' 59 leaves), 83 gates
+Hold buffers                               0.65      4,753
+Other logic                                3.55
+Total                                      67.60
+========================================== ========= ================================================
+
+Each change saves what its group drew on the edges that it removes. The SRAM's internal
+power follows its clock edges, so gating it at the chip enable keeps about 14% of it.
+
+================================== ================== ============================================
+Change                             Saving (mW)        From
+================================== ================== ============================================
+SRAM clock gates                   18.5               21.54 of internal power, 86% of the edges gone
+Copies' gates                      2.6                2.05 in the flops, 0.60 in their leaf buffers
+Staging gate                       0.3                0.21 in the flops, 0.08 in the ring's leaves
+Held words and miss request        0.1                0.08 and 0.03 in the flops
+SRAM leaf buffers, replaced        0.1                0.15 in 1.1's eight leaf buffers
+================================== ================== ============================================
+
+This puts the block at about 46 mW, the registers at about 8.9 mW and the clock tree
+with its gates at about 4.8 mW, against goals of 55, 10 and 5 mW. The clock tree is
+the narrow one, so the layout keeps the tree's settings and length as in 1.0 and adds
+no clock buffers of its own.
+
+SRAM clocks
+-----------
+
+Each ``sram_bank`` wrapper holds a clock gate, ``u_macro_gate``, and its gated clock is
+the macro's only clock. The enable is the chip enable that 1.1 already gives the macro:
+a read issued by the bank scheduler (``read_enable`` of the bank) or a fill write to the
+bank's group (``fill_write``). The macro thus sees a rising edge in exactly the cycles in
+which 1.1's macro was enabled, and none in the others, in which 1.1's macro was clocked
+to no effect. The gate should be placed beside the macro's clock pin, so that the gated
+net is short and the bank's clock still arrives inside the range of the registers around
+it, as *Clock trees* asks of 1.0's leaf buffers.
+
+The ICG latches its enable while the clock is low. The chip enable must therefore meet
+the gate's setup at the gate's clock pin instead of the macro's ``ce`` setup at the
+macro's clock pin, and the gate's clock pin sees the clock earlier than the macro by the
+gate's own delay. The read term comes from the scheduler's issue logic (the served set,
+the miss and the credit terms), so it is as late as the stall, and the gate enables are
+followed with the stall at every stage of the layout. The fill term comes from the miss
+handler's beat register and is early. Address, write enable and write data keep their
+setup and hold at the macro's own clock pin.
+
+Reads and fills never share a cycle (*Tile lookup and misses*), but they can follow
+each other. The scheduler can issue a read in the cycle after the last fill write of a
+miss, to the bank that was just written. Each cycle's enable is latched in that cycle's
+low phase and gates only the rising edge that ends it, so two adjacent accesses give
+two edges, each with its own chip enable, write enable and address, as in 1.1.
+
+In shift, ``scan_en`` opens the gate through its test enable, so the macro is clocked in
+every shift cycle as in 1.1. The macro has no reset. The scheduler's valid bits and the
+miss handler's beat register clear at the first edge of a core reset, and from then on
+the chip enable stays low and the macro sees no edge until the reset ends. 1.1's macro
+saw edges with the chip enable low, which leave the array as it was.
+
+With the chip enable low, the macro's simulation model makes its read data unknown at
+the edge, while a macro behind a shut gate holds its last read data. The read register
+takes the macro's output only at the edge after a read (``was_read``), when both hold
+the word that was read, so neither the registers nor the ports see the difference.
+
+Configuration copies and staging
+--------------------------------
+
+The pending copy (``pending`` and ``pending_compare``) loads only at the edge that ends
+a cycle with ``load`` high, and the active copy (``active_config`` and
+``active_compare``) only with the ``apply`` pulse. Each copy has its own gate in
+``config_commit``, enabled by its load term or by the core reset. The resets of both
+copies are synchronous, so the reset term must open the gate, or a core reset would
+leave the copies as they were. The core reset is the synchronizer's output, which rises
+as soon as ``rst_n`` is asserted, so it reaches the gate unsynchronized, as it reaches
+every register with a synchronous reset. The first edge of a reset may therefore miss
+the gate, and the later edges of the 16-cycle minimum (*Minimum reset lengths*) open it
+and clear both copies.
+
+The staging registers (``staging`` and ``staging_compare``) take a byte only on a
+register write, which is a data byte at an address below ``0x80``. Their gate in the
+ring node is enabled by ``register_write`` or by the node's delayed reset
+(``logic_reset``). That reset is a register of the ring domain, so the gate opens at
+the ring edge at which 1.1's registers cleared. A write to a reserved offset (30 or 31)
+opens the gate and changes nothing, as it did in 1.1.
+
+The crossing is unchanged. The staging-to-pending paths still end at the data pins of
+the pending registers, keep the bound of *Crossing bounds* and are sampled only at the
+edge that ends a cycle with ``load`` high.
+
+In shift every gate is open through ``scan_en``, as the free clock was. Like the
+registers behind 1.0's gates, the gated registers have no load term of their own: the
+gate is their enable, which saves the hold multiplexer in front of each of them. The miss
+request registers are the exception (below). In shift a scan flop takes its scan input whatever its data input, so the
+missing term shows nowhere in the netlist.
+
+Held words and miss request
+---------------------------
+
+The held word of a bank takes the bank's read address only when the bank is read. Each
+bank's word stands in a generate block of the scheduler, ``g_held_group[g].g_held_bank[b]``,
+as the register ``stored`` behind the gate ``u_held_gate``, which is enabled by the bank's
+``read_enable``. The valid bits (``held_valid``) stay on the free clock, because a fill
+write, an apply and a reset clear them without a read. The words have no reset, as in
+1.1. The enable is the issue decision itself, so these eight gates are ends of the
+scheduler's issue path as the SRAM gates are.
+
+The miss handler's request registers (``group``, ``key`` and ``slot``) load only when
+the handler starts a miss (``start``: the handler is idle and a miss is pending in
+``ADDR``). Their gate ``u_request_gate`` is enabled by ``start``. They have no reset and drive
+``miss_data`` directly, so they keep their load term as well: until the first miss they
+then hold the same unknown value as 1.1's in simulation, also while the gate's enable is
+still unknown before the reset. Without the term, the lock-step run against 1.1 stopped
+at ``miss_data`` in core cycle 2 (0 against unknown).
+
+New gates
+---------
+
+Every gate is an instance of ``clock_gate`` and also opens with ``scan_en``. Paths are
+under ``shadow_sampler``, with ``g`` from 0 to 1 and ``b`` from 0 to 3.
+
+================================================================= ============ ====================================== =========================================== ===============
+Instance                                                          Clock        Enable                                 Registers it clocks                         Reset term
+================================================================= ============ ====================================== =========================================== ===============
+``u_back.u_buffer.g_group[g].g_bank[b].u_sram.u_macro_gate``      ``clk``      ``read_enable[g][b] || fill_write[g]`` the macro ``u_macro``, one per gate         none
+``u_commit.u_pending_gate``                                       ``clk``      ``load``                               ``pending``, ``pending_compare`` (820)      ``rst``
+``u_commit.u_active_gate``                                        ``clk``      ``apply``                              ``active_config``, ``active_compare`` (820) ``rst``
+``u_ring_node.u_staging_gate``                                    ``ring_clk`` ``register_write``                     ``staging``, ``staging_compare`` (820)      ``logic_reset``
+``u_back.u_scheduler.g_held_group[g].g_held_bank[b].u_held_gate`` ``clk``      ``read_enable[g][b]``                  ``stored``, 8 flops each (64)               none
+``u_back.u_miss.u_request_gate``                                  ``clk``      ``start``                              ``group``, ``key``, ``slot`` (22)           none
+================================================================= ============ ====================================== =========================================== ===============
+
+The 20 new gates clock 2,546 flops and the eight SRAMs. With 1.1's 83 the block has 103
+clock gates, and synthesis keeps 1.1's 10,555 registers.
+
+What stays cycle for cycle
+--------------------------
+
+A register behind one of the new gates sees an edge only in a cycle in which its gate
+is open. Each enable is the condition under which 1.1's register takes a new value,
+joined with the register's synchronous reset where it has one. In every other cycle
+1.1's register keeps its value, so the edge that the gate removes changed nothing. The SRAM array is written only with the chip enable,
+as before, and the macro's read data is taken only at the edge after a read, when both
+builds hold the same word. Every register therefore holds 1.1's value in every cycle,
+and so does every port, in operation and in reset. In shift the chains are those of
+the build's own layout, as for every release.
+
+The bench alone does not show this, for the reasons given in *1.2 GHz grade*, so the
+RTL change needs a lock-step run against 1.1's RTL at every output in every cycle, as
+release 3.1's has. 1.1's twelve bench runs pass on the build's sources, and their logs
+match 1.1's line for line apart from the run times.
+
+Constraints
+-----------
+
+The functional constraints come from the template of the grade and the compact
+derivative at 1.0 ns (``constraints/shadow_sampler_low_power_func.sdc``), so the build
+carries both corrections that 1.0 and 1.1 lack: the SRAM's setup and hold times take
+the 10% derate of its typical view, and each asynchronous reset is bounded by a period
+of its own clock. The shift constraints are 1.0's. The new gates need no line of their
+own. Each ICG has setup and hold arcs from its enable to its clock pin, so every enable
+above is timed against the gate's own clock arrival in both modes, and in ``shift`` the
+case analysis on ``scan_en`` opens every gate.
+
+Layout
+------
+
+The outline, pins, pin order, SRAM rows and power grid are 1.0's, and the layout runs
+from synthesis to GDS in ``build/low_power/`` with its own settings
+(``flow/low_power.mk``). Against 1.0's flow it changes four steps.
+
+Each SRAM gate is placed beside its macro's clock pin, in the pin channel of its pair,
+before the clock tree is built. The tree then reaches the gate as one of its sinks, and
+the gated net to the macro is a few microns long. The gate takes the place of the leaf
+buffer that 1.0 gave each macro (*Clock trees*), so the bank's clock still arrives inside
+the range of the registers around it.
+
+The hold repairs after the tree and after global routing pad only the ends that miss
+their margin, as in the compact derivative, where that took 2,936 hold buffers against
+1.1's 4,753. Hold buffers switch with their data, so every one of them costs power.
+
+Once setup and hold are repaired at global route, a power recovery step downsizes cells
+and moves SLVT cells to LVT on every path with slack to spare, down to 25 ps of setup
+slack, which covers the step from global routes to extracted wires (20 to 45 ps of
+gain on earlier layouts of this block). The flow's own recovery step reports power with
+both corners loaded and stops, so the build runs the repair without that report.
+
+The timing ECO on the routed database is 1.0's, with its hold margin of 2 ps and setup
+margin of 0.
+
+Power budget
+------------
+
+The goals are checked on the routed block by sign-off's power check, on the workload
+at the typical corner with extracted wires. After the clock tree, the tree's own power
+is estimated from the placement, and detailed routing starts only once that estimate
+and timing are near their goals.

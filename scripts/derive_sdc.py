@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the functional constraints of the grade and the compact derivative from one template."""
+"""Write the functional constraints of the grade, the derivatives and the low-power build from one template."""
 
 import argparse
 import difflib
@@ -15,6 +15,7 @@ CONFIGURATIONS = {
     Path("constraints/shadow_sampler_compact_eco_func.sdc"):
         ("compact derivative with the outside control of release 3.1", 1000,
          Path("constraints/outside_eco_func.sdc.in")),
+    Path("constraints/shadow_sampler_low_power_func.sdc"): ("low-power build", 1000, None),
 }
 
 # Port budgets as shares of the core period, as in release 1.0

@@ -62,12 +62,17 @@ compact-eco-picture: $(COMPACT_ECO_SPARES_USED)
 	  PICTURE_HIGHLIGHT="($$(paste -sd'|' $(COMPACT_ECO_SPARES_USED)))\$$" \
 	  PICTURE_HIGHLIGHT_LABEL="spare cells used by release 3.1"
 
-# Lock-step run of 3.1's RTL against 1.1's
+# Lock-step run of a release's RTL against 1.1's
 
 # Both releases' RTL with every module and package renamed by release, under a wrapper that
-# takes the name shadow_sampler. 1.1's bench drives both copies and sees 3.1 at the ports,
-# and the wrapper stops a run at the first output that differs at an edge of either clock.
+# takes the name shadow_sampler. 1.1's bench drives both copies and sees the newer release
+# at the ports, and the wrapper stops a run at the first output that differs at an edge of
+# either clock. LOCKSTEP_RELEASE is the newer release's prefix and folder, and its sources
+# come from LOCKSTEP_PATCHES with the file list of LOCKSTEP_DESIGN. The defaults are 3.1's.
 LOCKSTEP_DIR ?= build/compact_eco/lockstep
+LOCKSTEP_RELEASE ?= release31
+LOCKSTEP_DESIGN ?= $(COMPACT_ECO_DESIGN)
+LOCKSTEP_PATCHES ?= $(COMPACT_ECO_PATCHES)
 LOCKSTEP_LANES ?= 2
 LOCKSTEP_BENCH ?= release11
 LOCKSTEP_RUNS ?= $(ECO_SIM_RUNS)
@@ -75,45 +80,54 @@ LOCKSTEP_NAME ?= lanes$(LOCKSTEP_LANES)
 LOCKSTEP_SUMMARY = $(LOCKSTEP_DIR)/$(LOCKSTEP_NAME)/summary.txt
 
 LOCKSTEP_RELEASE11_RTL = $(notdir $(call design_list,$(ECO_DESIGN),d["files"]))
-LOCKSTEP_RELEASE31_RTL = $(notdir $(call design_list,$(COMPACT_ECO_DESIGN),d["files"]))
+LOCKSTEP_RELEASE_RTL = $(notdir $(call design_list,$(LOCKSTEP_DESIGN),d["files"]))
 
+.PHONY: lockstep lockstep-src lockstep-bench
 .PHONY: outside-lockstep outside-lockstep-src outside-lockstep-bench outside-lockstep-fails
 
-outside-lockstep-src:
+lockstep-src:
 	$(MAKE) --no-print-directory eco-src ECO_SRC=$(LOCKSTEP_DIR)/release11
-	$(MAKE) --no-print-directory eco-src ECO_SRC=$(LOCKSTEP_DIR)/release31 ECO_PATCHES="$(COMPACT_ECO_PATCHES)"
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(LOCKSTEP_DIR)/$(LOCKSTEP_RELEASE) ECO_PATCHES="$(LOCKSTEP_PATCHES)"
 	rm -rf $(LOCKSTEP_DIR)/renamed
 	@python3 eco/outside/lockstep/rename.py --prefix release11_ --out $(LOCKSTEP_DIR)/renamed/release11 \
 	  $(addprefix $(LOCKSTEP_DIR)/release11/rtl/,$(LOCKSTEP_RELEASE11_RTL))
-	@python3 eco/outside/lockstep/rename.py --prefix release31_ --out $(LOCKSTEP_DIR)/renamed/release31 \
-	  $(addprefix $(LOCKSTEP_DIR)/release31/rtl/,$(LOCKSTEP_RELEASE31_RTL))
+	@python3 eco/outside/lockstep/rename.py --prefix $(LOCKSTEP_RELEASE)_ \
+	  --out $(LOCKSTEP_DIR)/renamed/$(LOCKSTEP_RELEASE) \
+	  $(addprefix $(LOCKSTEP_DIR)/$(LOCKSTEP_RELEASE)/rtl/,$(LOCKSTEP_RELEASE_RTL))
 
 # Every run of 1.1's configuration at each LANES value
-outside-lockstep: outside-lockstep-src
+lockstep: lockstep-src
 	@status=0; for lanes in $(LOCKSTEP_LANES); do \
-	  $(MAKE) --no-print-directory outside-lockstep-bench LOCKSTEP_LANES=$$lanes || status=1; \
+	  $(MAKE) --no-print-directory lockstep-bench LOCKSTEP_LANES=$$lanes || status=1; \
 	done; exit $$status
 
 # The runs at one LANES value on the sources as they stand. The bench's own sampler_pkg
 # is compiled too, because the bench takes its scan chain count from it.
-outside-lockstep-bench: RTL_FILES = $(LOCKSTEP_DIR)/$(LOCKSTEP_BENCH)/rtl/sampler_pkg.sv \
+lockstep-bench: RTL_FILES = $(LOCKSTEP_DIR)/$(LOCKSTEP_BENCH)/rtl/sampler_pkg.sv \
   $(addprefix $(LOCKSTEP_DIR)/renamed/release11/,$(LOCKSTEP_RELEASE11_RTL)) \
-  $(addprefix $(LOCKSTEP_DIR)/renamed/release31/,$(LOCKSTEP_RELEASE31_RTL)) \
+  $(addprefix $(LOCKSTEP_DIR)/renamed/$(LOCKSTEP_RELEASE)/,$(LOCKSTEP_RELEASE_RTL)) \
   eco/outside/lockstep/shadow_sampler_lockstep.sv
-outside-lockstep-bench: SIM_BENCH = $(addprefix $(LOCKSTEP_DIR)/$(LOCKSTEP_BENCH)/tb/,$(notdir $(ECO_SIM_BENCH)))
-outside-lockstep-bench: SIM_RUNS = $(LOCKSTEP_RUNS)
-outside-lockstep-bench: SIM_DIR = $(LOCKSTEP_DIR)
-outside-lockstep-bench:
+lockstep-bench: SIM_BENCH = $(addprefix $(LOCKSTEP_DIR)/$(LOCKSTEP_BENCH)/tb/,$(notdir $(ECO_SIM_BENCH)))
+lockstep-bench: SIM_RUNS = $(LOCKSTEP_RUNS)
+lockstep-bench: SIM_DIR = $(LOCKSTEP_DIR)
+lockstep-bench: LOCKSTEP_OPTIONS = +define+BENCH_LANES=$(LOCKSTEP_LANES) +define+LOCKSTEP_RELEASE=$(LOCKSTEP_RELEASE) \
+  +lockstep_summary=$(LOCKSTEP_SUMMARY)
+lockstep-bench:
 	rm -f $(LOCKSTEP_SUMMARY)
-	$(call sim_run,$(LOCKSTEP_NAME),+define+BENCH_LANES=$(LOCKSTEP_LANES) +lockstep_summary=$(LOCKSTEP_SUMMARY))
+	$(call sim_run,$(LOCKSTEP_NAME),$(LOCKSTEP_OPTIONS))
 	@cat $(LOCKSTEP_SUMMARY); \
 	passed=$$(grep -c '^pass ' $(LOCKSTEP_SUMMARY)); \
 	echo "$$passed of $(words $(LOCKSTEP_RUNS)) runs at LANES=$(LOCKSTEP_LANES) compared without a difference"; \
 	test "$$passed" -eq $(words $(LOCKSTEP_RUNS))
 
+# Release 3.1 against 1.1
+outside-lockstep-src: lockstep-src
+outside-lockstep: lockstep
+outside-lockstep-bench: lockstep-bench
+
 # The same comparison with 3.1's bench, which writes a 1 to outside, must stop at res_data.
-outside-lockstep-fails: outside-lockstep-src
-	@if $(MAKE) --no-print-directory outside-lockstep-bench LOCKSTEP_BENCH=release31 LOCKSTEP_NAME=outside_on \
+outside-lockstep-fails: lockstep-src
+	@if $(MAKE) --no-print-directory lockstep-bench LOCKSTEP_BENCH=release31 LOCKSTEP_NAME=outside_on \
 	    LOCKSTEP_RUNS=+test=miss,+then=outside,+then_cases=cases_3_1; then \
 	  echo "outside-lockstep-fails: no difference with outside written to 1"; exit 1; fi
 	grep '^fail .* res_data differs' $(LOCKSTEP_DIR)/outside_on/summary.txt

@@ -1,5 +1,13 @@
-// Release 3.1's RTL and release 1.1's on the same inputs, with 3.1 at the ports and every
-// output of both compared at each rising edge of either clock
+// A newer release's RTL and release 1.1's on the same inputs, with the newer one at the
+// ports and every output of both compared at each rising edge of either clock
+
+// The newer release's prefix, given at build time (+define+LOCKSTEP_RELEASE=release12)
+`ifndef LOCKSTEP_RELEASE
+`define LOCKSTEP_RELEASE release31
+`endif
+`define LOCKSTEP_NAME(name) `LOCKSTEP_RELEASE``_``name
+`define LOCKSTEP_TEXT(text) `"text`"
+
 module shadow_sampler #(
   parameter int LANES = 2
 ) (
@@ -24,18 +32,19 @@ module shadow_sampler #(
   output logic [7:0]             ring_out_data,
   output logic                   ring_out_valid,
   input  logic                   scan_en,
-  input  logic [release31_sampler_pkg::SCAN_CHAINS-1:0] scan_in,
-  output logic [release31_sampler_pkg::SCAN_CHAINS-1:0] scan_out
+  input  logic [`LOCKSTEP_NAME(sampler_pkg)::SCAN_CHAINS-1:0] scan_in,
+  output logic [`LOCKSTEP_NAME(sampler_pkg)::SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int CHAINS = release31_sampler_pkg::SCAN_CHAINS;
+  localparam int    CHAINS = `LOCKSTEP_NAME(sampler_pkg)::SCAN_CHAINS;
+  localparam string RELEASE = `LOCKSTEP_TEXT(`LOCKSTEP_RELEASE);
 
   if (release11_sampler_pkg::SCAN_CHAINS != CHAINS)
-    $error("releases 1.1 and 3.1 have different scan chain counts");
+    $error("the two releases have different scan chain counts");
 
-  release31_shadow_sampler #(
+  `LOCKSTEP_NAME(shadow_sampler) #(
     .LANES (LANES)
-  ) u_release31 (
+  ) u_release (
     .clk            (clk),
     .rst_n          (rst_n),
     .frag_data      (frag_data),
@@ -108,8 +117,8 @@ module shadow_sampler #(
   // Four-state compare, so an X on one side only is a difference too
 `define LOCKSTEP_PORT(port) \
     if (difference == "" && release11_``port !== port) begin \
-      difference = $sformatf("lockstep: %s differs at %s cycle %0d (%0t): 1.1 %h, 3.1 %h", \
-                             `"port`", clock, cycle, $realtime, release11_``port, port); \
+      difference = $sformatf("lockstep: %s differs at %s cycle %0d (%0t): release11 %h, %s %h", \
+                             `"port`", clock, cycle, $realtime, release11_``port, RELEASE, port); \
       $fatal(1, "%s", difference); \
     end
 
@@ -126,6 +135,8 @@ module shadow_sampler #(
   endfunction
 
 `undef LOCKSTEP_PORT
+`undef LOCKSTEP_NAME
+`undef LOCKSTEP_TEXT
 
   always @(posedge clk) begin
     core_cycles++;
