@@ -417,3 +417,56 @@ follow.
      - minor
      - The route session reads the libraries and constraints first (886 clock nets found). The two touched leaves are routed like 3.0's, mostly on M2 and M3 at their sinks.
      - the route session's log; the wiring table of *Outside 2*
+
+Low-power build (release 1.2)
+=============================
+
+The plan of the low-power build (*Shadow sampler specification*, Low-power build, with its
+RTL patch, constraints, layout settings and hook scripts) was reviewed before its first
+layout by a reader with no part in it, who had the requirements, the specification and
+the plan, 1.1's routed block and sign-off run, and the build's synthesis. The reader
+timed the cases on 1.1's routed block with a gate put in front of each macro by script,
+and ran the hook scripts in the flow's own environment on copies of earlier databases.
+These held: the chip enable of the centre macro keeps 94 to 168 ps of setup slack at the
+gate at SS, depending on where the tree hangs the gate (136 ps at the macro in 1.1); the
+SRAM read paths keep 604 to 653 ps at SS; a fill and a read in adjacent cycles give the
+macro both edges, each with its own enable; the core reset into the gates of the copies
+keeps 293 to 368 ps, and the ring side's reset term comes from a ring register; every new
+gate's test enable is ``scan_en``; and the power recomputed from 1.1's sign-off activity
+comes to about 46 mW, with the registers at 8.9 mW and the clock tree at 4.68 mW, within
+0.15 mW of the specification's table. Findings L1 to L5 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The hook that places each SRAM gate beside its macro read ``MACRO_ROWS_HALO_X``, which the flow erases before the tree stage, as a variable of the floorplan alone. Run in the flow's environment on a copy of the derivative's placed database with eight gates put in, it stopped with ``can't read "::env(MACRO_ROWS_HALO_X)"``.
+     - major
+     - The gap is the build's own setting, ``SRAM_GATE_GAP``, which no stage erases.
+     - the tree stage's log of every low-power layout (``FLW-0951``, eight gates placed)
+   * - L2
+     - The wrapper's ICGx2 drives the macro's 25 fF clock pin in 40 ps at FF and 88 ps at SS, against 20 and 34 ps for 1.0's leaf buffer. With the gate in the leaf buffer's place in 1.1's block, seven of the eight macro clocks fell outside their banks' register range at FF (163 to 170 ps against 146 to 166 ps), 155 SRAM input pins missed hold at FF before repair (worst -18.4 ps, against 2 pins and -0.6 ps), and the macro's clock slew at TT was 74.5 ps.
+     - moderate
+     - The tree-stage hook swaps the eight SRAM gates to ICGx5. In the same model the macro clocks arrive at 150 to 157 ps at FF, 20 SRAM inputs miss hold before repair (worst -4.9 ps), the enables keep 94 to 139 ps of setup at SS and the slew is 33 ps.
+     - the clock report and sign-off ``slack`` and ``electrical`` of every low-power layout
+   * - L3
+     - The plan kept the timing ECO's hold margin of 2 ps with repairs before routing that pad only failing ends. *Compact 2* had exactly these settings and failed sign-off hold by 0.455 ps at ``scan_in[14]``, an end that the flow timed about 3 ps better than sign-off.
+     - moderate
+     - The ECO keeps 5 ps, as the derivative's does since *Compact 3*.
+     - sign-off ``slack`` (hold at FF) on the routed build
+   * - L4
+     - The power recovery at a 25 ps margin changed no cell on a copy of the derivative's global-route database, whose worst slack was +13.4 ps, and none at a margin of 0 either.
+     - minor
+     - The repair keeps about 1% of the period of its own, so it acts only where the global route leaves more. On 1.0's global-route database (worst slack +38 ps) it resized 2,492 cells and moved 803 of 3,685 SLVT cells to LVT, down to +7 ps. The build's margin is 10 ps, and the record of the first layout gives what the step changed.
+     - the global-route log of every low-power layout and its record in ``runs/``
+   * - L5
+     - The specification said the gates save the hold multiplexer of every gated register, but the 820 staging flops keep one per field, since a ring write loads one field.
+     - minor
+     - The specification says which groups lose the multiplexer (pending, active, held) and which keep it (staging, miss request).
+     - the specification

@@ -1053,9 +1053,10 @@ the pending registers, keep the bound of *Crossing bounds* and are sampled only 
 edge that ends a cycle with ``load`` high.
 
 In shift every gate is open through ``scan_en``, as the free clock was. Like the
-registers behind 1.0's gates, the gated registers have no load term of their own: the
-gate is their enable, which saves the hold multiplexer in front of each of them. The miss
-request registers are the exception (below). In shift a scan flop takes its scan input whatever its data input, so the
+registers behind 1.0's gates, the pending, active and held registers have no load term of
+their own: the gate is their enable, which saves the hold multiplexer in front of each of
+them. The staging registers keep a multiplexer per field, because a write loads one field
+of the 820 flops, and the miss request registers keep their load term (below). In shift a scan flop takes its scan input whatever its data input, so the
 missing term shows nowhere in the netlist.
 
 Held words and miss request
@@ -1134,23 +1135,32 @@ from synthesis to GDS in ``build/low_power/`` with its own settings
 (``flow/low_power.mk``). Against 1.0's flow it changes four steps.
 
 Each SRAM gate is placed beside its macro's clock pin, in the pin channel of its pair,
-before the clock tree is built. The tree then reaches the gate as one of its sinks, and
-the gated net to the macro is a few microns long. The gate takes the place of the leaf
-buffer that 1.0 gave each macro (*Clock trees*), so the bank's clock still arrives inside
-the range of the registers around it.
+one halo (1.08 um) from the macro's edge, before the clock tree is built. The tree then
+reaches the gate as one of its sinks, and the gated net to the macro is about 2 um long.
+The gate takes the place of the leaf buffer that 1.0 gave each macro (*Clock trees*), and
+it takes that buffer's drive as well: the wrapper's ICGx2 would drive the macro's 25 fF
+clock pin in 88 ps at the slow corner and 40 ps at the fast one, against 34 and 20 ps for
+1.0's leaf buffer, and bring seven of the eight banks' clocks outside the range of their
+registers, so the layout swaps the eight SRAM gates to ICGx5.
 
 The hold repairs after the tree and after global routing pad only the ends that miss
 their margin, as in the compact derivative, where that took 2,936 hold buffers against
 1.1's 4,753. Hold buffers switch with their data, so every one of them costs power.
 
 Once setup and hold are repaired at global route, a power recovery step downsizes cells
-and moves SLVT cells to LVT on every path with slack to spare, down to 25 ps of setup
-slack, which covers the step from global routes to extracted wires (20 to 45 ps of
-gain on earlier layouts of this block). The flow's own recovery step reports power with
-both corners loaded and stops, so the build runs the repair without that report.
+and moves SLVT cells to LVT on every path with slack to spare. The repair keeps about 1%
+of the period for the wires to come, and the build adds a margin of 10 ps; the step from
+global routes to extracted wires gained 11 to 15 ps on earlier layouts of this block. On
+a copy of 1.0's global-route database the step resized 2,492 cells and moved 803 of 3,685
+SLVT cells to LVT, and took the worst setup slack from +38 to +7 ps with no margin of its
+own. On the compact derivative's, whose worst slack was +13 ps, it changed nothing. The
+flow's own recovery step reports power with both corners loaded and stops, so the build
+runs the repair without that report.
 
-The timing ECO on the routed database is 1.0's, with its hold margin of 2 ps and setup
-margin of 0.
+The timing ECO on the routed database is 1.0's with a hold margin of 5 ps, as in the
+compact derivative, and a setup margin of 0. With the repairs before routing padding only
+the ends that miss, the ECO's 2 ps left a scan input 0.5 ps short of hold at sign-off on
+*Compact 2*.
 
 Power budget
 ------------

@@ -1576,3 +1576,68 @@ Spare check with the used list a copy of 3.0's DEF with a spare's input    fails
 input or output, and on a free spare with an input off its tie net. ``make
 spare-eco-wiring`` and ``make spare-eco-paths`` give the touched nets' wiring by layer
 and the worst setup and hold through the new nets; they report and do not judge.
+
+Low-power build
+===============
+
+The low-power build (release 1.2) adds clock gates to 1.1's RTL and must keep 1.1's
+function cycle for cycle, so its verification asks two things of each gate: that it
+opens in every cycle in which its registers must load, and that it opens in no other.
+The RTL and the bench change by patches after 1.1's (``low_power/rtl.patch`` and
+``low_power/tb.patch``), and ``make low-power-src`` applies all four to a copy in
+``build/low_power/src``. ``make low-power-sim`` runs 1.1's twelve runs on it.
+
+Gate checks
+-----------
+
+The bench patch adds ``tb/low_power_gate_check.sv``, which binds one checker to each of
+the 20 new gates. At every rising edge of the gate's clock the checker compares the
+gate's enable, or ``scan_en``, with the condition under which the registers behind it
+load, taken from the register-level signals of the specification: ``load`` or the core
+reset for the pending copy, ``apply`` or the core reset for the active copy,
+``register_write`` or the node's delayed reset for the staging registers, the bank's read
+or its group's fill write for an SRAM, the bank's read for a held word and ``start`` for
+the miss request. It also counts the pulses of the gated clock, and for an SRAM those at
+the macro's own clock pin, so that a macro left on the free clock fails too. A
+difference is an ``$error`` and ends the run with ``GATE CHECK FAIL`` and the gate's
+path. The checks reach inside the design, which sign-off's bench may not, so
+``low_power/design.json`` leaves their file out and the project's simulator targets
+compile it in. The twelve runs never drive ``scan_en`` high, so the shift term of each
+condition is not exercised by them.
+
+Fault patches
+-------------
+
+``tests/faults/low_power_*.patch`` are 18 faults of the enables, each a one-line change
+of the RTL patch written by ``tests/low_power_faults.py``: every gate held open and held
+shut, the reset term dropped from the pending, active and staging gates, the SRAM gates
+opened for a fill alone or a read alone, and the macros left on the free clock. ``make
+low-power-mutants`` applies each to a copy and runs the miss test, in which every gate
+loads, resets and idles, with the gate checks in. All 18 are caught (about 15 s). Over all
+eighteen tests, four of them are caught by the gate checks alone: the SRAM gates held
+open, the macros on the free clock, the miss request's gate held open and the pending
+gate without its reset term, none of which changes what the bench's own checks see. Sign-off's ``faults``
+check plants the same 18 patches and runs ``make low-power-gate-check``, the miss test
+with the checks, which must print ``GATE CHECK FAIL``.
+
+Lock-step run against 1.1
+-------------------------
+
+``make low-power-lockstep`` runs 1.2's RTL and 1.1's side by side under 1.1's bench, as
+``make outside-lockstep`` does for 3.1, with the newer release chosen by
+``LOCKSTEP_RELEASE``, and compares all nine outputs with ``!==`` at every edge of both
+clocks. All twelve runs compare without a difference at ``LANES`` 1, 2 and 3 (36 runs in
+about a minute). ``make low-power-lockstep-fails`` runs the core reset test on a copy
+whose active gate has lost its reset term and passes only if it stops at ``frag_ready``
+(it does, at core cycle 2,343). A first RTL without the load term on the miss request
+registers stopped every run at ``miss_data`` in core cycle 2 (0 against unknown, from the
+gate's unknown enable before reset), so those registers keep the term.
+
+CI and sign-off
+---------------
+
+CI adds the build's bench runs with the gate checks, the fault patches, the lock-step run
+at three lane counts and its failing run, synthesis, floorplan, placement, the kept
+exceptions, the placed checks, the equivalence of the placed netlist, the early sign-off
+and the floorplan check. Routing, the views, the own checks and the sign-off command run
+in ``make signoff``.
