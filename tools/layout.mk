@@ -108,3 +108,21 @@ placed-checks:
 clock-report:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 	@test -s $(LAYOUT_WORK)/reports/asap7/shadow_sampler/base/clock_report.txt
+
+# Power by group of a layout stage at the typical corner from placement parasitics, with
+# the clock gates of CLOCK_POWER_DUTIES open for their share of the workload's cycles, in
+# a laypnr session (scripts/clock_power.tcl)
+CLOCK_POWER_STAGE ?= 4_cts
+CLOCK_POWER_DUTIES ?=
+CLOCK_POWER_REPORT ?= $(LAYOUT_WORK)/reports/power_$(CLOCK_POWER_STAGE).txt
+CLOCK_POWER_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_nldm_*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: clock-power
+clock-power:
+	mkdir -p $(dir $(CLOCK_POWER_REPORT))
+	CLOCK_POWER_LIBS="$(CLOCK_POWER_LIBS)" CLOCK_POWER_DB=$(LAYOUT_RESULTS)/$(CLOCK_POWER_STAGE).odb \
+	  CLOCK_POWER_DUTIES=$(CLOCK_POWER_DUTIES) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  timeout 900 laypnr -exit -threads 4 -no_splash scripts/clock_power.tcl > $(CLOCK_POWER_REPORT) 2>&1 \
+	  || { tail -n 20 $(CLOCK_POWER_REPORT); exit 1; }
+	@grep -E "^(Sequential|Combinational|Clock|Macro|Total) |FLW-096" $(CLOCK_POWER_REPORT)
