@@ -463,8 +463,8 @@ comes to about 46 mW, with the registers at 8.9 mW and the clock tree at 4.68 mW
    * - L4
      - The power recovery at a 25 ps margin changed no cell on a copy of the derivative's global-route database, whose worst slack was +13.4 ps, and none at a margin of 0 either.
      - minor
-     - The repair keeps about 1% of the period of its own, so it acts only where the global route leaves more. On 1.0's global-route database (worst slack +38 ps) it resized 2,492 cells and moved 803 of 3,685 SLVT cells to LVT, down to +7 ps. The build's margin is 10 ps, and the record of the first layout gives what the step changed.
-     - the global-route log of every low-power layout and its record in ``runs/``
+     - The repair's own recovery acts only where the global route leaves well over 2% of the period: on 1.0's global-route database (worst slack +38 ps) it resized 2,492 cells, and on the first low-power layout (+20.6 ps) it changed none at margins of 10 and 0 ps. The build recovers in a step of its own, by the slack at each cell's output, and takes back changes on paths that end below 10 ps (on *Low power 1*: 693 cells to LVT, 3,534 one size down, 6 taken back).
+     - the global-route log of every low-power layout (``FLW-0970`` and ``FLW-0971``) and its record in ``runs/``
    * - L5
      - The specification said the gates save the hold multiplexer of every gated register, but the 820 staging flops keep one per field, since a ring write loads one field.
      - minor

@@ -1147,15 +1147,16 @@ The hold repairs after the tree and after global routing pad only the ends that 
 their margin, as in the compact derivative, where that took 2,936 hold buffers against
 1.1's 4,753. Hold buffers switch with their data, so every one of them costs power.
 
-Once setup and hold are repaired at global route, a power recovery step downsizes cells
-and moves SLVT cells to LVT on every path with slack to spare. The repair keeps about 1%
-of the period for the wires to come, and the build adds a margin of 10 ps; the step from
-global routes to extracted wires gained 11 to 15 ps on earlier layouts of this block. On
-a copy of 1.0's global-route database the step resized 2,492 cells and moved 803 of 3,685
-SLVT cells to LVT, and took the worst setup slack from +38 to +7 ps with no margin of its
-own. On the compact derivative's, whose worst slack was +13 ps, it changed nothing. The
-flow's own recovery step reports power with both corners loaded and stops, so the build
-runs the repair without that report.
+Once setup and hold are repaired at global route, a power recovery step moves every
+logic cell whose output keeps 60 ps of setup slack from SLVT to LVT and then one size
+down in its family, and takes changes back, the latest first, wherever a path then ends
+below 10 ps. Registers and the clock network stay. The step from global routes to
+extracted wires gained 11 to 15 ps on earlier layouts of this block, so about 20 ps are
+left at sign-off. The hold repair then pads the ends that the faster drivers of the
+smaller cells now miss. The flow's own recovery step reports power with both corners
+loaded and stops, and the repair's own recovery gives slack away only where the worst
+slack at global route is well above 2% of the period (*Low power 1*), so the build
+recovers in a step of its own.
 
 The timing ECO on the routed database is 1.0's with a hold margin of 5 ps, as in the
 compact derivative, and a setup margin of 0. With the repairs before routing padding only

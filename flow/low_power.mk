@@ -6,12 +6,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_sdc.tcl
 
 # Global route
-# Once setup and hold are repaired, cells on paths with slack to spare are downsized or
-# moved to LVT. The repair keeps about 1% of the period for the wires to come on top of
-# the margin, and the step from global routes to extracted wires gained 11 to 15 ps on
-# earlier layouts of this block, so 10 ps of margin leaves about 30 ps at sign-off.
+# Once setup and hold are repaired, logic cells with 60 ps of setup slack at their output
+# move from SLVT to LVT and then one size down, as long as every path keeps 10 ps for the
+# step from global routes to extracted wires, which gained 11 to 15 ps on earlier layouts
+# of this block.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/power_recovery.tcl
 export RECOVER_POWER = 100
+export RECOVER_POWER_SLACK = 60
 export RECOVER_POWER_MARGIN = 10
 
 # Clock tree

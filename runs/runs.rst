@@ -40,6 +40,9 @@ outside 1, first run    bfb1dd2  --only       +28   0      +2.5   n/a      1    
 outside 1, second run   bfb1dd2  --only       +28   0      +2.5   n/a      0     13,842     51,218    *Outside 1*
 outside 2, sign-off     e1f4ade  sign-off     +28   0      +2.5   0        0     13,842     51,218    *Outside 2*
 outside 3, equivalence  a59ada0  equivalence  n/a   n/a    n/a    n/a      n/a   n/a        51,218    *Outside 3*
+low power 1, placement  b5c1e4b  placement    +36   0      n/a    n/a      n/a   13,376     n/a       *Low power 1*
+low power 1, tree       b5c1e4b  clock tree   +19   0      +5.0   n/a      n/a   n/a        n/a       *Low power 1*
+low power 1, global     b5c1e4b  global route +10   0      +5.2   0        n/a   13,785     n/a       *Low power 1*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
