@@ -126,3 +126,13 @@ clock-power:
 	  timeout 900 laypnr -exit -threads 4 -no_splash scripts/clock_power.tcl > $(CLOCK_POWER_REPORT) 2>&1 \
 	  || { tail -n 20 $(CLOCK_POWER_REPORT); exit 1; }
 	@grep -E "^(Sequential|Combinational|Clock|Macro|Total) |FLW-096" $(CLOCK_POWER_REPORT)
+
+# Worst setup and hold by class of endpoint at a stage before routing (4_cts or 5_1_grt),
+# into the reports folder
+CLASSES_STAGE ?= 4_cts
+
+.PHONY: stage-classes
+stage-classes:
+	CLASSES_STAGE=$(CLASSES_STAGE) $(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/stage_classes.tcl \
+	  RUN_LOG_NAME_STEM=classes_$(CLASSES_STAGE)
+	@cat $(LAYOUT_WORK)/reports/asap7/shadow_sampler/base/classes_$(CLASSES_STAGE).txt
