@@ -675,3 +675,64 @@ In *Sign-off 2* the DRC deck ran on 57 of the die's 285 windows of 10 um, and it
 no antenna rules, so no antenna check was made. It also has no LVS deck for devices, so
 the GDS's metal and vias were traced to the pins of the cells and the SRAMs were taken
 as black boxes with their LEF pins.
+
+Low-power build (release 1.2)
+=============================
+
+The low-power build is release 1.1's block at 1.0 GHz within the GPU's budget of 55 mW a
+sampler (*Low power 2* in ``runs/``). Its ports, pins, pin order and outline are 1.0's,
+which sign-off's ``frozen`` check confirms against 1.0's final DEF, so a copy sits where
+a 1.0 or 1.1 copy sat, and the top changes only the views. ``make low-power-views``
+writes them into ``build/low_power/views/``, the files of the grade with the shift
+models at SS and FF. The behaviour at the ports is 1.1's cycle for cycle, with 1.1's
+latency of 14 cycles, so the configuration sequence and the resets stay as they are.
+
+Clocks
+------
+
+Each SRAM's clock now comes through a clock gate beside the macro (*Shadow sampler
+specification*, Low-power build), which opens only in the cycles in which the bank is
+read or filled, and the configuration copies and staging registers sit behind gates of
+their own. None of this is seen at the ports: ``clk`` and ``ring_clk`` keep 1.1's
+periods and port budgets, and the views carry the arrivals.
+
+============ ====== ==================== ==================== =========
+Clock        Corner Registers (ps)       SRAM clock pins (ps) Skew (ps)
+============ ====== ==================== ==================== =========
+``clk``      SS     257.3 to 279.5       274.8 to 280.6       22.2
+``clk``      FF     132.8 to 148.7       142.7 to 147.4       15.9
+``ring_clk`` SS     213.8 to 222.1                            8.3
+``ring_clk`` FF     111.1 to 115.1                            4.0
+============ ====== ==================== ==================== =========
+
+The 609 port registers of ``clk`` lie within 13.8 ps of each other at SS. The clock
+arrives about 8 ps later than in 1.1 (mean at SS 269.5 against 261.5 ps), which the
+top's tree allows for by balancing to the views.
+
+Chains
+------
+
+The chains follow 1.0's rules, cut into stripes of the build's own placement: 22 core
+chains of 441 or 442 flops and two ring chains of 422 flops, 10,551 flops in all. In
+shift every new clock gate is open through ``scan_en``.
+
+Power and drop
+--------------
+
+============================================ =============== ============ ==============
+Figure (*Low power 2*, TT, workload)         One copy        Six copies   Limit
+============================================ =============== ============ ==============
+Power                                        45.0 mW         270 mW       55 mW a copy
+of it in the SRAMs, with 3 mW each added     28.1 mW         169 mW
+of it in the registers                       8.8 mW          53 mW        10 mW a copy
+of it in the clock tree and gates            4.5 mW          27 mW        5 mW a copy
+Leakage                                      1.12 mW         6.7 mW
+Supply current at 0.70 V                     64 mA           386 mA
+Static drop, worst rail                      0.82% (5.7 mV)               2% (14 mV)
+============================================ =============== ============ ==============
+
+The six samplers draw 270 mW against the GPU's budget of 330 mW. The SRAMs' share rests
+on the macro's abstract Liberty, which charges its clock energy on every edge, so it is an
+estimate of what a real macro's idle cycles cost. The drop is 1.1's, because the grid is
+1.0's and the current falls only where the SRAMs' edges are gated; the top may lose at
+most 1.18% (8.3 mV) to each copy's supply pins.

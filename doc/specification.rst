@@ -1149,14 +1149,21 @@ their margin, as in the compact derivative, where that took 2,936 hold buffers a
 
 Once setup and hold are repaired at global route, a power recovery step moves every
 logic cell whose output keeps 60 ps of setup slack from SLVT to LVT and then one size
-down in its family, and takes changes back, the latest first, wherever a path then ends
-below 10 ps. Registers and the clock network stay. The step from global routes to
-extracted wires gained 11 to 15 ps on earlier layouts of this block, so about 20 ps are
-left at sign-off. The hold repair then pads the ends that the faster drivers of the
-smaller cells now miss. The flow's own recovery step reports power with both corners
+down in its family. Registers and the clock network stay. The hold repair then pads the
+ends that the faster drivers of the smaller cells now miss, the changes are taken back,
+the latest first, wherever a path then ends below 10 ps, and an end that still misses
+through cells the step left alone goes to the setup repair. The step from global routes
+to extracted wires gained 11 to 15 ps on earlier layouts of this block, so about 20 ps
+are left at sign-off. The flow's own recovery step reports power with both corners
 loaded and stops, and the repair's own recovery gives slack away only where the worst
 slack at global route is well above 2% of the period (*Low power 1*), so the build
 recovers in a step of its own.
+
+The repairs after the tree and at global route time the assertion of ``rst_n`` through
+the synchronizers' clear and set arcs to the handshake outputs, which the timer skips
+by default. Without them no repair saw those paths, and on *Low power 1* the recovery
+slowed the reset tree until four of them missed the bound of one core period by up to
+68.7 ps (*Low power 2*).
 
 The timing ECO on the routed database is 1.0's with a hold margin of 5 ps, as in the
 compact derivative, and a setup margin of 0. With the repairs before routing padding only

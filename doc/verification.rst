@@ -1633,6 +1633,22 @@ whose active gate has lost its reset term and passes only if it stops at ``frag_
 registers stopped every run at ``miss_data`` in core cycle 2 (0 against unknown, from the
 gate's unknown enable before reset), so those registers keep the term.
 
+Mutant draw
+-----------
+
+Sign-off's draw on the build's sources caught every mutant but one (``make
+low-power-function``): the reset value of ``was_read`` in bank 1 of group 0 set to 1. In
+1.1 that mutant loaded the SRAM's unknown idle output into the read register and was
+caught. Behind the gate the macro holds its last read data, and the extra load cannot
+reach a port: the first reset edge clears every lane in flight, the first read after
+reset comes after the last extra load, and no lane takes the held path before a new read
+has replaced the read register's contents. A property check of the bank scheduler, both
+tile buffers and the crossbars with the SRAM data free (SymbiYosys, ``abc pdr``) proved
+the mutant, and the same change in all eight banks, equal at the crossbar output from a
+zero start and from any start with reset at the first edge, at one, two and three
+lanes, and found the difference when ``was_read`` was forced high. That harness was run
+in a scratch folder and is not kept in the project, and the survivor stays listed.
+
 CI and sign-off
 ---------------
 
@@ -1641,3 +1657,30 @@ at three lane counts and its failing run, synthesis, floorplan, placement, the k
 exceptions, the placed checks, the equivalence of the placed netlist, the early sign-off
 and the floorplan check. Routing, the views, the own checks and the sign-off command run
 in ``make signoff``.
+
+Results on *Low power 2*
+------------------------
+
+============================ ==============================================================
+Check                        Result
+============================ ==============================================================
+Sign-off                     ``SIGNOFF PASS``, 30 checks; antenna, rebuilt and levels not
+                             applicable, record written (``--record``)
+Bench, RTL                   12 of 12 runs, latency 14, peak 1.000, workload 0.922
+Gate level                   24 of 24
+Coverage                     99.8% of lines, 99.1% of branches
+Mutants                      29 of 30 in the general draw (the survivor above), 20 of 20
+                             in the control draw
+Faults                       18 of 18 gate faults, each failing the miss run with the gate
+                             checks
+Gate checks, lock-step       12 of 12 runs with the checks; 36 of 36 lock-step runs at
+                             ``LANES`` 1, 2 and 3; the failing run stops at ``frag_ready``
+RTL against final netlist    79 outputs, with 688 of 32,352 compare points on random runs
+Goals                        power 45.0 mW (55), registers 8.77 mW (10), clock tree 4.49 mW
+                             (5), die 27,733 um2, latency 14, workload 0.922
+Own checks                   4 of 4 (M7 tracks, SLVT share 5.4%, scan shift through 24
+                             chains, control outputs after reset from X)
+Floorplan check              7 of 7 on the final DEF
+Reset paths                  7 of 7, with the clear and set arcs turned on, 87.8 ps or more
+============================ ==============================================================
+

@@ -21,6 +21,9 @@ export RECOVER_POWER_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_DIR)/macro_gates.tcl
 export SRAM_GATE_GAP = $(MACRO_ROWS_HALO_X)
 export SRAM_GATE_CELL = ICGx5_ASAP7_75t_L
+# The repair after the tree also times the reset's assertion through the synchronizers
+# to the handshake outputs, which the power recovery at global route would otherwise slow.
+export POST_CTS_TCL = $(FLOW_DIR)/low_power_post_cts.tcl
 
 # ECO
 # With the repairs before routing padding only the ends that miss, 2 ps left a scan input's

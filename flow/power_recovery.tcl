@@ -1,6 +1,7 @@
 # Hold repair options and power recovery at global route
 
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] reset_arcs.tcl]
 
 # The stock helper reports power with both corners loaded, which stops the stage, and the
 # repair's own recovery changed nothing on this block's global routes, where the worst
@@ -106,13 +107,18 @@ proc recover_power_helper {} {
     utl::info FLW 970 "Power recovery, $step: $count cells changed."
   }
 
-  # Take changes back where paths now end below the margin. A cell's handle does not
-  # survive its change of master, so changes are kept by name.
+  # The hold repair pads the ends that the faster drivers of the smaller cells now miss.
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+  detailed_placement
+
+  # Take changes back where paths now end below the margin, the latest first. A cell's
+  # handle does not survive its change of master, so changes are kept by name.
   set returned 0
   for {set round 0} {$round < 50} {incr round} {
     if {[sta::worst_slack_cmd max] * 1e12 >= $margin} {
       break
     }
+    set before [llength $changes]
     set kept {}
     foreach change [lreverse $changes] {
       lassign $change name master
@@ -125,10 +131,21 @@ proc recover_power_helper {} {
       }
     }
     set changes [lreverse $kept]
+    if {[llength $changes] == $before} {
+      break
+    }
   }
   utl::info FLW 971 "Power recovery: [llength $changes] changes kept, $returned taken back."
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
-  detailed_placement
+  if {$returned > 0} {
+    detailed_placement
+  }
+
+  # Ends that still miss the margin through cells the recovery left alone, such as the
+  # hold buffers, go to the setup repair.
+  if {[sta::worst_slack_cmd max] * 1e12 < $margin} {
+    repair_timing -setup -setup_margin $margin
+    detailed_placement
+  }
   report_wns
   report_design_area
 }

@@ -70,3 +70,12 @@ low-power-lockstep-fails:
 .PHONY: low-power-gate-check
 low-power-gate-check:
 	$(MAKE) --no-print-directory low-power-bench LOW_POWER_RUNS=+test=miss
+
+# Layout picture with the new clock gates and the copies and staging registers behind
+# them marked
+.PHONY: low-power-picture
+low-power-picture:
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(LOW_POWER_DIR)/layout/final/6_final.def \
+	  PICTURE=doc/images/floorplan_1_2.png PICTURE_RUN="$(PICTURE_RUN)" \
+	  PICTURE_HIGHLIGHT='(u_(macro|pending|active|staging|held|request)_gate|u_commit\.(pending|active)|u_ring_node\.staging)' \
+	  PICTURE_HIGHLIGHT_LABEL="new clock gates and the copies and staging registers behind them"

@@ -42,7 +42,10 @@ outside 2, sign-off     e1f4ade  sign-off     +28   0      +2.5   0        0    
 outside 3, equivalence  a59ada0  equivalence  n/a   n/a    n/a    n/a      n/a   n/a        51,218    *Outside 3*
 low power 1, placement  b5c1e4b  placement    +36   0      n/a    n/a      n/a   13,376     n/a       *Low power 1*
 low power 1, tree       b5c1e4b  clock tree   +19   0      +5.0   n/a      n/a   n/a        n/a       *Low power 1*
-low power 1, global     b5c1e4b  global route +10   0      +5.2   0        n/a   13,785     n/a       *Low power 1*
+low power 1, global     1d80990  global route +10   0      +5.2   0        n/a   13,785     n/a       *Low power 1*
+low power 1, sign-off   1d80990  sign-off     +22   0      +1.6   0        0     13,650     n/a       *Low power 2*
+low power 2, global     eaa411e  global route +10   0      +5.1   0        n/a   13,777     n/a       *Low power 2*
+low power 2, sign-off   eaa411e  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Low power 2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with
@@ -69,3 +72,7 @@ before and after for the layout of *Sign-off 2*, with the generated tables in
 The *Outside 1* rows ran sign-off's ``frozen``, ``routing`` and ``slack`` checks alone, on
 the first layouts of release 3.1's ECO, made with the flow as it then stood on top of the
 commit named. Their DRC column counts sign-off's routing violations.
+
+The *Low power 1* sign-off row ran *Low power 1*'s layout through routing and sign-off
+with the settings of the commit named. The *Low power 2* rows ran the settings that land
+with its record, on top of the commit named.

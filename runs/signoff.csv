@@ -79,3 +79,19 @@ shadow_sampler_eco,setup_slack_ns,0.013197
 shadow_sampler_eco,synth_cells,43645
 shadow_sampler_eco,timed_endpoints,43736
 shadow_sampler_eco,wire_length_um,388361
+shadow_sampler_low_power,bench_fragments_per_lane_cycle,0.922
+shadow_sampler_low_power,bench_latency_cycles,14
+shadow_sampler_low_power,bench_peak_fragments_per_lane_cycle,1
+shadow_sampler_low_power,cell_area_um2,8023.29
+shadow_sampler_low_power,core_area_um2,26300.9
+shadow_sampler_low_power,die_area_um2,27733.4
+shadow_sampler_low_power,excepted_endpoints,3304
+shadow_sampler_low_power,exceptions,19
+shadow_sampler_low_power,hold_slack_ns,0.000765
+shadow_sampler_low_power,max_delays_ns,6
+shadow_sampler_low_power,period_ns,1
+shadow_sampler_low_power,power_mw,45.0045
+shadow_sampler_low_power,setup_slack_ns,0.036121
+shadow_sampler_low_power,synth_cells,43987
+shadow_sampler_low_power,timed_endpoints,43776
+shadow_sampler_low_power,wire_length_um,374264

@@ -17,15 +17,18 @@ foreach cell [get_fanin -to $data_outputs -startpoints_only -only_cells] {
   dict set port_cells [get_full_name $cell] 1
 }
 
-# Arrivals at the clock pins, late at the slow corner and early at the fast one
+# Arrivals at the clock pins of the registers and of the SRAMs, late at the slow corner and
+# early at the fast one
 set report [open $::env(REPORTS_DIR)/clock_report.txt w]
 puts $report [format "%-9s %-10s %-6s %7s %9s %9s %9s %9s" clock registers arrival pins min_ps max_ps mean_ps skew_ps]
 foreach clock {clk ring_clk} {
   foreach kind {late early} {
     set property [expr {$kind eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]
-    foreach set {all port} {
+    foreach set {all port sram} {
       set values {}
-      foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock==1"] {
+      set pins [expr {$set eq "sram" ? [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name==fakeram_256x64"] -filter "name==clk"]
+        : [get_pins -hierarchical */CLK -filter "is_register_clock==1"]}]
+      foreach pin $pins {
         if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0} {
           continue
         }

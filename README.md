@@ -6,7 +6,9 @@ four shadow-map cascades, fetches a 2x2 depth footprint from that cascade and th
 compares and filters both, and returns an 8-bit lit fraction. It is hardened flat in ASAP7
 at 1.0 GHz with two fragment lanes and eight 256x64 SRAMs. Release 1.1 adds a compare
 direction to each cascade, 2.0 runs 1.1 at 1.2 GHz, 3.0 is a compact derivative in 80% of
-the area with spare cells, and 3.1 adds an outside control to it in metal alone.
+the area with spare cells, 3.1 adds an outside control to it in metal alone, and 1.2
+is 1.1 within a power budget of 55 mW, with the SRAM clocks and the configuration
+copies gated.
 
 ![Floorplan of the routed 1.0 block](doc/images/floorplan.png)
 
@@ -41,7 +43,11 @@ share is 3.0's because no cell was added, removed or resized.
 
 ## Open
 
-`signoff/pending` is empty, so no target is open. These items are weak or unchecked:
+`signoff/pending` is empty, so no target is open. Release 1.2, the low-power build, is
+signed off on its working layout (*Low power 2* in `runs/`: `SIGNOFF PASS`, 45.0 mW,
+registers 8.77 mW, clock tree 4.49 mW, setup +36.1 ps, hold +0.8 ps), and its release
+run from a clean clone has yet to be made, so the table has no 1.2 column yet. These
+items are weak or unchecked:
 
 - Paths into and out of the SRAMs rest on their typical-only timing view with a 10% derate,
   so those slacks are estimates, as are the SRAM power and the drop.
@@ -56,6 +62,10 @@ share is 3.0's because no cell was added, removed or resized.
 - The bench does not time stalls and handshakes against 1.1, so 2.0 and 3.0 are cycle for
   cycle because their RTL is 1.1's (*Design review*, G1).
 - In 3.0 the closure tables' own timing reads the worst setup end 2.8 ps below sign-off's.
+- In 1.2 the SRAMs' saving (18.5 mW) rests on the macro's abstract Liberty, which charges
+  its clock energy on every edge, and one mutant of the draw survives, the reset value
+  of a bank's `was_read`, which a property check in a scratch folder showed can reach no
+  output (*Verification*, Low-power build).
 - 3.1 is the only functional ECO made from the spares (*Design review*, C1). A fix that
   needs more gates near one join point than its cluster holds has not been tried.
 
@@ -72,10 +82,11 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 - `signoff/shadow_sampler_1200.toml`: release 2.0, the 1.2 GHz grade in `build/grade/`
 - `signoff/shadow_sampler_compact.toml`: release 3.0, the compact derivative in `build/compact/`
 - `signoff/shadow_sampler_compact_eco.toml`: release 3.1, the outside control in `build/compact_eco/`
+- `signoff/shadow_sampler_low_power.toml`: release 1.2, the low-power build in `build/low_power/`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, for 3.0 the spare check, and for 3.1 the new bench tests, the 18 fault patches of the new logic and the lock-step run against 1.1 |
+| `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, for 3.0 the spare check, for 3.1 the new bench tests, the 18 fault patches of the new logic and the lock-step run against 1.1, and for 1.2 the bench runs with the gate checks, the 18 fault patches of the gates, the lock-step run against 1.1 at one, two and three lanes, synthesis, placement, the placed checks, the equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make signoff` | every release with its hand-off views and their checks, then the project's own checks, the floorplan check on every final layout, the spare checks of 3.0 and 3.1, the reset paths of 2.0, 3.0 and 3.1, and the sign-off command on each configuration |
 | `make synth`, `make floorplan place cts grt route eco final`, `make layout` | release 1.0, a single stage or every stage, into `build/` |
 | `make views`, `make own-checks` | 1.0's GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC per mode and corner, read back and checked; the M7 track report, the Vt share, the scan shift run and the reset run |
@@ -83,6 +94,8 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 | `make eco-all`, `make eco-sim`, `make eco-views`, `make eco-own-checks` | release 1.1, the ECO on 1.0's routed database into `build/eco/`, with its bench runs, views and own checks |
 | `make grade-layout`, `make grade-sim`, `make grade-views`, `make grade-own-checks` | release 2.0, 1.1's sources at 833 ps into `build/grade/`, with its bench runs, views of both modes and own checks |
 | `make compact-layout`, `make compact-views`, `make compact-own-checks`, `make compact-spare-check` | release 3.0, 1.1's sources in the compact outline with spare cells into `build/compact/`, with its views, own checks and the spare check |
+| `make low-power-layout`, `make low-power-views`, `make low-power-own-checks`, `make low-power-picture PICTURE_RUN=NAME` | release 1.2, 1.1's sources with the clock gates of `low_power/rtl.patch`, into `build/low_power/`, with its views, own checks and picture |
+| `make clock-power`, `make stage-classes` | the power estimate of a layout stage with the new gates at their workload share, and the worst slack by class of endpoint at a stage |
 | `make compact-eco-src compact-eco-synth spare-eco` | release 3.1, the patched sources, their synthesis and the metal-only ECO on 3.0's routed block into `build/compact_eco/` |
 | `make compact-eco-sim`, `make outside-mutants`, `make compact-eco-views`, `make compact-eco-final-spare-check`, `make spare-eco-wiring`, `make spare-eco-paths` | 3.1's bench runs, the fault patches of its new logic, its views of both modes, the spare check against 3.0's layout, the touched nets' wiring by layer before and after, and the worst setup and hold through the new nets |
 | `make picture`, `make eco-picture`, `make grade-picture`, `make compact-picture`, `make compact-eco-picture`, each with `PICTURE_RUN=NAME` | the floorplan pictures of 1.0, 1.1, 2.0, 3.0 and 3.1 |
