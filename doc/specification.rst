@@ -939,23 +939,24 @@ Where the clock goes
 --------------------
 
 In 1.1 every SRAM and most registers outside the pipeline are clocked in every cycle of
-their domain, although few of them take a new value. On the bench's workload run (18,750
-core cycles and 3,750 ring cycles, reset included) the groups that the build gates load
-as follows:
+their domain, although few of them take a new value. On the bench's workload run the
+groups that the build gates load in the following share of their clock's cycles, read
+from the enables of the build's gates in the gate-level workload of its sign-off run
+(*Low power 2*):
 
 ================================= ============== ==========================================
 Group                             Size           Cycles in which it takes a new value
 ================================= ============== ==========================================
-SRAM, group 0 (cascades 0 and 2)  4 macros       chip enable high in 10.6 to 10.9% of cycles
-SRAM, group 1 (cascades 1 and 3)  4 macros       chip enable high in 17.8% of cycles
-Pending and active copies         1,640 flops    a commit or a core reset, 24 cycles
-Staging registers (``ring_clk``)  820 flops      a register write or a ring reset, 62 ring cycles
-Held words                        64 flops       a read of the bank, 9.7 to 16.5% of cycles
-Miss request                      22 flops       the start of a miss, 26 cycles
+SRAM, group 0 (cascades 0 and 2)  4 macros       a chip enable, 10.6 to 10.9%
+SRAM, group 1 (cascades 1 and 3)  4 macros       a chip enable, 17.8%
+Pending and active copies         1,640 flops    a commit or a core reset, 0.13% (24 cycles)
+Staging registers (``ring_clk``)  820 flops      a register write or a ring reset, 1.7%
+Held words                        64 flops       a read of the bank, 9.7 to 16.5%
+Miss request                      22 flops       the start of a miss, 0.14%
 ================================= ============== ==========================================
 
-1.1's sign-off power on that run (*Low power 1* in ``runs/``, the sign-off report of 1.1's
-layout as released) splits as follows. The SRAM's Liberty charges its clock-pin energy on
+1.1's sign-off power on the workload (the sign-off run of 1.1's layout as released, in
+*Low power 2* in ``runs/``) splits as follows. The SRAM's Liberty charges its clock-pin energy on
 every rising edge, whatever the chip enable, and 1,640 of the copies' flops and their 59
 leaf buffers see every edge too.
 

@@ -33,7 +33,9 @@ with 2,800 buffers (1.0: 3,731 with the stock repair; compact: 2,438).
 
 The tree's power, estimated with ``make clock-power`` from placement parasitics at the
 typical corner, with the 20 new gates open for their share of the workload's cycles
-(``low_power/gate_duties.txt``) and every other pin at the timer's default activity:
+(``low_power/gate_duties.txt`` as it then stood, with shares from a count of the RTL
+workload run that the gate-level workload of *Low power 2* later confirmed within 0.3
+points) and every other pin at the timer's default activity:
 
 ====================== ================== ============================
 Group (mW)             1.0's tree stage   Low power 1, tree stage
