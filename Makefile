@@ -79,12 +79,14 @@ eco-function: eco-src
 eco-mutants: eco-src
 	python3 tests/eco_mutants.py
 
-# Every check of a landing, in order; the last line counts them.
+# Every check of a landing, in order; the last line counts them. The equivalence of the
+# placed netlist and the early sign-off of the grade and the compact derivative run in
+# make signoff, which keeps CI within 20 minutes with the low-power build's steps.
 CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
   placed-checks equiv-placed early floorplan-check grade-function grade-same-rtl grade-synth \
-  grade-floorplan grade-place grade-exceptions-kept grade-placed-checks grade-equiv-placed grade-early \
+  grade-floorplan grade-place grade-exceptions-kept grade-placed-checks \
   grade-floorplan-check compact-src compact-same-rtl compact-synth compact-floorplan compact-place \
-  compact-exceptions-kept compact-placed-checks compact-equiv-placed compact-early compact-floorplan-check \
+  compact-exceptions-kept compact-placed-checks compact-floorplan-check \
   compact-spare-check outside-sim outside-mutants outside-lockstep outside-lockstep-fails \
   low-power-sim low-power-mutants low-power-lockstep low-power-lockstep-fails low-power-synth \
   low-power-floorplan low-power-place low-power-exceptions-kept low-power-placed-checks \
@@ -152,6 +154,10 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory grade-equiv-placed || status=1; \
+	$(MAKE) --no-print-directory grade-early || status=1; \
+	$(MAKE) --no-print-directory compact-equiv-placed || status=1; \
+	$(MAKE) --no-print-directory compact-early || status=1; \
 	$(MAKE) --no-print-directory spare-eco-equiv-mapped || status=1; \
 	$(MAKE) --no-print-directory spare-eco-equiv-fault || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \

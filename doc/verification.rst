@@ -1656,7 +1656,12 @@ CI adds the build's bench runs with the gate checks, the fault patches, the lock
 at three lane counts and its failing run, synthesis, floorplan, placement, the kept
 exceptions, the placed checks, the equivalence of the placed netlist, the early sign-off
 and the floorplan check. Routing, the views, the own checks and the sign-off command run
-in ``make signoff``.
+in ``make signoff``. With these steps a clean clone of e363fe2 ran
+CI with an empty ``HOME`` in 25.7 minutes alone on the machine (51 passed), over the
+20-minute aim, so the equivalence of the placed netlist and the early sign-off of the
+grade and of the compact derivative moved to ``make signoff``. Those four steps check
+releases whose layouts no longer change, and ``make signoff`` runs them on the same
+placed blocks before the sign-off command judges the final ones.
 
 Results on *Low power 2*
 ------------------------

@@ -86,8 +86,8 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks, equivalence of the placed netlist, the early sign-off and the floorplan check; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, for 3.0 the spare check, for 3.1 the new bench tests, the 18 fault patches of the new logic and the lock-step run against 1.1, and for 1.2 the bench runs with the gate checks, the 18 fault patches of the gates, the lock-step run against 1.1 at one, two and three lanes, synthesis, placement, the placed checks, the equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | every release with its hand-off views and their checks, then the project's own checks, the floorplan check on every final layout, the spare checks of 3.0 and 3.1, the reset paths of 2.0, 3.0 and 3.1, and the sign-off command on each configuration |
+| `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks and the floorplan check, with the equivalence of the placed netlist and the early sign-off for 1.0; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, for 3.0 the spare check, for 3.1 the new bench tests, the 18 fault patches of the new logic and the lock-step run against 1.1, and for 1.2 the bench runs with the gate checks, the 18 fault patches of the gates, the lock-step run against 1.1 at one, two and three lanes, synthesis, placement, the placed checks, the equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make signoff` | every release with its hand-off views and their checks, then the project's own checks, the floorplan check on every final layout, the equivalence of the placed netlist and the early sign-off of 2.0 and 3.0, 3.1's paired equivalence proof and its fault run, the spare checks of 3.0 and 3.1, the reset paths of 2.0, 3.0, 3.1 and 1.2, and the sign-off command on each configuration |
 | `make synth`, `make floorplan place cts grt route eco final`, `make layout` | release 1.0, a single stage or every stage, into `build/` |
 | `make views`, `make own-checks` | 1.0's GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC per mode and corner, read back and checked; the M7 track report, the Vt share, the scan shift run and the reset run |
 | `make sim`, `make lanes`, `make closure-tables` | every bench run in the simulator, four-state, at two lanes and at one and three; worst paths by class and the named risks of a sign-off run |
