@@ -81,7 +81,8 @@ eco-mutants: eco-src
 
 # Every check of a landing, in order; the last line counts them. The equivalence of the
 # placed netlist and the early sign-off of the grade and the compact derivative run in
-# make signoff, which keeps CI within 20 minutes with the low-power build's steps.
+# make signoff, which keeps CI within 20 minutes with the low-power build's steps. There
+# the placed checks run first, because they write the placed netlist.
 CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
   placed-checks equiv-placed early floorplan-check grade-function grade-same-rtl grade-synth \
   grade-floorplan grade-place grade-exceptions-kept grade-placed-checks \
@@ -154,8 +155,10 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory grade-placed-checks || status=1; \
 	$(MAKE) --no-print-directory grade-equiv-placed || status=1; \
 	$(MAKE) --no-print-directory grade-early || status=1; \
+	$(MAKE) --no-print-directory compact-placed-checks || status=1; \
 	$(MAKE) --no-print-directory compact-equiv-placed || status=1; \
 	$(MAKE) --no-print-directory compact-early || status=1; \
 	$(MAKE) --no-print-directory spare-eco-equiv-mapped || status=1; \
