@@ -470,3 +470,13 @@ comes to about 46 mW, with the registers at 8.9 mW and the clock tree at 4.68 mW
      - minor
      - The specification says which groups lose the multiplexer (pending, active, held) and which keep it (staging, miss request).
      - the specification
+
+On the signed-off layout (*Low power 2*) the eight SRAM gates stand beside their macros
+as ICGx5 (``FLW-0951``), and the macros' clocks arrive at 274.8 to 280.6 ps at SS and
+142.7 to 147.4 ps at FF, inside the registers' 257.3 to 279.5 and 132.8 to 148.7 ps
+(L1, L2). Sign-off's ``slack`` and ``electrical`` pass, with the worst hold end the fill
+data into bank 1 of group 1 at +0.8 ps after the ECO's 5 ps margin (L2, L3). The
+recovery moved 1,756 cells to LVT and 3,663 one size down and took 6 changes back (L4).
+The first routed layout also failed a check that the review had not covered: the
+recovery slowed the reset tree on paths that the flow did not time, and four reset
+paths missed their bound, which *Low power 2* records with its fix.

@@ -12,11 +12,13 @@ the fast one for hold, unless a line says otherwise.
 Synthesis and placement
 -----------------------
 
-Synthesis gave 43,339 cells and 10,555 registers in 12,057 um2, against 43,967 cells in
-12,184 um2 for the same sources without the patch (the compact derivative's synthesis),
-because the pending, active and held registers lost their hold multiplexers. Its
-estimate of the layout missed the period by 21 ps (2.1%), against 8 ps for 1.1's sources,
-on the path from the core reset synchronizer to ``fill_ready``. Placement closed setup
+Synthesis gave 43,995 cells and 10,555 registers in 12,103 um2, against 43,967 cells in
+12,184 um2 for the same sources without the patch (the compact derivative's synthesis):
+the pending, active and held registers lost their hold multiplexers, and the gates and
+the held words' generate blocks took about as many cells back. Its estimate of the
+layout missed the period by 18 ps (1.8%), against 8 ps for 1.1's sources, on the path
+from the core reset synchronizer to ``fill_ready``. A first synthesis before the miss
+request registers got their load term back had given 43,339 cells in 12,057 um2. Placement closed setup
 with 35.9 ps to spare at ideal clocks, in 13,376 um2 (51% of the core).
 
 Clock tree

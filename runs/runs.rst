@@ -46,6 +46,7 @@ low power 1, global     1d80990  global route +10   0      +5.2   0        n/a  
 low power 1, sign-off   1d80990  sign-off     +22   0      +1.6   0        0     13,650     n/a       *Low power 2*
 low power 2, global     eaa411e  global route +10   0      +5.1   0        n/a   13,777     n/a       *Low power 2*
 low power 2, sign-off   eaa411e  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Low power 2*
+release 1.2, clean      56deded  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Release 1.2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
 \* Cell and macro area at synthesis, on which the outline is sized. Synthesis slack is with

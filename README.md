@@ -17,37 +17,36 @@ SRAM rows enclose the band of read and held registers, with the lane fronts to t
 
 ## Targets and results
 
-| Target | Limit | 1.0 (2ef8213) | 1.1 (2439d97) | 2.0 (c97073f) | 3.0 (017198d) | 3.1 (1818014) |
-|---|---|---|---|---|---|---|
-| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps | setup +28.4 ps |
-| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps | +2.5 ps |
-| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
-| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 |
-| Latency | at most 18 cycles (after 1.1: exactly 1.1's 14) | 14 | 14 | 14 | 14 | 14 |
-| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 | 51,218 | 51,218 (none added) |
-| Outline and pins | 1.3 to 1 (3.0: at most 22,186 um2, 1.0's ports, edges and order) | 189.864 x 146.070 um | 1.0's (frozen) | 1.0's with its pins (frozen) | 169.506 x 130.410 um, 22,105 um2, pins frozen on 1.0's | 3.0's (frozen) |
-| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% | 4.0% | 4.0% |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW) | 0.81% | 0.81% | 1.17% | 0.66% | 0.66% |
-| Power, workload (TT) | reported | 67.5 mW | 67.6 mW | 81.1 mW | 67.5 mW | 67.6 mW |
-| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free | 883 of 883 free | 883 of 883 free |
-| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver | 24 chains deliver, spares off the chains | 24 chains deliver, the 3 new flops on chains 0, 1 and 23 |
-| Spare cells | 3.0: about 1% of the logic, within a stated distance | n/a | n/a | n/a | 504 in 42 clusters (1.0%), every row within 25.3 um | 26 used, 478 free and tied |
-| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.69 ps, every bit |
-| ECO changes | 1.1: ports, pins, outline, placement and tree frozen; 3.1: base layers and M6 to M9 frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout | n/a, a new layout | metal only, no cell added, removed, resized or moved, 56 nets on M2 to M5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Limit | 1.0 (2ef8213) | 1.1 (2439d97) | 2.0 (c97073f) | 3.0 (017198d) | 3.1 (1818014) | 1.2 (56deded, [picture](doc/images/floorplan_1_2.png)) |
+|---|---|---|---|---|---|---|---|
+| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps | setup +28.4 ps | setup +36.1 ps |
+| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps | +2.5 ps | +0.8 ps |
+| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 |
+| Latency | at most 18 cycles (after 1.1: exactly 1.1's 14) | 14 | 14 | 14 | 14 | 14 | 14 |
+| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 | 51,218 | 51,218 (none added) | 51,247 |
+| Outline and pins | 1.3 to 1 (3.0: at most 22,186 um2, 1.0's ports, edges and order) | 189.864 x 146.070 um | 1.0's (frozen) | 1.0's with its pins (frozen) | 169.506 x 130.410 um, 22,105 um2, pins frozen on 1.0's | 3.0's (frozen) | 1.0's with its pins (frozen) |
+| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% | 4.0% | 4.0% | 5.4% |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW) | 0.81% | 0.81% | 1.17% | 0.66% | 0.66% | 0.82% |
+| Power, workload (TT) | reported (1.2: at most 55 mW, registers 10 mW, clock tree 5 mW) | 67.5 mW | 67.6 mW | 81.1 mW | 67.5 mW | 67.6 mW | 45.0 mW (registers 8.77, clock tree 4.49) |
+| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free | 883 of 883 free | 883 of 883 free | 989 of 989 free |
+| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver | 24 chains deliver, spares off the chains | 24 chains deliver, the 3 new flops on chains 0, 1 and 23 | 24 chains deliver, every new gate open in shift |
+| Spare cells | 3.0: about 1% of the logic, within a stated distance | n/a | n/a | n/a | 504 in 42 clusters (1.0%), every row within 25.3 um | 26 used, 478 free and tied | n/a |
+| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.67 ps, every bit |
+| ECO changes | 1.1: ports, pins, outline, placement and tree frozen; 3.1: base layers and M6 to M9 frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout | n/a, a new layout | metal only, no cell added, removed, resized or moved, 56 nets on M2 to M5 | n/a, a new layout |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Each column comes from the release run of the commit in its heading, recorded as *Release
-1.0* to *Release 3.1* in `runs/`. Each release run rebuilt a signed-off layout (*Sign-off
-2*, *ECO 1.1*, *Grade 2*, *Compact 3* and *Outside 2*) and gave its figures. 3.1's SLVT
-share is 3.0's because no cell was added, removed or resized.
+1.0* to *Release 3.1* and *Release 1.2* in `runs/`. Each release run rebuilt a signed-off
+layout (*Sign-off 2*, *ECO 1.1*, *Grade 2*, *Compact 3*, *Outside 2* and *Low power 2*)
+and gave its figures. 3.1's SLVT share is 3.0's because no cell was added, removed or
+resized. 1.2's release run passed sign-off on all six configurations, while its `make
+signoff` ended with exit 2 on two checks of the grade and the derivative that ran before
+their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
 
 ## Open
 
-`signoff/pending` is empty, so no target is open. Release 1.2, the low-power build, is
-signed off on its working layout (*Low power 2* in `runs/`: `SIGNOFF PASS`, 45.0 mW,
-registers 8.77 mW, clock tree 4.49 mW, setup +36.1 ps, hold +0.8 ps), and its release
-run from a clean clone has yet to be made, so the table has no 1.2 column yet. These
-items are weak or unchecked:
+`signoff/pending` is empty, so no target is open. These items are weak or unchecked:
 
 - Paths into and out of the SRAMs rest on their typical-only timing view with a 10% derate,
   so those slacks are estimates, as are the SRAM power and the drop.
@@ -85,7 +84,7 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 - `signoff/shadow_sampler_low_power.toml`: release 1.2, the low-power build in `build/low_power/`
 
 | Command | What it does |
-|---|---|
+|---|---|---|
 | `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks and the floorplan check, with the equivalence of the placed netlist and the early sign-off for 1.0; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, for 3.0 the spare check, for 3.1 the new bench tests, the 18 fault patches of the new logic and the lock-step run against 1.1, and for 1.2 the bench runs with the gate checks, the 18 fault patches of the gates, the lock-step run against 1.1 at one, two and three lanes, synthesis, placement, the placed checks, the equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make signoff` | every release with its hand-off views and their checks, then the project's own checks, the floorplan check on every final layout, the equivalence of the placed netlist and the early sign-off of 2.0 and 3.0, 3.1's paired equivalence proof and its fault run, the spare checks of 3.0 and 3.1, the reset paths of 2.0, 3.0, 3.1 and 1.2, and the sign-off command on each configuration |
 | `make synth`, `make floorplan place cts grt route eco final`, `make layout` | release 1.0, a single stage or every stage, into `build/` |
@@ -118,4 +117,5 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 - `doc/release_2.0.rst`: release 2.0, the 1.2 GHz grade
 - `doc/release_3.0.rst`: release 3.0, the compact derivative with spare cells
 - `doc/release_3.1.rst`: release 3.1, the outside control in metal alone
+- `doc/release_1.2.rst`: release 1.2, the low-power build
 - `runs/`: the run table and a record of each run that decided something
