@@ -63,8 +63,9 @@ their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
 - In 3.0 the closure tables' own timing reads the worst setup end 2.8 ps below sign-off's.
 - In 1.2 the SRAMs' saving (18.5 mW) rests on the macro's abstract Liberty, which charges
   its clock energy on every edge, and one mutant of the draw survives, the reset value
-  of a bank's `was_read`, which a property check in a scratch folder showed can reach no
-  output (*Verification*, Low-power build).
+  of a bank's `was_read`, which the reasoning and a property check in a scratch folder
+  show can reach no output (*Verification*, Low-power build). Its hold at FF is narrow,
+  +0.8 ps on the fill data into an SRAM.
 - 3.1 is the only functional ECO made from the spares (*Design review*, C1). A fix that
   needs more gates near one join point than its cluster holds has not been tried.
 
