@@ -1661,7 +1661,9 @@ CI with an empty ``HOME`` in 25.7 minutes alone on the machine (51 passed), over
 20-minute aim, so the equivalence of the placed netlist and the early sign-off of the
 grade and of the compact derivative moved to ``make signoff``. Those four steps check
 releases whose layouts no longer change, and ``make signoff`` runs them on the same
-placed blocks before the sign-off command judges the final ones.
+placed blocks, after their placed checks, before the sign-off command judges the final
+ones. A clean clone of 11010f6 then ran CI with an empty ``HOME`` in 17.0 minutes alone
+on the machine (47 passed, 0 failed).
 
 Results on *Low power 2*
 ------------------------
