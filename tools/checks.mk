@@ -75,7 +75,7 @@ m7-tracks:
 
 # Vt mix, cell count and utilization, against the target of the configuration
 design-figures:
-	python3 scripts/design_figures.py --slvt-limit $(SLVT_BUDGET) --utilization-target $(FLOORPLAN_UTILIZATION) \
+	python3 scripts/design_figures.py --slvt-limit $(SLVT_BUDGET) --utilization-target $(FLOORPLAN_UTILIZATION) --sram $(SRAM_MACRO) \
 	  $(CHECKS_DEF)
 
 # Cell models for netlist runs
@@ -111,7 +111,7 @@ define checks_sim
 endef
 
 # Scan shift through every chain of the layout netlist
-NETLIST_MODELS = $(SIM_CELLS_DIR)/*.v tb/fakeram_256x64_model.sv rtl/sampler_pkg.sv
+NETLIST_MODELS = $(SIM_CELLS_DIR)/*.v $(SRAM_MODEL) rtl/sampler_pkg.sv
 SCAN_SHIFT_RUN = --top scan_shift_tb -nospecify $(NETLIST_MODELS) $(CHECKS_NETLIST) tb/scan_shift_tb.sv \
   +chains=$(SCAN_CHAIN_REPORT)
 
@@ -273,13 +273,16 @@ CLOSURE_DIR ?= build/closure
 CLOSURE_TABLES ?= $(CLOSURE_DIR)/closure_tables.rst
 CLOSURE_RUNS := func/SS shift/SS func/FF
 CLOSURE_PATHS := 40
+# laypnr times the inputs of a gate that one net drives as switching together, which adds
+# up to 5 ps on a gate, and sign-off times them one by one, so the sessions do too.
+CLOSURE_SETTINGS := set_joint_inputs 0
 # --disagreement-noted writes the tables when their worst slack differs from sign-off's,
 # and says so in each table's source.
 CLOSURE_OPTIONS ?=
 CLOSURE_LIB_DIR = $(abspath $(CLOSURE_DIR))/liberty
 CLOSURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL SRAM,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(ASAP7_DIR)/lef/fakeram_256x64.lef
+  $(SRAM_LEF)
 closure_libs = $(foreach vt,RVT LVT SLVT, \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -318,6 +321,7 @@ closure-tables:
 	  TIMING_LIBS="$$libs" TIMING_LEFS="$(CLOSURE_LEFS)" TIMING_DEF=$(CLOSURE_DEF) \
 	  TIMING_SDC=$(CLOSURE_TIMING)/$$run/effective.sdc TIMING_SPEF=$(CLOSURE_PARASITICS)/$$corner.spef \
 	  CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_PATHS=$(CLOSURE_PATHS) CLOSURE_LAYOUT=$$layout \
+	  CLOSURE_SETTINGS="$(CLOSURE_SETTINGS)" \
 	  CLOSURE_OUT=$(CLOSURE_DIR)/figures/$${mode}_$$corner.tsv \
 	  timeout 900 laypnr -exit -threads $(CHECKS_THREADS) -no_splash scripts/closure_figures.tcl \
 	    > $(CLOSURE_DIR)/figures/$${mode}_$$corner.log 2>&1 \

@@ -38,7 +38,7 @@ eco-synth:
 # Changed registers and their cones, as an edit for the layout
 ECO_CONES := $(ECO_WORK)/eco_cones.tcl
 ECO_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(ASAP7_DIR)/lef/fakeram_256x64.lef
+  $(SRAM_LEF)
 
 eco-cones:
 	@test -f $(ECO_NETLIST) || { echo "eco-cones: no netlist $(ECO_NETLIST) (make eco-synth)"; exit 1; }

@@ -116,7 +116,7 @@ CLOCK_POWER_STAGE ?= 4_cts
 CLOCK_POWER_DUTIES ?=
 CLOCK_POWER_REPORT ?= $(LAYOUT_WORK)/reports/power_$(CLOCK_POWER_STAGE).txt
 CLOCK_POWER_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_nldm_*.lib*) \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+  $(SRAM_LIB)
 
 .PHONY: clock-power
 clock-power:

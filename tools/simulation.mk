@@ -1,7 +1,7 @@
 # Bench runs in the simulator, four-state, at every LANES value
 
 SIM_DIR ?= build/sim
-SIM_MODELS := tb/kit_cells.sv tb/fakeram_256x64_model.sv
+SIM_MODELS := tb/kit_cells.sv $(SRAM_MODEL)
 SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_PERIOD := +period_ns=1.0

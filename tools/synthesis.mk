@@ -23,12 +23,16 @@ ASAP7_CELL_LIBS = $(foreach vt,LVT SLVT, \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 # The port driver of the constraints is an RVT buffer, so its library is read too and barred.
 ASAP7_DRIVER_LIB = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-SRAM_LIB = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+# The build's SRAM macro, its views and the bench's model of it
+SRAM_MACRO ?= fakeram_256x64
+SRAM_MODEL ?= tb/fakeram_256x64_model.sv
+SRAM_LIB = $(ASAP7_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+SRAM_LEF = $(ASAP7_DIR)/lef/$(SRAM_MACRO).lef
 SYNTH_LIBS = $(ASAP7_CELL_LIBS) $(ASAP7_DRIVER_LIB) $(SRAM_LIB)
 SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(ASAP7_DIR)/lef/fakeram_256x64.lef
+  $(SRAM_LEF)
 
 .PHONY: synth equiv FORCE
 
