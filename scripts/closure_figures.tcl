@@ -6,8 +6,39 @@ proc row {args} {
 }
 
 source [file join [file dirname [info script]] read_signoff_timing.tcl]
+
+# Timer settings of the make include
+eval $::env(CLOSURE_SETTINGS)
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
+
+# Output budgets
+# Sign-off counts an output's budget from its reference register's clock arrival on the
+# path's own side, late for setup and early for hold, with no pessimism credit. This timer
+# takes the capturing side instead, which cost the outputs 3 to 33 ps. Each budget is set
+# again against the bare clock edge with that arrival taken off.
+set sdc [open $::env(TIMING_SDC)]
+set budgets {}
+foreach line [split [read $sdc] \n] {
+  if {![string match "set_output_delay *" $line]} {
+    continue
+  }
+  if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+      $line -> value clock side reference port]} {
+    error "closure figures: an output delay of another form: $line"
+  }
+  set arrival [get_property [get_pins $reference] arrival_${side}_rise]
+  lappend budgets [list [expr {$value - $arrival}] $clock $side $port]
+}
+close $sdc
+foreach budget $budgets {
+  lassign $budget value clock side port
+  unset_output_delay -$side -clock [get_clocks $clock] [get_ports $port]
+}
+foreach budget $budgets {
+  lassign $budget value clock side port
+  set_output_delay $value -$side -clock [get_clocks $clock] -add_delay [get_ports $port]
+}
 
 row run $::env(CLOSURE_MODE) $::env(CLOSURE_CORNER)
 
