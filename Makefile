@@ -201,7 +201,8 @@ picture:
 	@test -n "$(PICTURE_RUN)" || { echo "picture: set PICTURE_RUN to the run that made $(PICTURE_DEF)"; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py \
 	  -rd layout=$(PICTURE_DEF) -rd picture=$(PICTURE) -rd "run=$(PICTURE_RUN)" \
-	  $(if $(PICTURE_HIGHLIGHT),-rd 'highlight=$(PICTURE_HIGHLIGHT)' -rd 'highlight_label=$(PICTURE_HIGHLIGHT_LABEL)')
+	  $(if $(PICTURE_HIGHLIGHT),-rd 'highlight=$(PICTURE_HIGHLIGHT)' -rd 'highlight_label=$(PICTURE_HIGHLIGHT_LABEL)') \
+	  $(if $(PICTURE_SRAMS),-rd sram=$(SRAM_MACRO) -rd srams=$(PICTURE_SRAMS))
 
 # The release 1.1 ECO drawn over the same floorplan, with its new cells and registers
 # marked (filler cells aside)

@@ -6,8 +6,9 @@
 # VAR_DIR, VAR_DESIGN, VAR_SDC, VAR_FLOW_CONFIG, VAR_CONFIG, VAR_SIGNOFF and VAR_PATCHES
 # must be set first. VAR_LAYOUT_VARS may add settings of the layout runs, VAR_UTILIZATION
 # sets the floorplan check's target, VAR_FINAL_CHECKS adds checks of the final layout and
-# VAR_VIEWS_VARS settings of its views, and VAR_METAL_ONLY, when set, says how a metal-only
-# ECO builds its layout instead. Targets are named PREFIX-STAGE.
+# VAR_VIEWS_VARS settings of its views, VAR_SIM_MODELS the bench's cell and SRAM models when
+# its SRAM differs, and VAR_METAL_ONLY, when set, says how a metal-only ECO builds its
+# layout instead. Targets are named PREFIX-STAGE.
 
 DERIVATIVE_STAGES := synth floorplan place placed-checks cts grt route eco final
 
@@ -44,6 +45,7 @@ $(1)-bench: SIM_BENCH = $$($(2)_BENCH)
 $(1)-bench: SIM_RUNS = $$($(2)_RUNS)
 $(1)-bench: SIM_DIR = $$($(2)_DIR)/sim
 $(1)-bench: SIM_PERIOD =
+$(1)-bench: SIM_MODELS := $$(or $$($(2)_SIM_MODELS),$$(SIM_MODELS))
 $(1)-bench:
 	$$(call sim_run,rtl,)
 

@@ -22,8 +22,9 @@ export ASAP7_USE_VT = LVT SLVT
 # sets this list after the design's settings are read, so ours overrides it.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SRAM_MACRO ?= fakeram_256x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 # The constraints drive the inputs from an RVT buffer, so that library is read at both
 # corners and its cells are barred.
 export CORNERS = slow fast

@@ -34,10 +34,12 @@ foreach inst [$block getInsts] {
   if {[llength $pins] == 0} {
     continue
   }
-  if {[llength $pins] != 1 || [llength [$net getITerms]] != 2} {
-    utl::error FLW 950 "Clock gate [$inst getName] drives more than one macro pin."
+  if {[llength $pins] > 2 || [llength [$net getITerms]] != [llength $pins] + 1} {
+    utl::error FLW 950 "Clock gate [$inst getName] drives more than two macro pins or other loads."
   }
 
+  # A gate that drives the clock pins of both macros of a facing pair stands in their
+  # channel, halfway between the two pins.
   set pin [lindex $pins 0]
   set macro [[$pin getInst] getBBox]
   set pin_box [$pin getBBox]
@@ -45,7 +47,10 @@ foreach inst [$block getInsts] {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $inst swapMaster $strong
   set width [$strong getWidth]
-  if {$pin_x < ([$macro xMin] + [$macro xMax]) / 2} {
+  if {[llength $pins] == 2} {
+    set other [[lindex $pins 1] getBBox]
+    set x [expr {($pin_x + ([$other xMin] + [$other xMax]) / 2 - $width) / 2}]
+  } elseif {$pin_x < ([$macro xMin] + [$macro xMax]) / 2} {
     set x [expr {[$macro xMin] - $gap - $width}]
   } else {
     set x [expr {[$macro xMax] + $gap}]

@@ -24,6 +24,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins
 # The M5 straps cross the horizontal M4 supply pins of every SRAM.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MACRO) \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -203,7 +203,7 @@ def classify_cells(netlist, clock_cells):
         if SPARE.match(instance):
             name, part = "spares", f"{master.split('_')[0]} cells"
         elif lef_class.startswith("BLOCK"):
-            if not master.startswith("fakeram_"):
+            if not master.startswith("fakeram"):
                 raise InputError(f"{instance} is the block {master}, not an SRAM")
             name, part = "SRAMs", master
         elif master.startswith("TAPCELL") or lef_class.startswith(("CORE_WELLTAP", "ENDCAP")):

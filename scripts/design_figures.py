@@ -8,7 +8,7 @@ import sys
 
 PLANNED_CELLS = 50000
 LEF_FILES = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef")
+             "asap7sc7p5t_28_R_1x_220121a.lef")
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 
 
@@ -99,12 +99,13 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="percent of the cells")
     parser.add_argument("--utilization-target", type=float, required=True,
                         help="percent of the core that the configuration's floorplan was sized for")
+    parser.add_argument("--sram", default="fakeram_256x64", help="SRAM macro of the build")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
 
     try:
-        masters = read_masters([os.path.join(arguments.platform, "lef", name) for name in LEF_FILES])
+        masters = read_masters([os.path.join(arguments.platform, "lef", name) for name in LEF_FILES + (arguments.sram + ".lef",)])
         design = read_def(arguments.def_file)
         core = core_area(design, masters)
     except (InputError, OSError, ValueError, IndexError) as error:

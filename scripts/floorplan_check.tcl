@@ -103,10 +103,13 @@ foreach kind {taps fillers decaps} {
 }
 
 # SRAM rows
-# Each row holds facing pairs, MY then R0, group 0 above the centre line and group 1 below.
+# Each row holds facing pairs, group 0 above the centre line and group 1 below, with the
+# pins of both macros of a pair on the edges that face their channel. A bank is one macro
+# or, in the split-SRAM build, a pair of its low and high halves, low to the west.
+set sram_master [expr {[dict exists $config SRAM_MACRO] ? [dict get $config SRAM_MACRO] : "fakeram_256x64"}]
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {[[$inst getMaster] getName] eq $sram_master} {
     lappend srams $inst
   }
 }
@@ -115,35 +118,63 @@ set centre [expr {([$die yMin] + [$die yMax]) / 2.0}]
 set problems {}
 set rows [dict create]
 set channels {}
-if {[llength $srams] != 8} {
-  lappend problems "[llength $srams] fakeram_256x64 found, 8 expected"
-}
+set banks [dict create]
 foreach inst $srams {
   set name [$inst getName]
   set box [$inst getBBox]
-  if {![regexp {g_group\\?\[(\d+)\\?\].*g_bank\\?\[(\d+)\\?\]} $name -> group bank]} {
+  if {![regexp {g_group\\?\[(\d+)\\?\].*g_bank\\?\[(\d+)\\?\].*u_macro(_low|_high)?$} $name -> group bank half]} {
     lappend problems "$name has no group and bank"
     continue
   }
-  if {[$inst getOrient] ni {R0 MY}} {
-    lappend problems "$name is [$inst getOrient], not R0 or MY"
-  }
+  dict lappend banks "$group $bank" [string trimleft $half _]
   if {[$inst getPlacementStatus] ne "FIRM"} {
     lappend problems "$name is not fixed"
   }
   if {($group == 0) != ([$box yMin] >= $centre) || ($group == 1) != ([$box yMax] <= $centre)} {
     lappend problems "$name of group $group is on the wrong side of the centre line"
   }
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getOrient] $name]
+
+  # Pin side: every signal pin within 0.1 um of the west or the east edge
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < $micron / 10} {
+      lappend sides west
+    } elseif {[$box xMax] - [$pin xMax] < $micron / 10} {
+      lappend sides east
+    } else {
+      lappend sides inside
+    }
+  }
+  set sides [lsort -unique $sides]
+  if {[llength $sides] != 1 || $sides eq "inside"} {
+    lappend problems "$name has signal pins on [join $sides {, }]"
+  }
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [lindex $sides 0] $name $group $bank \
+    [string trimleft $half _] [$inst getOrient]]
 }
+set bank_count [dict size $banks]
+set halves [lsort -unique [lmap {bank parts} $banks {lsort $parts}]]
+if {$bank_count != 8 || [llength $halves] != 1 || [lindex $halves 0] ni {{{}} {high low}}} {
+  lappend problems "$bank_count banks in [llength $srams] $sram_master, 8 banks of one macro or of a low and a high half expected"
+}
+set split [expr {[lindex $halves 0] eq {high low}}]
 dict for {y row} $rows {
   set row [lsort -integer -index 0 $row]
-  set orients [lmap sram $row {lindex $sram 2}]
-  if {[llength $row] % 2 || $orients ne [lrepeat [expr {[llength $row] / 2}] MY R0]} {
-    lappend problems "a row is not MY, R0 pairs: [join [lmap sram $row {lindex $sram 3}]]"
+  if {[llength $row] % 2} {
+    lappend problems "a row has an odd number of SRAMs: [join [lmap sram $row {lindex $sram 3}]]"
     continue
   }
   foreach {west east} $row {
+    if {[lindex $west 2] ne "east" || [lindex $east 2] ne "west"} {
+      lappend problems "[lindex $west 3] ([lindex $west 7]) and [lindex $east 3] ([lindex $east 7]) do not face each other"
+    }
+    if {$split && ([lrange $west 4 5] ne [lrange $east 4 5] || [lindex $west 6] ne "low" || [lindex $east 6] ne "high")} {
+      lappend problems "[lindex $west 3] and [lindex $east 3] are not the low and high halves of one bank"
+    }
     if {[lindex $east 0] <= [lindex $west 1]} {
       lappend problems "[lindex $west 3] and [lindex $east 3] leave no channel"
     }
@@ -151,7 +182,7 @@ dict for {y row} $rows {
   }
 }
 result $problems "macro orientation" \
-  "[dict size $rows] rows of MY, R0 pairs facing over [llength $channels] channels"
+  "[llength $srams] $sram_master in [dict size $rows] rows of pairs facing over [llength $channels] channels, pins on the channel edges[expr {$split ? {, each pair one bank} : {}}]"
 
 # Keep-outs: a soft blockage over each channel and no cell inside a halo
 set halo_x [expr {round([dict get $config MACRO_ROWS_HALO_X] * $micron)}]

@@ -26,6 +26,8 @@ picture_file = globals().get("picture")
 run_name = globals().get("run")
 highlight = globals().get("highlight")
 highlight_label = globals().get("highlight_label") or "highlighted cells"
+sram_macro = globals().get("sram") or "fakeram_256x64"
+sram_count = int(globals().get("srams") or 8)
 if not (layout_file and picture_file and run_name):
     fail("usage: klayout -z -nc -rx -r layout_picture.py "
          "-rd layout=DEF -rd picture=PNG -rd run=NAME")
@@ -34,7 +36,7 @@ if not (layout_file and picture_file and run_name):
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-        "fakeram_256x64.lef"]
+        sram_macro + ".lef"]
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -101,11 +103,13 @@ for instance in top.each_inst():
     if highlight_pattern and highlight_pattern.match(name):
         marked.append(box.center())
     if instance.cell.name.startswith("fakeram"):
-        found = re.search(r"g_group\[(\d+)\]\.g_bank\[(\d+)\]", name)
+        found = re.search(r"g_group\[(\d+)\]\.g_bank\[(\d+)\].*?(?:u_macro_(low|high))?$", name)
         if not found:
             fail(f"no group and bank in SRAM name {name}")
-        mirrored = instance.trans.is_mirror()
-        srams.append((int(found.group(1)), int(found.group(2)), box, mirrored))
+        # The pins lie on the macro's own west edge, wherever the placement turns it.
+        pin_edge = instance.trans * pya.Point(0, instance.cell.bbox().center().y)
+        pins_east = pin_edge.x > box.center().x
+        srams.append((int(found.group(1)), int(found.group(2)), found.group(3) or "", box, pins_east))
         continue
     if name.startswith(("FILLER_", "PHY_EDGE", "TAP_")):
         continue
@@ -118,8 +122,8 @@ for instance in top.each_inst():
     if unit is not None:
         unit_area[row][column][unit] += area
 
-if len(srams) != 8:
-    fail(f"expected eight SRAMs, found {len(srams)}")
+if len(srams) != sram_count:
+    fail(f"expected {sram_count} SRAMs, found {len(srams)}")
 if highlight_pattern and not marked:
     fail(f"no instance matches the highlight pattern {highlight}")
 
@@ -282,17 +286,22 @@ for channel in channels:
     painter.restore()
 
 # SRAMs, with the pin edge drawn heavy
-for group, bank, box, mirrored in sorted(srams):
+for group, bank, half, box, pins_east in sorted(srams):
     rect = box_rect(box)
     painter.setPen(pen("#333333", 1.2))
     painter.setBrush(pya.QBrush(pya.QColor("#e9e9e4")))
     painter.drawRect(rect)
-    edge_x = rect.right - 2 if mirrored else rect.left + 2
+    edge_x = rect.right - 2 if pins_east else rect.left + 2
     painter.setPen(pen("#333333", 4))
     painter.drawLine(pya.QPointF(edge_x, rect.top + 1), pya.QPointF(edge_x, rect.bottom - 1))
     centre = rect.center()
-    text_at(centre.x, centre.y - 9, "group %d" % group, 12, "centre", bold=True)
-    text_at(centre.x, centre.y + 9, "bank %d" % bank, 12, "centre", bold=True)
+    if half:
+        # A half macro is too narrow for a line of text: its labels stand one above another.
+        for row, label in enumerate(("g%d" % group, "b%d" % bank, half)):
+            text_at(centre.x, centre.y + 16 * (row - 1), label, 11, "centre", bold=True)
+    else:
+        text_at(centre.x, centre.y - 9, "group %d" % group, 12, "centre", bold=True)
+        text_at(centre.x, centre.y + 9, "bank %d" % bank, 12, "centre", bold=True)
 
 # Highlighted cells as dots over the density
 painter.setPen(pya.Qt.NoPen)
@@ -366,7 +375,7 @@ text_at(width - right, 16, "drawn from %s of %s" % (os.path.basename(layout_file
 
 # Legend
 entries = [(name, prefix, shade, "unit") for name, prefix, _, shade in units]
-entries.append(("SRAM fakeram_256x64", "heavy edge: pins", "#e9e9e4", "sram"))
+entries.append(("SRAM " + sram_macro, "heavy edge: pins", "#e9e9e4", "sram"))
 entries.append(("pin channel", "soft placement blockage", "#dde6ee", "channel"))
 if grey_bins:
     entries.append(("no named register nearby", "", "#999999", "unit"))
