@@ -14,6 +14,7 @@ include derivatives/derivative.mk
 include grade/grade.mk
 include compact/compact.mk
 include low_power/low_power.mk
+include split_sram/split_sram.mk
 include eco/outside/outside.mk
 include tools/spare_eco.mk
 include model/murphi/model.mk

@@ -12,6 +12,12 @@ cycle, in operation and in reset. Its clock gates change no transfer, latency or
 value, so everything below that holds for 1.1 holds for it as well. Its scan chains are
 those of its own layout.
 
+The split-SRAM build (release 4.0) shows release 1.2's behaviour, and so 1.1's, at every
+port, cycle for cycle, in operation and in reset. It holds each bank in two 256 x 32
+SRAMs instead of one 256 x 64 SRAM, which changes no port, transfer, latency or reset
+value, and it keeps 1.0's outline, pins and pin order. Its scan chains are those of its
+own layout.
+
 Ports
 =====
 

@@ -1178,3 +1178,166 @@ The goals are checked on the routed block by sign-off's power check, on the work
 at the typical corner with extracted wires. After the clock tree, the tree's own power
 is estimated from the placement, and detailed routing starts only once that estimate
 and timing are near their goals.
+
+Split-SRAM build
+================
+
+The split-SRAM build, release 4.0, is release 1.2's block for chips whose SRAM library
+offers 256-word macros no wider than 32 bits. Each of the eight depth banks (256 words of
+64 bits) is held in two ``fakeram7_256x32`` macros, one for the low and one for the high
+half of every word, so the block has sixteen macros where 1.0 has eight. The function,
+the clock gating, the 1.0 GHz clock, the power budget and 1.0's outline, ports, pins and
+pin order are 1.2's, so a top level only swaps the views. The RTL changes in the SRAM
+wrapper alone.
+
+The macro
+---------
+
+=============================== ======================== ========================
+Figure                          ``fakeram_256x64`` (1.0)  ``fakeram7_256x32``
+=============================== ======================== ========================
+Words x bits                    256 x 64                 256 x 32
+LEF size                        16.72 x 42.0 um          8.36 x 42.0 um
+Liberty area                    687.97 um2               343.99 um2
+Signal pins, all on one edge    139 (M4)                 75 (M4)
+Clock pin                       25 fF                    25 fF
+Clock to read data              218 ps                   218 ps
+Setup and hold of the inputs    50 and 50 ps             50 and 50 ps
+Clock energy per edge           1.345 (Liberty units)    1.345 (Liberty units)
+=============================== ======================== ========================
+
+Both views are typical only, so every arc takes the 10% derate of *Timing budget*, as in
+1.2. Along the pin edge, counted from the macro's own origin, the read data pins lie
+from 0.05 to 16.4 um, the write data from 17.7 to 34.1 um, the address from 35.4 to
+39.1 um and the write enable, chip enable and clock at 40.4, 40.9 and 41.4 um. Since
+each macro charges its clock energy at every edge it sees, two halves clocked together
+cost twice what 1.2's one macro did.
+
+The bank as two macros
+----------------------
+
+``sram_bank`` keeps its ports and its clock gate and instantiates ``u_macro_low``, which
+holds bits 31 to 0 of every word, and ``u_macro_high``, which holds bits 63 to 32. Both
+take every access: they share the gated clock, the address, the chip enable and the
+write enable, and each takes its half of the write data. The read word is the two
+halves side by side, ``{high, low}``, and goes to the bank's read register in the
+tile buffer as before. A fill write writes both halves of the addressed word at the
+same edge, and a read returns both halves 218 ps after the same edge, so the read
+register takes the same 64 bits that 1.2's macro gave.
+
+One clock gate serves both halves. They always share the chip enable, so a gate for
+each half would latch the same enable twice and add eight gates, their clock pins and
+their enable wires to the scheduler's latest path for no saving. The two clock pins
+stand at the same height across one channel, 6 um apart, so one gate in the channel
+reaches both. The gate keeps 1.2's instance name, so 1.2's gate checks and fault patches
+apply unchanged, apart from the fault that frees the macro's clock, which the build
+replaces with one for each half (*Split-SRAM build* in the verification plan).
+
+In shift, ``scan_en`` opens the gate and both halves are clocked in every shift cycle,
+as 1.2's macro was. The macros have no reset and no scan. After a core reset the chip
+enable stays low until the reset ends, as in 1.2, and the tag tables start empty, so no
+half is read before it is written.
+
+Floorplan
+---------
+
+The bank pairs stand in 1.0's two rows around the horizontal centre line, group 0 above
+and group 1 below, four pairs a row. The low half stands west of its pair's channel and
+the high half east of it, both with their pin edges facing the channel. The upper row is
+placed ``MY`` (low) and ``R0`` (high) and the lower row ``R180`` (low) and ``MX`` (high).
+The lower row is flipped about the x axis, so that the read data pins of both rows lie
+at the centre band, where the read and held registers sit, and the address, enables and
+clock at the far end of each channel. 1.0's lower row had its read pins 42 um from the
+band.
+
+A flipped macro has its pins half an M4 pitch off the tracks, because the first pin lies
+0.06 um above the macro's origin and the height is not a whole number of pitches on the
+other side. The lower row therefore moves 0.024 um down from the placement grid.
+
+A pair has 2 x 75 signal pins. As in 1.0 we give them half of the M3 and M5 tracks
+(27.8 and 20.8 a micron), which needs 150 / 24.3 = 6.17 um, and the grid of 0.432 um
+(the site width across M5 tracks) makes the channel 6.048 um. The pairs stand one
+channel apart, so a row is 4 x (2 x 8.36 + 6.048) + 3 x 6.048 = 109.2 um wide, from
+40.2 to 149.6 um, centred on the die as 1.0's row of 101 um was. The band keeps 1.0's
+nominal 22.46 um, because it carries the same 512 read bits and holds the same 512 read
+and 512 held registers, and comes out at 22.82 um as placed. The strips west and east of
+the rows are 38 um wide, against 42 um in 1.0, for the lane fronts and the configuration
+registers on the west and the tag tables and scheduler on the east. Soft blockages keep
+logic out of the channels, and the 1.08 um halo of 1.0 stays.
+
+========================================= ============ ============
+Area (um2)                                1.0          4.0
+========================================= ============ ============
+Core                                      26,300.9     26,300.9
+SRAMs at their Liberty area               5,503.8      5,503.8
+SRAMs at their LEF size                   5,617.9      5,617.9
+SRAMs with their halos                    6,669.9      7,433.0
+Channels between the halos                1,524.1      1,306.4
+Standard cells after synthesis            6,615        6,598
+Utilization after synthesis (Liberty)     46.0%        46.0%
+========================================= ============ ============
+
+Each channel between two halos is 3.89 um wide and 42 um long in 4.0 (eight of them) and
+9.07 um in 1.0 (four). The halos cost 763 um2 more than in 1.0, because sixteen narrow
+macros have twice the edge of eight wide ones, and that area comes out of the strips.
+
+Read data
+---------
+
+Each bank's 64 read bits leave its channel at the band within 16.4 um of the mouth and
+end at the bank's read register, which the placer puts at the mouth. From there the
+read and held words of every bank go to both lanes' crossbars, which stand on the north
+and south strips and reach into the band near the vertical centre line (x = 95 um).
+The nearest pairs' mouths are 14 um from that line and the farthest 43 um, so the
+longest route from a read register to a crossbar is about 43 um along the band plus up
+to 30 um to the strip, against 28 um plus 30 in 1.0, whose two channels stood nearer the
+centre. At the slow corner the 15 um more add a few picoseconds to paths that start at a
+read register, and the macro's own path (218 ps, 240 derated) ends at the read register
+as before.
+
+Power grid and drop
+-------------------
+
+The grid is 1.0's. Its M5 straps are 0.12 um wide at a 5.4 um pitch with VDD and VSS
+0.192 um apart, so every 8.36 um macro is crossed by one or two straps of each net, and
+each strap lands on every one of the macro's horizontal M4 supply pins (27 for each net,
+0.768 um apart) through the macro grid. Sign-off counts each half at 1.5 mW on top of
+its Liberty power, so the sixteen count 24 mW as 1.0's eight did. Each site then draws
+half of 1.0's current through half as many straps, and the drop should stay near 1.2's
+0.82%.
+
+SRAM clocks and hold
+--------------------
+
+The tree builder puts each gate on the register tree as a sink and a buffer between the
+gate and each half, so the macro clock comes a gate and a buffer after the tree's
+leaves, at about the arrival of the registers that drive the macro inputs. The macro
+asks 55 ps of hold (50 derated) and the constraints 10 ps of uncertainty, so every
+write data and address pin then takes a chain of hold buffers: 1.2 took 1,040 for
+eight macros, and this build has twice the address and enable pins. Once the tree is
+built, each SRAM gate's clock pin moves one buffer up the tree, onto the net that drives
+its leaf buffer, which brings both halves' clock about 20 ps earlier at the fast corner
+and takes as much setup time from the gate's enable. Two buffers up would meet every
+SRAM input's hold without a buffer, but the long wires to the channels then slow the
+registers on those upper nets (*Split SRAM 1*).
+
+Power budget
+------------
+
+Against 1.2's 45.0 mW, the second half of every access adds the SRAMs' own Liberty power
+once more (4.15 mW in 1.2) and the eight extra clock pins and gate buffers a little
+clock power, which gives about 49.5 mW against the goal of 55 mW. The registers
+(8.77 mW in 1.2, goal 10) and the clock tree with its gates (4.49 mW, goal 5) change
+little, because the halves share their gates.
+
+Constraints and layout
+----------------------
+
+The functional constraints come from the derived template with the new macro in the
+derates (``constraints/shadow_sampler_split_sram_func.sdc``), and the shift constraints
+are 1.0's with the same change (``constraints/shadow_sampler_split_sram_shift.sdc``),
+both written by ``scripts/derive_sdc.py``. The layout runs in ``build/split_sram/`` with
+1.2's settings and its own floorplan and clock steps (``flow/split_sram.mk``):
+``flow/split_macros.tcl`` places the sixteen macros by query, the SRAM gates go into
+their channels at the clock pins before the tree (``flow/macro_gates.tcl``), and
+``flow/sram_gate_taps.tcl`` moves their clock pins up the tree after it.

@@ -24,7 +24,8 @@ class Release:
     ``patches`` lists the patches in the order of the release's sources, with None in
     place of the RTL patch that a fault changes. ``variable`` is the prefix of the make
     variables that the bench target takes, and ``bench_extra`` names bench files that the
-    target compiles beyond those of design.json.
+    target compiles beyond those of design.json. ``replaced`` pairs a fault that a later
+    patch of the stack cannot take with the faults of that patch which stand in for it.
     """
 
     faults: str
@@ -35,6 +36,7 @@ class Release:
     variable: str
     work: Path
     bench_extra: tuple[str, ...] = ()
+    replaced: tuple[tuple[str, str], ...] = ()
 
 
 def bench_runs(design: Path) -> list[str]:
@@ -129,6 +131,23 @@ def campaign(release: Release, description: str) -> int:
         faults = [fault for fault in faults if fault.stem in arguments.names]
     if not faults:
         print(f"FAIL no fault patches in {arguments.faults}")
+        return 1
+
+    # A replaced fault is left out only while a later patch of the stack refuses it.
+    replaced = dict(release.replaced)
+    for fault in [fault for fault in faults if fault.stem in replaced]:
+        try:
+            prepare(release, fault, arguments.work)
+        except ValueError as error:
+            refused = [line.removeprefix("eco-src: ") for line in str(error).splitlines()
+                       if line.startswith("eco-src: ")]
+            if not refused:
+                print(f"FAIL {error}")
+                return 1
+            print(f"replaced {fault.stem}: {refused[-1]} over it, so {replaced[fault.stem]} stand in for it")
+            faults.remove(fault)
+            continue
+        print(f"FAIL {fault.stem} applies under every patch, so it is not replaced")
         return 1
     if arguments.entries:
         runs = [entry.replace(" ", ",") for entry in json.loads(release.design.read_text())["bench"]["plusargs"]]
