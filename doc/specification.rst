@@ -1316,7 +1316,7 @@ asks 55 ps of hold (50 derated) and the constraints 10 ps of uncertainty, so eve
 write data and address pin then takes a chain of hold buffers: 1.2 took 1,040 for
 eight macros, and this build has twice the address and enable pins. Once the tree is
 built, each SRAM gate's clock pin moves one buffer up the tree, onto the net that drives
-its leaf buffer, which brings both halves' clock about 20 ps earlier at the fast corner
+its leaf buffer, which brings both halves' clock 8 to 25 ps earlier at the fast corner
 and takes as much setup time from the gate's enable. Two buffers up would meet every
 SRAM input's hold without a buffer, but the long wires to the channels then slow the
 registers on those upper nets (*Split SRAM 1*).

@@ -46,6 +46,9 @@ low power 1, global     1d80990  global route +10   0      +5.2   0        n/a  
 low power 1, sign-off   1d80990  sign-off     +22   0      +1.6   0        0     13,650     n/a       *Low power 2*
 low power 2, global     eaa411e  global route +10   0      +5.1   0        n/a   13,777     n/a       *Low power 2*
 low power 2, sign-off   eaa411e  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Low power 2*
+split SRAM 1, placement f0f14aa  placement    -17   -22    n/a    n/a      n/a   13,477     n/a       *Split SRAM 1*
+split SRAM 1, tree      f0f14aa  clock tree   +32   0      +5.2   n/a      n/a   n/a        n/a       *Split SRAM 1*
+split SRAM 1, global    f0f14aa  global route +12   0      +5.1   0        n/a   13,769     n/a       *Split SRAM 1*
 release 1.2, clean      56deded  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Release 1.2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
@@ -77,3 +80,7 @@ commit named. Their DRC column counts sign-off's routing violations.
 The *Low power 1* sign-off row ran *Low power 1*'s layout through routing and sign-off
 with the settings of the commit named. The *Low power 2* rows ran the settings that land
 with its record, on top of the commit named.
+
+The *Split SRAM 1* rows ran the split-SRAM build's first settings with the SRAM gates one
+tree level up, on top of the commit named; its record compares the other ways of
+clocking the SRAMs on the same placement. Its placement slack is at ideal clocks.
