@@ -480,3 +480,59 @@ recovery moved 1,756 cells to LVT and 3,663 one size down and took 6 changes bac
 The first routed layout also failed a check that the review had not covered: the
 recovery slowed the reset tree on paths that the flow did not time, and four reset
 paths missed their bound, which *Low power 2* records with its fix.
+
+Split-SRAM build (release 4.0)
+==============================
+
+The plan of the split-SRAM build (*Shadow sampler specification*, Split-SRAM build, with
+its RTL patch, constraints, layout settings and hook scripts) was reviewed by a reader
+with no part in it, who had the requirements, the specification and the plan, the kit's
+views of the macro and the first trial layout of the plan (*Split SRAM 1*: placement,
+tree, global route and a detailed route before the timing ECO). The review was held
+after that trial, which had already settled how the SRAM gates tap the tree, and before
+the layout that was signed off. The reader timed the cases on the trial's databases in
+sessions of their own. These held: the area table and the utilization (46.0% at the
+Liberty area, 46.5% at the LEF size); every signal pin of the sixteen macros on an M4
+track, the flipped row included; the read path from macro to read register at +713 to
++742 ps at SS and from the farthest read register to a crossbar at +614.6 ps; 989 of 989
+reserved M7 tracks free; every macro crossed by one or two M5 straps of each net; hold at
+FF on every SRAM input at +5.5 ps or more before the ECO, with the macro clocks inside
+the range of the registers that drive them; both halves sharing the gated clock, the
+address and the enables; ``scan_en`` opening the gate; and the SRAMs' own power at about
+8.2 mW, which gives about 49.1 mW in all against the goal of 55 mW. Findings S1 to S5
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The placement snapped each macro to the 0.432 um grid on its own, and 8.36 um is 19.35 grid steps, so the channels of banks 1 and 2 came out at 5.896 um and those of banks 0 and 3 at 6.328 um, against the 6.048 um that the log printed and the 6.09 um that the plan's own rule asks for.
+     - minor
+     - Each macro goes to the next grid step at or beyond the channel width from its neighbour, which gives 6.328 um for every channel and every gap between pairs; the log prints the channel as placed.
+     - the floorplan log (``FLW-0962``) and the floorplan check, which reports the channels
+   * - S2
+     - The plan said each macro's M4 supply pins number 27 a net (the LEF has 55) and that a site draws half of 1.0's current through half as many straps. Where a half has one strap of a net, that strap carries about 2.0 mW of macro power against 1.2 mW at a 1.2 macro with three: 1.7 times as much.
+     - minor
+     - The specification gives the pin and strap counts and the comparison. The flow's grid analysis of the trial read 0.78% on VDD and 0.62% on VSS against 0.81% and 0.95% for 1.2 in the same analysis, well within 2%.
+     - sign-off ``ir`` on the routed build
+   * - S3
+     - The plan gave the macro's hold as 55 ps, derated to 50. The Liberty asks 50 ps and the constraints' derate makes it 55.
+     - minor
+     - Corrected in the specification.
+     - the specification
+   * - S4
+     - The plan said the gate moves onto the net that drives its leaf buffer and that only two levels bring long clock wires. On the trial, banks 2 and 3 of group 0 land on a trunk net driven from 58 and 87 um away, the four gates of group 1 on a leaf net driven from up to 80 um away, and the gates' clock pins see a slew of 37 to 56 ps at SS.
+     - minor
+     - The specification describes the tap as it is and the slew at the gates. The clock report gives the largest slew at the SRAM gates' clock pins, and sign-off's clock slew limit (60 ps at TT) judges it.
+     - the clock report and sign-off ``clocks`` and ``electrical`` on the routed build
+   * - S5
+     - The ``[frozen]`` table's reason said the build replaces the 1.1 block.
+     - minor
+     - The reason names 1.0's slot, which 1.2 also fills.
+     - the configuration

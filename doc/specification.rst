@@ -1254,14 +1254,16 @@ A flipped macro has its pins half an M4 pitch off the tracks, because the first 
 0.06 um above the macro's origin and the height is not a whole number of pitches on the
 other side. The lower row therefore moves 0.024 um down from the placement grid.
 
-A pair has 2 x 75 signal pins. As in 1.0 we give them half of the M3 and M5 tracks
-(27.8 and 20.8 a micron), which needs 150 / 24.3 = 6.17 um, and the grid of 0.432 um
-(the site width across M5 tracks) makes the channel 6.048 um. The pairs stand one
-channel apart, so a row is 4 x (2 x 8.36 + 6.048) + 3 x 6.048 = 109.2 um wide, from
-40.2 to 149.6 um, centred on the die as 1.0's row of 101 um was. The band keeps 1.0's
+A pair has 2 x 74 data, address and enable pins besides the clocks. As in 1.0 we give
+them half of the M3 and M5 tracks (27.8 and 20.8 a micron), which needs 148 / 24.3 =
+6.09 um. Each macro then goes to the next step of the placement grid (0.432 um, the site
+width across M5 tracks) at or beyond that distance from its neighbour, and because the
+macro is 19.35 steps wide every channel and every gap between pairs comes out at
+6.328 um. The pairs stand one channel apart, so a row is 8 x 8.36 + 7 x 6.328 =
+111.2 um wide, from 39.3 to 150.5 um, centred on the die as 1.0's row of 101 um was. The band keeps 1.0's
 nominal 22.46 um, because it carries the same 512 read bits and holds the same 512 read
 and 512 held registers, and comes out at 22.82 um as placed. The strips west and east of
-the rows are 38 um wide, against 42 um in 1.0, for the lane fronts and the configuration
+the rows are 37.2 um wide, against 42 um in 1.0, for the lane fronts and the configuration
 registers on the west and the tag tables and scheduler on the east. Soft blockages keep
 logic out of the channels, and the 1.08 um halo of 1.0 stays.
 
@@ -1272,12 +1274,12 @@ Core                                      26,300.9     26,300.9
 SRAMs at their Liberty area               5,503.8      5,503.8
 SRAMs at their LEF size                   5,617.9      5,617.9
 SRAMs with their halos                    6,669.9      7,433.0
-Channels between the halos                1,524.1      1,306.4
+Channels between the halos                1,524.1      1,400.4
 Standard cells after synthesis            6,615        6,598
 Utilization after synthesis (Liberty)     46.0%        46.0%
 ========================================= ============ ============
 
-Each channel between two halos is 3.89 um wide and 42 um long in 4.0 (eight of them) and
+Each channel between two halos is 4.17 um wide and 42 um long in 4.0 (eight of them) and
 9.07 um in 1.0 (four). The halos cost 763 um2 more than in 1.0, because sixteen narrow
 macros have twice the edge of eight wide ones, and that area comes out of the strips.
 
@@ -1288,10 +1290,10 @@ Each bank's 64 read bits leave its channel at the band within 16.4 um of the mou
 end at the bank's read register, which the placer puts at the mouth. From there the
 read and held words of every bank go to both lanes' crossbars, which stand on the north
 and south strips and reach into the band near the vertical centre line (x = 95 um).
-The nearest pairs' mouths are 14 um from that line and the farthest 43 um, so the
-longest route from a read register to a crossbar is about 43 um along the band plus up
+The nearest pairs' mouths are 15 um from that line and the farthest 44 um, so the
+longest route from a read register to a crossbar is about 44 um along the band plus up
 to 30 um to the strip, against 28 um plus 30 in 1.0, whose two channels stood nearer the
-centre. At the slow corner the 15 um more add a few picoseconds to paths that start at a
+centre. At the slow corner the 16 um more add a few picoseconds to paths that start at a
 read register, and the macro's own path (218 ps, 240 derated) ends at the read register
 as before.
 
@@ -1300,11 +1302,15 @@ Power grid and drop
 
 The grid is 1.0's. Its M5 straps are 0.12 um wide at a 5.4 um pitch with VDD and VSS
 0.192 um apart, so every 8.36 um macro is crossed by one or two straps of each net, and
-each strap lands on every one of the macro's horizontal M4 supply pins (27 for each net,
+each strap lands on every one of the macro's horizontal M4 supply pins (55 for each net,
 0.768 um apart) through the macro grid. Sign-off counts each half at 1.5 mW on top of
-its Liberty power, so the sixteen count 24 mW as 1.0's eight did. Each site then draws
-half of 1.0's current through half as many straps, and the drop should stay near 1.2's
-0.82%.
+its Liberty power, so the sixteen count 24 mW as 1.0's eight did. A 16.72 um macro of
+1.0 had three or four straps of each net, so where a half has one strap, that strap
+carries about 2.0 mW of macro power against 1.2 mW in 1.2, 1.7 times as much. The
+grid above M5 is unchanged and the drop is set mostly there: the flow's grid analysis of
+the first routed trial read 0.78% on VDD and 0.62% on VSS, against 0.81% and 0.95% for
+1.2's final layout in the same analysis, and sign-off measures it on the routed block
+(*Split SRAM 2*).
 
 SRAM clocks and hold
 --------------------
@@ -1312,14 +1318,17 @@ SRAM clocks and hold
 The tree builder puts each gate on the register tree as a sink and a buffer between the
 gate and each half, so the macro clock comes a gate and a buffer after the tree's
 leaves, at about the arrival of the registers that drive the macro inputs. The macro
-asks 55 ps of hold (50 derated) and the constraints 10 ps of uncertainty, so every
+asks 50 ps of hold (55 with its derate) and the constraints 10 ps of uncertainty, so every
 write data and address pin then takes a chain of hold buffers: 1.2 took 1,040 for
 eight macros, and this build has twice the address and enable pins. Once the tree is
 built, each SRAM gate's clock pin moves one buffer up the tree, onto the net that drives
 its leaf buffer, which brings both halves' clock 8 to 25 ps earlier at the fast corner
-and takes as much setup time from the gate's enable. Two buffers up would meet every
-SRAM input's hold without a buffer, but the long wires to the channels then slow the
-registers on those upper nets (*Split SRAM 1*).
+and takes as much setup time from the gate's enable. The net one level up is a trunk of
+the tree, and its driver stands 22 to 87 um from the gate, so the gate's clock pin sees
+a slew of 37 to 56 ps at the slow corner, within the 60 ps that sign-off allows at the
+typical corner. Two buffers up would meet every SRAM input's hold without a buffer, but
+the wires to the channels then load upper nets of the tree and slow the registers below
+them (*Split SRAM 1*).
 
 Power budget
 ------------

@@ -66,18 +66,28 @@ proc snap {value grid} {
   return [expr {round(double($value) / $grid) * $grid}]
 }
 
-set channel [snap $channel $grid_x]
-set pair_width [expr {2 * $width + $channel}]
-
-# The pairs of a row stand one channel apart around the vertical centre line. The band
-# between the rows keeps release 1.0's height, since it carries the same 512 read bits and
-# holds the same read and held registers.
-set gap $channel
+# The pairs of a row stand one channel apart around the vertical centre line. Each macro
+# goes to the next grid step at or beyond the channel width from its neighbour, so every
+# channel and gap keeps at least that width. The band between the rows keeps release
+# 1.0's height, since it carries the same 512 read bits and holds the same read and held
+# registers.
+proc snap_up {value grid} {
+  return [expr {int(ceil(double($value) / $grid)) * $grid}]
+}
+set offsets {}
+set x 0
+for {set bank 0} {$bank < 4} {incr bank} {
+  set low $x
+  set high [snap_up [expr {$low + $width + $channel}] $grid_x]
+  lappend offsets $low $high
+  set x [snap_up [expr {$high + $width + $channel}] $grid_x]
+}
+set row_width [expr {[lindex $offsets end] + $width}]
 set band [expr {round($::env(SRAM_BAND) * $micron)}]
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set left [expr {$centre_x - 2 * $pair_width - 1.5 * $gap}]
+set left [snap [expr {$centre_x - $row_width / 2}] $grid_x]
 set row_y(0) [snap [expr {$centre_y + $band / 2}] $grid_y]
 set row_y(1) [snap [expr {$centre_y - $band / 2 - $height}] $grid_y]
 if {$row_y(0) - $row_y(1) - $height < $band} {
@@ -103,14 +113,11 @@ set orientations(1,low) R180
 set orientations(1,high) MX
 foreach group {0 1} {
   for {set bank 0} {$bank < 4} {incr bank} {
-    set pair_x [expr {$left + $bank * ($pair_width + $gap)}]
-    place_macro -macro_name [dict get $srams $group $bank low] \
-      -location [list [expr {double([snap $pair_x $grid_x]) / $micron}] [expr {double($row_y($group)) / $micron}]] \
-      -orientation $orientations($group,low) -exact
-    place_macro -macro_name [dict get $srams $group $bank high] \
-      -location [list [expr {double([snap [expr {$pair_x + $width + $channel}] $grid_x]) / $micron}] \
-        [expr {double($row_y($group)) / $micron}]] \
-      -orientation $orientations($group,high) -exact
+    foreach half {low high} offset [lrange $offsets [expr {2 * $bank}] [expr {2 * $bank + 1}]] {
+      place_macro -macro_name [dict get $srams $group $bank $half] \
+        -location [list [expr {double($left + $offset) / $micron}] [expr {double($row_y($group)) / $micron}]] \
+        -orientation $orientations($group,$half) -exact
+    }
 
     # A soft blockage keeps global placement out of the channel and leaves room for the
     # clock gate and the hold buffers of the SRAM inputs.
@@ -121,6 +128,6 @@ foreach group {0 1} {
   }
 }
 
-utl::info FLW 962 [format "SRAM channel %.3f um, band %.3f um nominal, %.3f um as placed, lower row %.3f um down for its pins." \
-  [expr {double($channel) / $micron}] [expr {double($band) / $micron}] \
+utl::info FLW 962 [format "SRAM channels %.3f um or more, %.3f um as placed, band %.3f um nominal, %.3f um as placed, lower row %.3f um down for its pins." \
+  [expr {double($channel) / $micron}] [expr {double([lindex $offsets 1] - $width) / $micron}] [expr {double($band) / $micron}] \
   [expr {double($row_y(0) - $row_y(1) - $height) / $micron}] [expr {double($shift) / $micron}]]

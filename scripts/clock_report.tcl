@@ -26,7 +26,7 @@ foreach clock {clk ring_clk} {
     set property [expr {$kind eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]
     foreach set {all port sram} {
       set values {}
-      set pins [expr {$set eq "sram" ? [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name==fakeram_256x64"] -filter "name==clk"]
+      set pins [expr {$set eq "sram" ? [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name=~fakeram*"] -filter "name==clk"]
         : [get_pins -hierarchical */CLK -filter "is_register_clock==1"]}]
       foreach pin $pins {
         if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0} {
@@ -47,6 +47,14 @@ foreach clock {clk ring_clk} {
         [llength $values] $low $high $mean [expr {$high - $low}]]
     }
   }
+}
+
+# Clock pins of the SRAM gates, which the tree may reach from an upper net
+set gate_pins [get_pins -quiet -hierarchical *u_macro_gate.u_icg/CLK]
+if {[llength $gate_pins]} {
+  set slews [lmap pin $gate_pins {get_property $pin slew_max}]
+  puts $report [format "SRAM gate clock pins: %d, largest slew %.1f ps" [llength $gate_pins] \
+    [tcl::mathfunc::max {*}$slews]]
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/clock_report.txt]

@@ -181,8 +181,10 @@ dict for {y row} $rows {
     lappend channels [list [lindex $west 1] [lindex $east 0]]
   }
 }
-result $problems "macro orientation" \
-  "[llength $srams] $sram_master in [dict size $rows] rows of pairs facing over [llength $channels] channels, pins on the channel edges[expr {$split ? {, each pair one bank} : {}}]"
+set widths [lmap channel $channels {expr {([lindex $channel 1] - [lindex $channel 0]) / double($micron)}}]
+result $problems "macro orientation" [format "%d %s in %d rows of pairs facing over %d channels of %.3f to %.3f um, pins on the channel edges%s" \
+  [llength $srams] $sram_master [dict size $rows] [llength $channels] [tcl::mathfunc::min {*}$widths] \
+  [tcl::mathfunc::max {*}$widths] [expr {$split ? {, each pair one bank} : {}}]]
 
 # Keep-outs: a soft blockage over each channel and no cell inside a halo
 set halo_x [expr {round([dict get $config MACRO_ROWS_HALO_X] * $micron)}]
