@@ -18,6 +18,7 @@ include split_sram/split_sram.mk
 include eco/outside/outside.mk
 include tools/spare_eco.mk
 include model/murphi/model.mk
+include formal/formal.mk
 
 .PHONY: ci sdc-derived model-test function equiv-placed early floorplan-check layout signoff picture
 
@@ -81,18 +82,21 @@ eco-mutants: eco-src
 	python3 tests/eco_mutants.py
 
 # Every check of a landing, in order; the last line counts them. The equivalence of the
-# placed netlist and the early sign-off of the grade and the compact derivative run in
-# make signoff, which keeps CI within 20 minutes with the low-power build's steps. There
-# the placed checks run first, because they write the placed netlist.
+# placed netlist and the early sign-off of the grade and the compact derivative, and the
+# low-power build's synthesis, placement and placed checks, run in make signoff, which
+# keeps CI within 20 minutes with the split-SRAM build's steps. There the placed checks
+# run first, because they write the placed netlist.
 CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
   placed-checks equiv-placed early floorplan-check grade-function grade-same-rtl grade-synth \
   grade-floorplan grade-place grade-exceptions-kept grade-placed-checks \
   grade-floorplan-check compact-src compact-same-rtl compact-synth compact-floorplan compact-place \
   compact-exceptions-kept compact-placed-checks compact-floorplan-check \
   compact-spare-check outside-sim outside-mutants outside-lockstep outside-lockstep-fails \
-  low-power-sim low-power-mutants low-power-lockstep low-power-lockstep-fails low-power-synth \
-  low-power-floorplan low-power-place low-power-exceptions-kept low-power-placed-checks \
-  low-power-equiv-placed low-power-early low-power-floorplan-check
+  low-power-sim low-power-mutants low-power-lockstep low-power-lockstep-fails \
+  split-sram-sim split-sram-gate-check split-sram-mutants split-sram-faults-1-2 split-sram-lockstep \
+  split-sram-lockstep-fails split-sram-synth split-sram-floorplan split-sram-place \
+  split-sram-exceptions-kept split-sram-placed-checks split-sram-equiv-placed split-sram-early \
+  split-sram-floorplan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -128,8 +132,9 @@ eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS_VARS)
 
 # The whole build of release 1.0, the 1.1 ECO on it, the 1.2 GHz grade, the compact
-# derivative with the 3.1 ECO on it and the low-power build, the hand-off views of all six,
-# the project's own checks and the sign-off command on each configuration
+# derivative with the 3.1 ECO on it, the low-power build and the split-SRAM build, the
+# hand-off views of all seven, the project's own checks and the sign-off command on each
+# configuration
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
@@ -153,6 +158,10 @@ signoff:
 	$(MAKE) --no-print-directory low-power-layout
 	$(MAKE) --no-print-directory low-power-views
 	$(MAKE) --no-print-directory low-power-clock-report
+	$(MAKE) --no-print-directory split-sram-src
+	$(MAKE) --no-print-directory split-sram-layout
+	$(MAKE) --no-print-directory split-sram-views
+	$(MAKE) --no-print-directory split-sram-clock-report
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
@@ -164,12 +173,18 @@ signoff:
 	$(MAKE) --no-print-directory compact-early || status=1; \
 	$(MAKE) --no-print-directory spare-eco-equiv-mapped || status=1; \
 	$(MAKE) --no-print-directory spare-eco-equiv-fault || status=1; \
+	$(MAKE) --no-print-directory low-power-placed-checks || status=1; \
+	$(MAKE) --no-print-directory low-power-exceptions-kept || status=1; \
+	$(MAKE) --no-print-directory low-power-equiv-placed || status=1; \
+	$(MAKE) --no-print-directory low-power-early || status=1; \
+	$(MAKE) --no-print-directory low-power-floorplan-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory signoff-compact-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-low-power || status=1; \
+	$(MAKE) --no-print-directory signoff-split-sram || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the final layouts of 1.0 and of the ECO

@@ -97,7 +97,14 @@ proc recover_power_helper {} {
       if {$target eq "" || ![recover_power_allowed $target]} {
         continue
       }
-      if {[recover_power_output_slack $inst] < $guard} {
+      set slack [recover_power_output_slack $inst]
+      if {$slack < $guard} {
+        continue
+      }
+      # A cell on no timed path, such as a buffer of scan_en, which the constraints hold
+      # constant, has nothing to bound its slew, so with RECOVER_POWER_TIMED_ONLY it stays.
+      if {[info exists ::env(RECOVER_POWER_TIMED_ONLY)] && $::env(RECOVER_POWER_TIMED_ONLY)
+          && $slack >= 1e29} {
         continue
       }
       lappend changes [list [get_full_name $inst] $master]

@@ -14,3 +14,8 @@ export SRAM_BAND = 22.464
 # Clock tree
 export POST_CTS_TCL = $(FLOW_DIR)/split_sram_post_cts.tcl
 export SRAM_GATE_TAP_LEVELS = 1
+
+# Global route
+# The recovery leaves cells that no timed path passes: on the first routed layout it had
+# taken the scan_en buffers down a size, and 34 scan enable pins saw 508 ps of slew at SS.
+export RECOVER_POWER_TIMED_ONLY = 1

@@ -49,6 +49,8 @@ low power 2, sign-off   eaa411e  sign-off     +36   0      +0.8   0        0    
 split SRAM 1, placement f0f14aa  placement    -17   -22    n/a    n/a      n/a   13,477     n/a       *Split SRAM 1*
 split SRAM 1, tree      f0f14aa  clock tree   +32   0      +5.2   n/a      n/a   n/a        n/a       *Split SRAM 1*
 split SRAM 1, global    f0f14aa  global route +12   0      +5.1   0        n/a   13,769     n/a       *Split SRAM 1*
+split SRAM 2, sign-off  526e33f  sign-off     +31   0      +1.9   0        0     13,597     50,251    *Split SRAM 2*
+split SRAM 2, final     526e33f  sign-off     +42   0      +3.0   0        0     13,620     50,267    *Split SRAM 2*
 release 1.2, clean      56deded  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Release 1.2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 
@@ -84,3 +86,7 @@ with its record, on top of the commit named.
 The *Split SRAM 1* rows ran the split-SRAM build's first settings with the SRAM gates one
 tree level up, on top of the commit named; its record compares the other ways of
 clocking the SRAMs on the same placement. Its placement slack is at ideal clocks.
+
+The first *Split SRAM 2* row is the sign-off run that failed
+``electrical`` before the recovery left untimed cells alone, the second the signed-off
+layout; both ran the settings that land with the record on top of the commit named.

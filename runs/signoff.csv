@@ -95,3 +95,19 @@ shadow_sampler_low_power,setup_slack_ns,0.036121
 shadow_sampler_low_power,synth_cells,43987
 shadow_sampler_low_power,timed_endpoints,43776
 shadow_sampler_low_power,wire_length_um,374264
+shadow_sampler_split_sram,bench_fragments_per_lane_cycle,0.922
+shadow_sampler_split_sram,bench_latency_cycles,14
+shadow_sampler_split_sram,bench_peak_fragments_per_lane_cycle,1
+shadow_sampler_split_sram,cell_area_um2,8002.54
+shadow_sampler_split_sram,core_area_um2,26300.9
+shadow_sampler_split_sram,die_area_um2,27733.4
+shadow_sampler_split_sram,excepted_endpoints,3304
+shadow_sampler_split_sram,exceptions,19
+shadow_sampler_split_sram,hold_slack_ns,0.003048
+shadow_sampler_split_sram,max_delays_ns,6
+shadow_sampler_split_sram,period_ns,1
+shadow_sampler_split_sram,power_mw,49.6835
+shadow_sampler_split_sram,setup_slack_ns,0.04206
+shadow_sampler_split_sram,synth_cells,43891
+shadow_sampler_split_sram,timed_endpoints,43936
+shadow_sampler_split_sram,wire_length_um,398786

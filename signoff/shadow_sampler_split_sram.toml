@@ -17,6 +17,12 @@ sdc = ["constraints/shadow_sampler_split_sram_func.sdc"]
 name = "shift"
 sdc = ["constraints/shadow_sampler_split_sram_shift.sdc"]
 
+# 1.0's macro is named only so that the [frozen] check can read its start, 1.0's final
+# DEF, which places eight of them. The build places none.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64_model.sv"]
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["build/split_sram/src/tb/fakeram7_256x32_model.sv"]
@@ -70,7 +76,7 @@ workload = "test=workload"
 [frozen]
 start = "build/layout/final/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the split-SRAM build replaces the 1.1 block in the same slots of the top level, which swaps the abstract and changes nothing else"
+reason = "the split-SRAM build replaces the 1.0 block, or 1.2, in the same slots of the top level, which swaps the abstract and changes nothing else"
 
 # Banks of the split-SRAM build: each fault changes one half's connections in
 # split_sram/rtl.patch, and the miss run with the gate checks bound in must fail on it.

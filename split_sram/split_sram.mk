@@ -36,3 +36,7 @@ split-sram-picture:
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(SPLIT_SRAM_PICTURE_DEF) PICTURE=$(SPLIT_SRAM_PICTURE) \
 	  PICTURE_RUN="$(PICTURE_RUN)" SRAM_MACRO=$(SPLIT_SRAM_MACRO) PICTURE_SRAMS=16 \
 	  PICTURE_HIGHLIGHT='.*u_macro_gate' PICTURE_HIGHLIGHT_LABEL="SRAM clock gates"
+
+# The checks that signoff-split-sram calls read the final layout with the build's macro.
+signoff-split-sram split-sram-final-floorplan-check: export SRAM_MACRO = $(SPLIT_SRAM_MACRO)
+signoff-split-sram split-sram-final-floorplan-check: export SRAM_MODEL = $(SPLIT_SRAM_MODEL)
