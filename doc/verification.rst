@@ -1691,3 +1691,107 @@ Floorplan check              7 of 7 on the final DEF
 Reset paths                  7 of 7, with the clear and set arcs turned on, 87.8 ps or more
 ============================ ==============================================================
 
+
+Split-SRAM build
+================
+
+The split-SRAM build (release 4.0) changes the SRAM wrapper of 1.2 and must keep 1.2's
+function, and so 1.1's, cycle for cycle. ``split_sram/rtl.patch`` and
+``split_sram/tb.patch`` follow 1.2's patches, and ``make split-sram-src`` writes the
+sources to ``build/split_sram/src``. ``make split-sram-sim`` runs 1.1's twelve runs on
+them, with the bench's own model of the 256 x 32 macro in place of the 256 x 64 one.
+
+SRAM model
+----------
+
+``tb/fakeram7_256x32_model.sv``, which the bench patch adds, is written from the macro's
+Liberty and LEF: 256 words of 32 bits, a read or write at a rising clock edge with the
+chip enable high, read data registered at that edge, and the 256 x 64 model's
+conventions for the rest (an unknown write enable or address with the chip enable high
+makes the whole array unknown, and an edge with the chip enable low makes the read data
+unknown). Sign-off's ``[[macro]]`` entry names the same file.
+
+Gate checks and fault patches
+-----------------------------
+
+The bench patch makes 1.2's SRAM gate checks watch the clock pins of both halves, two
+checks a bank, so a half left on the free clock fails the check. ``make
+split-sram-mutants`` runs nine fault patches of the new wrapper, each written by
+``tests/split_sram_faults.py`` from one added line of the RTL patch, against the miss
+test with the gate checks:
+
+=============================== ==================================================== =====================
+Fault                           Change                                               Caught by
+=============================== ==================================================== =====================
+``read_swapped``                the halves' read data crossed, writes straight      bench
+``write_swapped``               the halves' write data crossed, reads straight      bench
+``high_written_low``            the high half written with bits 31 to 0             bench
+``high_enable_lost``            the high half's chip enable tied low                bench
+``high_write_lost``             the high half's write enable tied low               bench
+``low_write_lost``              the low half's write enable tied low                bench
+``high_address_stuck``          bit 0 of the high half's address tied low           bench
+``high_ungated``                the high half on ``clk``                            gate checks
+``low_ungated``                 the low half on ``clk``                             gate checks
+=============================== ==================================================== =====================
+
+All nine are caught in every one of the eighteen tests (about 72 s), so the miss test
+alone serves in CI and in sign-off's ``faults`` check. Crossing both halves
+consistently, in their reads and writes, and inverting one address bit of one half are
+equivalent faults and are not in the set. ``make split-sram-faults-1-2`` applies 1.2's
+eighteen gate faults under the split patch: seventeen are caught, and the eighteenth, the
+macro on the free clock, changes a line that the split patch needs as context, so the
+target reports it as replaced by the two ungated faults above.
+
+Lock-step run against 1.1
+-------------------------
+
+``make split-sram-lockstep`` runs the build's RTL and 1.1's side by side under 1.1's
+bench, with each release's SRAM model, and compares all nine outputs at every edge of
+both clocks: all twelve runs compare without a difference at ``LANES`` 1, 2 and 3 (about
+a minute). ``make split-sram-lockstep-fails`` runs the miss test on a copy whose high
+halves have lost their write enable and passes only if it stops at ``res_data`` (it
+does, at ring cycle 88).
+
+CI and sign-off
+---------------
+
+CI adds the build's bench runs, the gate-check run, both fault sets, the lock-step run and
+its failing run, synthesis, floorplan, placement, the kept exceptions, the placed checks,
+the equivalence of the placed netlist, the early sign-off and the floorplan check. To stay
+near 20 minutes, the low-power build's synthesis, placement and placed checks (its
+equivalence of the placed netlist, early sign-off, kept exceptions and floorplan check)
+move to ``make signoff``, which runs them on the same placed block after building it:
+1.2's layout no longer changes, and its bench runs, gate faults and lock-step run stay
+in CI. Routing, the views, the own checks, the floorplan check of the final layout, the
+sign-off command and the reset paths of the split-SRAM build run in ``make signoff``.
+
+Results on *Split SRAM 2*
+-------------------------
+
+============================ ==============================================================
+Check                        Result
+============================ ==============================================================
+Sign-off                     ``SIGNOFF PASS``, 30 checks; antenna, rebuilt, levels and
+                             record not applicable (record written with ``--record``)
+Bench, RTL                   12 of 12 runs, latency 14, peak 1.000, workload 0.922
+Gate level                   24 of 24
+Coverage                     99.8% of lines, 99.1% of branches
+Mutants                      28 of 30 in the general draw, 20 of 20 in the control draw;
+                             survivors below
+Faults                       9 of 9 in sign-off; 9 of 9 and 17 of 17 (one replaced) in CI
+Lock-step                    36 of 36 runs at ``LANES`` 1, 2 and 3; the failing run stops
+                             at ``res_data``
+RTL against final netlist    79 of 79 outputs and 688 of 688 macro inputs proved
+Goals                        power 49.7 mW (55), registers 8.82 mW (10), clock tree 4.84 mW
+                             (5), die 27,733 um2, latency 14, workload 0.922
+Own checks                   4 of 4 (M7 tracks, SLVT share 7.8%, scan shift through 24
+                             chains, control outputs after reset from X)
+Floorplan check              7 of 7 on the final DEF, eight channels of 6.328 um
+Views                        every view read back; Liberty of both modes within 1.76 ps of
+                             flat timing (limit 2 ps)
+Reset paths                  7 of 7, 145.3 ps or more
+============================ ==============================================================
+
+The draw's two survivors are the reset value of ``was_read`` in bank 1 of group 0, as in
+1.2 (*Low-power build*, Mutant draw), and the group comparison of tag table 0's clear
+enable (``miss_group == 0`` taken as false), which 1.2's draw did not sample.
