@@ -736,3 +736,81 @@ on the macro's abstract Liberty, which charges its clock energy on every edge, s
 estimate of what a real macro's idle cycles cost. The drop is 1.1's, because the grid is
 1.0's and the current falls only where the SRAMs' edges are gated; the top may lose at
 most 1.18% (8.3 mV) to each copy's supply pins.
+
+Split-SRAM build (release 4.0)
+==============================
+
+The split-SRAM build is release 1.2's block for SRAM libraries whose 256-word macros are
+32 bits wide at most (*Split SRAM 2* in ``runs/``). Its ports, pins, pin order and
+outline are 1.0's, which sign-off's ``frozen`` check confirms against 1.0's final DEF, so
+a copy sits where a 1.0, 1.1 or 1.2 copy sat and the top changes only the views. ``make
+split-sram-views`` writes them into ``build/split_sram/views/``: GDS, LEF with the
+reserved M7 tracks released, Liberty of both modes at SS and FF, netlist, SPEF and the
+standalone constraints, and the M7 track report. The behaviour at the ports is 1.2's,
+which is 1.1's cycle for cycle, with a latency of 14 cycles.
+
+Macros
+------
+
+The block holds sixteen ``fakeram7_256x32`` and no ``fakeram_256x64``. A top level that
+runs its own checks over the flat layout must read that macro's LEF, Liberty and a model
+for each instance below (paths under ``shadow_sampler``, ``g`` from 0 to 1, ``b`` from 0
+to 3):
+
+================================================================= ============== ===========
+Instance                                                          Bits of a word Orientation
+================================================================= ============== ===========
+``u_back.u_buffer.g_group[g].g_bank[b].u_sram.u_macro_low``       31 to 0        ``MY`` (g 0),
+                                                                                 ``R180`` (g 1)
+``u_back.u_buffer.g_group[g].g_bank[b].u_sram.u_macro_high``      63 to 32       ``R0`` (g 0),
+                                                                                 ``MX`` (g 1)
+================================================================= ============== ===========
+
+The macros stand in the block's two rows as in 1.0, inside the block's outline, so they
+change nothing in the top's floorplan or halo. The bench's model of the macro
+(``tb/fakeram7_256x32_model.sv``, from ``split_sram/tb.patch``) serves a top's
+simulation.
+
+Clocks
+------
+
+Each bank's clock gate drives both halves, and its clock pin is tapped one buffer up the
+block's tree, so the macro clocks arrive before the registers that drive their inputs.
+None of this is seen at the ports: ``clk`` and ``ring_clk`` keep 1.2's periods and port
+budgets, and the views carry the arrivals.
+
+============ ====== ==================== ==================== =========
+Clock        Corner Registers (ps)       SRAM clock pins (ps) Skew (ps)
+============ ====== ==================== ==================== =========
+``clk``      SS     243.1 to 268.9       223.6 to 230.4       25.9
+``clk``      FF     123.9 to 137.9       117.2 to 120.1       14.0
+``ring_clk`` SS     206.0 to 213.1                            7.1
+``ring_clk`` FF     101.3 to 107.5                            6.2
+============ ====== ==================== ==================== =========
+
+The 609 port registers of ``clk`` lie within 13.0 ps of each other at SS, and the clock
+arrives about 12 ps earlier than in 1.2 (mean at SS 257.7 against 269.5 ps), which the
+top's tree allows for by balancing to the views. The chains are 22 core chains of 441 or
+442 flops and two ring chains of 422, as in 1.2.
+
+Power and drop
+--------------
+
+============================================ =============== ============ ==============
+Figure (*Split SRAM 2*, TT, workload)        One copy        Six copies   Limit
+============================================ =============== ============ ==============
+Power                                        49.7 mW         298 mW       55 mW a copy
+of it in the SRAMs, with 1.5 mW each added   32.3 mW         194 mW
+of it in the registers                       8.8 mW          53 mW        10 mW a copy
+of it in the clock tree and gates            4.8 mW          29 mW        5 mW a copy
+Leakage                                      2.17 mW         13.0 mW
+Supply current at 0.70 V                     71 mA           426 mA
+Static drop, worst rail                      0.70% (4.9 mV)               2% (14 mV)
+============================================ =============== ============ ==============
+
+The six samplers draw 298 mW against the GPU's budget of 330 mW, 28 mW more than with
+1.2, because each half of a bank charges the macro's clock energy at every access. The
+SRAMs' share rests on the macro's abstract Liberty, so it is an estimate. The drop is
+lower than 1.2's, because the block's grid is 1.0's and the sixteen macros' current is
+spread over more straps, and the top may lose at most 1.30% (9.1 mV) to each copy's
+supply pins.
