@@ -18,7 +18,6 @@ include split_sram/split_sram.mk
 include eco/outside/outside.mk
 include tools/spare_eco.mk
 include model/murphi/model.mk
-include formal/formal.mk
 
 .PHONY: ci sdc-derived model-test function equiv-placed early floorplan-check layout signoff picture
 
