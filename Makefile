@@ -18,6 +18,8 @@ include split_sram/split_sram.mk
 include eco/outside/outside.mk
 include tools/spare_eco.mk
 include model/murphi/model.mk
+include formal/formal.mk
+include formal/tag_clear.mk
 
 .PHONY: ci sdc-derived model-test function equiv-placed early floorplan-check layout signoff picture
 
@@ -130,6 +132,10 @@ eco-views:
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS_VARS)
 
+# The property check of 1.2's surviving mutant at two lanes, from a zero start and with
+# reset at the first edge, with the failing variant; make was-read-proof runs every case.
+SIGNOFF_WAS_READ_CASES := drawn_zero_2 drawn_reset_2 forced_zero_2 forced_reset_2
+
 # The whole build of release 1.0, the 1.1 ECO on it, the 1.2 GHz grade, the compact
 # derivative with the 3.1 ECO on it, the low-power build and the split-SRAM build, the
 # hand-off views of all seven, the project's own checks and the sign-off command on each
@@ -172,6 +178,7 @@ signoff:
 	$(MAKE) --no-print-directory compact-early || status=1; \
 	$(MAKE) --no-print-directory spare-eco-equiv-mapped || status=1; \
 	$(MAKE) --no-print-directory spare-eco-equiv-fault || status=1; \
+	$(MAKE) --no-print-directory was-read-proof WAS_READ_CASES="$(SIGNOFF_WAS_READ_CASES)" || status=1; \
 	$(MAKE) --no-print-directory low-power-placed-checks || status=1; \
 	$(MAKE) --no-print-directory low-power-exceptions-kept || status=1; \
 	$(MAKE) --no-print-directory low-power-equiv-placed || status=1; \

@@ -1642,12 +1642,18 @@ low-power-function``): the reset value of ``was_read`` in bank 1 of group 0 set 
 caught. Behind the gate the macro holds its last read data, and the extra load cannot
 reach a port: the first reset edge clears every lane in flight, the first read after
 reset comes after the last extra load, and no lane takes the held path before a new read
-has replaced the read register's contents. A property check of the bank scheduler, both
-tile buffers and the crossbars with the SRAM data free (SymbiYosys, ``abc pdr``) proved
-the mutant, and the same change in all eight banks, equal at the crossbar output from a
-zero start and from any start with reset at the first edge, at one, two and three
-lanes, and found the difference when ``was_read`` was forced high. That harness was run
-in a scratch folder and is not kept in the project, and the survivor stays listed.
+has replaced the read register's contents. ``make was-read-proof`` checks this with the
+harness in ``formal/was_read/``: 1.2's tile buffer and the mutated copy side by side
+behind one bank scheduler, each with its crossbars, with the SRAM read data, the
+scheduler's inputs and the reset free and shared and the clock gates as enables. It
+compares every crossbar output that a depth filter reads, since past the filters every
+input is a filter output or a shared one. SymbiYosys (``smtbmc z3``, by induction with
+the harness's lemmas; ``abc pdr`` had left the largest case undecided after 30 minutes)
+proved the drawn mutant and the same change in all eight banks equal from a zero start
+and from any start with reset at the first edge, at one, two and three lanes (12 cases,
+23 to 530 s each), and found a counterexample in every case with ``was_read`` held high
+(6 cases, 6 to 75 s). ``make signoff`` runs the drawn mutant and the failing variant at
+two lanes from both starts. The survivor stays listed.
 
 CI and sign-off
 ---------------
@@ -1794,4 +1800,16 @@ Reset paths                  7 of 7, 145.3 ps or more
 
 The draw's two survivors are the reset value of ``was_read`` in bank 1 of group 0, as in
 1.2 (*Low-power build*, Mutant draw), and the group comparison of tag table 0's clear
-enable (``miss_group == 0`` taken as false), which 1.2's draw did not sample.
+enable (``miss_group == 0`` taken as false), which 1.2's draw did not sample and 1.0's
+draw left as well. Without the clear, table 0 keeps its victim slot valid with the old
+key while a group 0 fill is in flight. Nothing reads that bit in the window: a miss
+starts only from a valid lane in ``ADDR``, the front does not advance until the handler
+is idle again, a new miss cannot start, and the last beat's tag write leaves both tables
+alike. ``make tag-clear-proof`` checks this: it takes the tag tables, lookups, scheduler
+and miss handler of the release and of the mutant side by side with every input free
+and shared (clock gates as load enables, ``scan_en`` low), compares every signal that
+leaves them, and proves the two equal by one-step induction with helper properties
+(SymbiYosys, ``smtbmc yices``), at ``LANES`` 1, 2 and 3 (86, 257 and 397 s). A control
+that loses table 0's tag write instead must fail, and fails with a counterexample at
+step 22 (``abc bmc3``, 160 s). The proof covers functional mode only; the survivor stays
+listed.
