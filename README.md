@@ -8,7 +8,8 @@ at 1.0 GHz with two fragment lanes and eight 256x64 SRAMs. Release 1.1 adds a co
 direction to each cascade, 2.0 runs 1.1 at 1.2 GHz, 3.0 is a compact derivative in 80% of
 the area with spare cells, 3.1 adds an outside control to it in metal alone, and 1.2
 is 1.1 within a power budget of 55 mW, with the SRAM clocks and the configuration
-copies gated.
+copies gated. 4.0 is 1.2 with each SRAM bank held in two 256x32 SRAMs, sixteen in all,
+for libraries whose 256-word macros are 32 bits wide at most.
 
 ![Floorplan of the routed 1.0 block](doc/images/floorplan.png)
 
@@ -17,30 +18,31 @@ SRAM rows enclose the band of read and held registers, with the lane fronts to t
 
 ## Targets and results
 
-| Target | Limit | 1.0 (2ef8213) | 1.1 (2439d97) | 2.0 (c97073f) | 3.0 (017198d) | 3.1 (1818014) | 1.2 (56deded, [picture](doc/images/floorplan_1_2.png)) |
-|---|---|---|---|---|---|---|---|
-| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps | setup +28.4 ps | setup +36.1 ps |
-| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps | +2.5 ps | +0.8 ps |
-| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
-| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 |
-| Latency | at most 18 cycles (after 1.1: exactly 1.1's 14) | 14 | 14 | 14 | 14 | 14 | 14 |
-| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 | 51,218 | 51,218 (none added) | 51,247 |
-| Outline and pins | 1.3 to 1 (3.0: at most 22,186 um2, 1.0's ports, edges and order) | 189.864 x 146.070 um | 1.0's (frozen) | 1.0's with its pins (frozen) | 169.506 x 130.410 um, 22,105 um2, pins frozen on 1.0's | 3.0's (frozen) | 1.0's with its pins (frozen) |
-| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% | 4.0% | 4.0% | 5.4% |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW) | 0.81% | 0.81% | 1.17% | 0.66% | 0.66% | 0.82% |
-| Power, workload (TT) | reported (1.2: at most 55 mW, registers 10 mW, clock tree 5 mW) | 67.5 mW | 67.6 mW | 81.1 mW | 67.5 mW | 67.6 mW | 45.0 mW (registers 8.77, clock tree 4.49) |
-| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free | 883 of 883 free | 883 of 883 free | 989 of 989 free |
-| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver | 24 chains deliver, spares off the chains | 24 chains deliver, the 3 new flops on chains 0, 1 and 23 | 24 chains deliver, every new gate open in shift |
-| Spare cells | 3.0: about 1% of the logic, within a stated distance | n/a | n/a | n/a | 504 in 42 clusters (1.0%), every row within 25.3 um | 26 used, 478 free and tied | n/a |
-| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.67 ps, every bit |
-| ECO changes | 1.1: ports, pins, outline, placement and tree frozen; 3.1: base layers and M6 to M9 frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout | n/a, a new layout | metal only, no cell added, removed, resized or moved, 56 nets on M2 to M5 | n/a, a new layout |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Limit | 1.0 (2ef8213) | 1.1 (2439d97) | 2.0 (c97073f) | 3.0 (017198d) | 3.1 (1818014) | 1.2 (56deded, [picture](doc/images/floorplan_1_2.png)) |4.0 (146ad25, [picture](doc/images/floorplan_4_0.png)) |
+|---|---|---|---|---|---|---|---|---|
+| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps | setup +28.4 ps | setup +36.1 ps |setup +42.1 ps |
+| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps | +2.5 ps | +0.8 ps |+3.0 ps |
+| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |1.000 |
+| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 |0.922 |
+| Latency | at most 18 cycles (after 1.1: exactly 1.1's 14) | 14 | 14 | 14 | 14 | 14 | 14 |14 |
+| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 | 51,218 | 51,218 (none added) | 51,247 |50,267 |
+| Outline and pins | 1.3 to 1 (3.0: at most 22,186 um2, 1.0's ports, edges and order) | 189.864 x 146.070 um | 1.0's (frozen) | 1.0's with its pins (frozen) | 169.506 x 130.410 um, 22,105 um2, pins frozen on 1.0's | 3.0's (frozen) | 1.0's with its pins (frozen) |1.0's with its pins (frozen) |
+| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% | 4.0% | 4.0% | 5.4% |7.8% |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW; 4.0: 1.5 mW a half) | 0.81% | 0.81% | 1.17% | 0.66% | 0.66% | 0.82% |0.70% |
+| Power, workload (TT) | reported (1.2 and 4.0: at most 55 mW, registers 10 mW, clock tree 5 mW) | 67.5 mW | 67.6 mW | 81.1 mW | 67.5 mW | 67.6 mW | 45.0 mW (registers 8.77, clock tree 4.49) |49.7 mW (registers 8.82, clock tree 4.84) |
+| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free | 883 of 883 free | 883 of 883 free | 989 of 989 free |989 of 989 free |
+| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver | 24 chains deliver, spares off the chains | 24 chains deliver, the 3 new flops on chains 0, 1 and 23 | 24 chains deliver, every new gate open in shift |24 chains deliver, both halves of a bank clocked in shift |
+| Spare cells | 3.0: about 1% of the logic, within a stated distance | n/a | n/a | n/a | 504 in 42 clusters (1.0%), every row within 25.3 um | 26 used, 478 free and tied | n/a |n/a |
+| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.67 ps, every bit |Liberty of both modes within 1.76 ps, every bit |
+| ECO changes | 1.1: ports, pins, outline, placement and tree frozen; 3.1: base layers and M6 to M9 frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout | n/a, a new layout | metal only, no cell added, removed, resized or moved, 56 nets on M2 to M5 | n/a, a new layout |n/a, a new layout |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |SIGNOFF PASS |
 
 Each column comes from the release run of the commit in its heading, recorded as *Release
 1.0* to *Release 3.1* and *Release 1.2* in `runs/`. Each release run rebuilt a signed-off
 layout (*Sign-off 2*, *ECO 1.1*, *Grade 2*, *Compact 3*, *Outside 2* and *Low power 2*)
 and gave its figures. 3.1's SLVT share is 3.0's because no cell was added, removed or
-resized. 1.2's release run passed sign-off on all six configurations, while its `make
+resized. The 4.0 column is from *Split SRAM 2*, the signed-off layout of 146ad25, until
+its release run. 1.2's release run passed sign-off on all six configurations, while its `make
 signoff` ended with exit 2 on two checks of the grade and the derivative that ran before
 their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
 
@@ -60,12 +62,20 @@ their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
   derivative, whichever meets flat timing.
 - The bench does not time stalls and handshakes against 1.1, so 2.0 and 3.0 are cycle for
   cycle because their RTL is 1.1's (*Design review*, G1).
-- In 3.0 the closure tables' own timing reads the worst setup end 2.8 ps below sign-off's.
+- The closure tables once read the worst setup end up to 5.2 ps from sign-off's (1.2),
+  from two timer defaults that the sessions now set as sign-off does; the tables of 1.1,
+  1.2 and 4.0 now agree within 0.2 ps, and 3.0's, 2.8 ps apart, were not timed again.
 - In 1.2 the SRAMs' saving (18.5 mW) rests on the macro's abstract Liberty, which charges
   its clock energy on every edge, and one mutant of the draw survives, the reset value
-  of a bank's `was_read`, which the reasoning and a property check in a scratch folder
-  show can reach no output (*Verification*, Low-power build). Its hold at FF is narrow,
-  +0.8 ps on the fill data into an SRAM.
+  of a bank's `was_read`, which `make was-read-proof` shows can reach no output
+  (*Verification*, Low-power build). Its hold at FF is narrow, +0.8 ps on the fill data
+  into an SRAM.
+- In 4.0 the draw leaves that survivor and a second one, tag table 0's clear enable
+  with its group compare taken as false, which `make tag-clear-proof` shows equal to the
+  release in functional mode (*Verification*, Split-SRAM build). The clock tree is
+  0.16 mW under its 5 mW goal, the narrowest power margin, and the shift model at FF
+  is 1.76 ps from flat timing against a limit of 2 ps. The SRAMs' doubled own power
+  rests on the abstract Liberty, as in 1.2.
 - 3.1 is the only functional ECO made from the spares (*Design review*, C1). A fix that
   needs more gates near one join point than its cluster holds has not been tried.
 
@@ -83,11 +93,12 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 - `signoff/shadow_sampler_compact.toml`: release 3.0, the compact derivative in `build/compact/`
 - `signoff/shadow_sampler_compact_eco.toml`: release 3.1, the outside control in `build/compact_eco/`
 - `signoff/shadow_sampler_low_power.toml`: release 1.2, the low-power build in `build/low_power/`
+- `signoff/shadow_sampler_split_sram.toml`: release 4.0, the split-SRAM build in `build/split_sram/`
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks and the floorplan check, with the equivalence of the placed netlist and the early sign-off for 1.0; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, for 3.0 the spare check, for 3.1 the new bench tests, the 18 fault patches of the new logic and the lock-step run against 1.1, and for 1.2 the bench runs with the gate checks, the 18 fault patches of the gates, the lock-step run against 1.1 at one, two and three lanes, synthesis, placement, the placed checks, the equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | every release with its hand-off views and their checks, then the project's own checks, the floorplan check on every final layout, the equivalence of the placed netlist and the early sign-off of 2.0 and 3.0, 3.1's paired equivalence proof and its fault run, the spare checks of 3.0 and 3.1, the reset paths of 2.0, 3.0, 3.1 and 1.2, and the sign-off command on each configuration |
+| `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks and the floorplan check, with the equivalence of the placed netlist and the early sign-off for 1.0; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, for 3.0 the spare check, for 3.1 the new bench tests, the 18 fault patches of the new logic and the lock-step run against 1.1, and for 1.2 the bench runs with the gate checks, the 18 fault patches of the gates, the lock-step run against 1.1 at one, two and three lanes, and for 4.0 the bench runs with the gate checks, the 9 fault patches of the split banks and 1.2's 18 gate faults under the split patch, the lock-step run against 1.1 at one, two and three lanes, synthesis, placement, the placed checks, the equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make signoff` | every release with its hand-off views and their checks, then the project's own checks, the floorplan check on every final layout, the equivalence of the placed netlist and the early sign-off of 2.0, 3.0 and 1.2 with 1.2's placed checks, 3.1's paired equivalence proof and its fault run, the spare checks of 3.0 and 3.1, the property check of 1.2's surviving mutant with its failing variant, the reset paths of 2.0, 3.0, 3.1, 1.2 and 4.0, and the sign-off command on each configuration |
 | `make synth`, `make floorplan place cts grt route eco final`, `make layout` | release 1.0, a single stage or every stage, into `build/` |
 | `make views`, `make own-checks` | 1.0's GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC per mode and corner, read back and checked; the M7 track report, the Vt share, the scan shift run and the reset run |
 | `make sim`, `make lanes`, `make closure-tables` | every bench run in the simulator, four-state, at two lanes and at one and three; worst paths by class and the named risks of a sign-off run |
@@ -95,6 +106,8 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 | `make grade-layout`, `make grade-sim`, `make grade-views`, `make grade-own-checks` | release 2.0, 1.1's sources at 833 ps into `build/grade/`, with its bench runs, views of both modes and own checks |
 | `make compact-layout`, `make compact-views`, `make compact-own-checks`, `make compact-spare-check` | release 3.0, 1.1's sources in the compact outline with spare cells into `build/compact/`, with its views, own checks and the spare check |
 | `make low-power-layout`, `make low-power-views`, `make low-power-own-checks`, `make low-power-picture PICTURE_RUN=NAME` | release 1.2, 1.1's sources with the clock gates of `low_power/rtl.patch`, into `build/low_power/`, with its views, own checks and picture |
+| `make split-sram-layout`, `make split-sram-views`, `make split-sram-own-checks`, `make split-sram-picture PICTURE_RUN=NAME` | release 4.0, 1.2's sources with each bank in two 256x32 SRAMs (`split_sram/rtl.patch`), into `build/split_sram/`, with its views, own checks and picture |
+| `make was-read-proof`, `make tag-clear-proof` | the property checks of the surviving mutants of 1.2 and 4.0, each with a failing control (SymbiYosys; not in CI) |
 | `make clock-power`, `make stage-classes` | the power estimate of a layout stage with the new gates at their workload share, and the worst slack by class of endpoint at a stage |
 | `make compact-eco-src compact-eco-synth spare-eco` | release 3.1, the patched sources, their synthesis and the metal-only ECO on 3.0's routed block into `build/compact_eco/` |
 | `make compact-eco-sim`, `make outside-mutants`, `make compact-eco-views`, `make compact-eco-final-spare-check`, `make spare-eco-wiring`, `make spare-eco-paths` | 3.1's bench runs, the fault patches of its new logic, its views of both modes, the spare check against 3.0's layout, the touched nets' wiring by layer before and after, and the worst setup and hold through the new nets |
@@ -119,4 +132,5 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 - `doc/release_3.0.rst`: release 3.0, the compact derivative with spare cells
 - `doc/release_3.1.rst`: release 3.1, the outside control in metal alone
 - `doc/release_1.2.rst`: release 1.2, the low-power build
+- `doc/release_4.0.rst`: release 4.0, the split-SRAM build
 - `runs/`: the run table and a record of each run that decided something
