@@ -1645,15 +1645,21 @@ reset comes after the last extra load, and no lane takes the held path before a 
 has replaced the read register's contents. ``make was-read-proof`` checks this with the
 harness in ``formal/was_read/``: 1.2's tile buffer and the mutated copy side by side
 behind one bank scheduler, each with its crossbars, with the SRAM read data, the
-scheduler's inputs and the reset free and shared and the clock gates as enables. It
+scheduler's inputs and the reset free and shared, ``scan_en`` low and the clock gates as
+enables. It
 compares every crossbar output that a depth filter reads, since past the filters every
 input is a filter output or a shared one. SymbiYosys (``smtbmc z3``, by induction with
 the harness's lemmas; ``abc pdr`` had left the largest case undecided after 30 minutes)
 proved the drawn mutant and the same change in all eight banks equal from a zero start
 and from any start with reset at the first edge, at one, two and three lanes (12 cases,
 23 to 530 s each), and found a counterexample in every case with ``was_read`` held high
-(6 cases, 6 to 75 s). ``make signoff`` runs the drawn mutant and the failing variant at
-two lanes from both starts. The survivor stays listed.
+(6 cases, 6 to 75 s), with the lemmas off, at the compared outputs within six cycles.
+Those traces read and fill a bank in one cycle, which the miss handler never does, so
+they show that the harness sees a wrong word reach a crossbar, not that the held-high
+variant fails on the block. The claim holds in functional mode: with ``scan_en`` free,
+every gate opens in shift and the mutant's load reaches the crossbar registers. ``make
+signoff`` runs the drawn mutant and the failing variant at two lanes from both starts.
+The survivor stays listed.
 
 CI and sign-off
 ---------------
