@@ -536,3 +536,13 @@ follow.
      - minor
      - The reason names 1.0's slot, which 1.2 also fills.
      - the configuration
+
+On the signed-off layout (*Split SRAM 2*) every channel and gap is 6.328 um and the
+floorplan check reports them (S1); sign-off's drop is 0.70% on VDD and 0.62% on VSS (S2);
+the largest slew at the SRAM gates' clock pins is 46.8 ps at the slow corner and sign-off's
+``clocks`` and ``electrical`` pass (S4). Two faults that the review had not covered were
+found by the first sign-off run instead: the ``frozen`` check could not read 1.0's final
+DEF without the 256 x 64 macro's view, which the configuration now names, and the power
+recovery had taken untimed ``scan_en`` buffers a size down, which broke the slew limit at
+34 scan enable pins until the recovery left untimed cells alone. *Split SRAM 2* records
+both.
