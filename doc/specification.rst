@@ -1349,4 +1349,7 @@ both written by ``scripts/derive_sdc.py``. The layout runs in ``build/split_sram
 1.2's settings and its own floorplan and clock steps (``flow/split_sram.mk``):
 ``flow/split_macros.tcl`` places the sixteen macros by query, the SRAM gates go into
 their channels at the clock pins before the tree (``flow/macro_gates.tcl``), and
-``flow/sram_gate_taps.tcl`` moves their clock pins up the tree after it.
+``flow/sram_gate_taps.tcl`` moves their clock pins up the tree after it. The power
+recovery at global route leaves alone every cell that no timed path passes, such as the
+buffers of ``scan_en``, which the constraints hold constant, because nothing would bound
+their slew once taken down a size (*Split SRAM 2*).
