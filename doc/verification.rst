@@ -1776,6 +1776,13 @@ move to ``make signoff``, which runs them on the same placed block after buildin
 1.2's layout no longer changes, and its bench runs, gate faults and lock-step run stay
 in CI. Routing, the views, the own checks, the floorplan check of the final layout, the
 sign-off command and the reset paths of the split-SRAM build run in ``make signoff``.
+With these steps clean clones ran CI with an empty ``HOME`` and passed 53 of 53 steps
+twice, in 23.7 minutes beside four property-check runs (at a029b1f) and in 25.7 minutes
+beside the sign-off runs of the release run (at 7587179). Neither ran alone on the
+machine, so neither measures the 20-minute aim. Against 11010f6's steps, which took 17.0
+minutes alone, the layout steps of the split-SRAM build replace those of the low-power
+build one for one, and the new bench, fault and lock-step steps took 2.2 minutes when run
+on their own, so we expect about 19 minutes alone; that has not been measured.
 
 Results on *Split SRAM 2*
 -------------------------
