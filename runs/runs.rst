@@ -51,6 +51,7 @@ split SRAM 1, tree      f0f14aa  clock tree   +32   0      +5.2   n/a      n/a  
 split SRAM 1, global    f0f14aa  global route +12   0      +5.1   0        n/a   13,769     n/a       *Split SRAM 1*
 split SRAM 2, sign-off  526e33f  sign-off     +31   0      +1.9   0        0     13,597     50,251    *Split SRAM 2*
 split SRAM 2, final     526e33f  sign-off     +42   0      +3.0   0        0     13,620     50,267    *Split SRAM 2*
+release 4.0             eed8136  sign-off     +42   0      +3.0   0        0     13,620     50,267    *Release 4.0*
 release 1.2, clean      56deded  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Release 1.2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
 

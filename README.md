@@ -18,7 +18,7 @@ SRAM rows enclose the band of read and held registers, with the lane fronts to t
 
 ## Targets and results
 
-| Target | Limit | 1.0 (2ef8213) | 1.1 (2439d97) | 2.0 (c97073f) | 3.0 (017198d) | 3.1 (1818014) | 1.2 (56deded, [picture](doc/images/floorplan_1_2.png)) |4.0 (146ad25, [picture](doc/images/floorplan_4_0.png)) |
+| Target | Limit | 1.0 (2ef8213) | 1.1 (2439d97) | 2.0 (c97073f) | 3.0 (017198d) | 3.1 (1818014) | 1.2 (56deded, [picture](doc/images/floorplan_1_2.png)) |4.0 (eed8136, [picture](doc/images/floorplan_4_0.png)) |
 |---|---|---|---|---|---|---|---|---|
 | Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps | setup +28.4 ps | setup +36.1 ps |setup +42.1 ps |
 | Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps | +2.5 ps | +0.8 ps |+3.0 ps |
@@ -38,11 +38,13 @@ SRAM rows enclose the band of read and held registers, with the lane fronts to t
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |SIGNOFF PASS |
 
 Each column comes from the release run of the commit in its heading, recorded as *Release
-1.0* to *Release 3.1* and *Release 1.2* in `runs/`. Each release run rebuilt a signed-off
-layout (*Sign-off 2*, *ECO 1.1*, *Grade 2*, *Compact 3*, *Outside 2* and *Low power 2*)
+1.0* to *Release 3.1*, *Release 1.2* and *Release 4.0* in `runs/`. Each release run rebuilt a
+signed-off layout (*Sign-off 2*, *ECO 1.1*, *Grade 2*, *Compact 3*, *Outside 2*, *Low power 2*
+and *Split SRAM 2*)
 and gave its figures. 3.1's SLVT share is 3.0's because no cell was added, removed or
-resized. The 4.0 column is from *Split SRAM 2*, the signed-off layout of 146ad25, until
-its release run. 1.2's release run passed sign-off on all six configurations, while its `make
+resized. 4.0's release run rebuilt *Split SRAM 2* byte for byte and passed sign-off on
+all seven configurations with `make signoff` ending in exit 0 (*Release 4.0*). 1.2's
+release run passed sign-off on all six configurations, while its `make
 signoff` ended with exit 2 on two checks of the grade and the derivative that ran before
 their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
 
