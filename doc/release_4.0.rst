@@ -71,6 +71,14 @@ project's own checks add the lock-step run against 1.1, 1.2's gate faults under 
 patch, the own checks of the layout, the floorplan check of the sixteen macros, the reset
 paths and the views of both modes, and the property check of each surviving mutant.
 
+In the release run, ``make signoff`` from a clean clone of eed8136 with an empty build
+folder built all seven releases with their views and ended with exit 0 in 161.9 minutes,
+with ``SIGNOFF PASS`` for each configuration, ``shadow_sampler_split_sram: 31 passed; not
+applicable: antenna, rebuilt, levels`` among them. The final DEFs of the six earlier
+releases came out byte for byte as released, and 4.0's is that of *Split SRAM 2*
+(``82bb21aa``). ``signoff run signoff/shadow_sampler_split_sram.toml --release`` passed
+on that build as well (*Release 4.0* in ``runs/``).
+
 Figures
 =======
 

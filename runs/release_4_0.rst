@@ -61,3 +61,17 @@ equivalent, as it must be), and the views check on all seven, on every bit of ev
 port: 1.0's and 1.1's views within 0.46 ps of flat timing, the grade's, the
 derivative's, 3.1's and 1.2's four views within 0.67, 0.69, 0.69 and 0.67 ps, and 4.0's
 within 0.65 ps but for its shift model at FF, at 1.76 ps (limit 2 ps).
+
+``signoff run signoff/shadow_sampler_split_sram.toml --release`` on the same build, in
+13.9 minutes::
+
+    PASS  frozen       4 of 4 items passed, 236 s
+    PASS  slack        42 of 42 items passed, 237 s
+    PASS  equiv        6 of 6 items passed, 253 s
+    PASS  power        4 of 4 items passed, 621 s
+    PASS  rtl          7 of 7 items passed, 774 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 34 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS shadow_sampler_split_sram: 31 passed; not applicable: antenna, rebuilt,
+    levels
