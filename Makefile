@@ -15,6 +15,7 @@ include grade/grade.mk
 include compact/compact.mk
 include low_power/low_power.mk
 include split_sram/split_sram.mk
+include three_lane/three_lane.mk
 include eco/outside/outside.mk
 include tools/spare_eco.mk
 include model/murphi/model.mk

@@ -70,6 +70,13 @@ set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set band [expr {2 * $channel}]
 set left [expr {$centre_x - $pair_width - $channel / 2}]
+
+# With SRAM_EAST_STRIP set, the rows stand that far (um) from the core's east edge, and the
+# west strip takes the rest.
+if {[info exists ::env(SRAM_EAST_STRIP)]} {
+  set core [$block getCoreArea]
+  set left [expr {[$core xMax] - round($::env(SRAM_EAST_STRIP) * $micron) - 2 * $pair_width - $channel}]
+}
 set row_y(0) [snap [expr {$centre_y + $band / 2}] $grid_y]
 set row_y(1) [snap [expr {$centre_y - $band / 2 - $height}] $grid_y]
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the functional constraints of the grade, the derivatives and the low-power and split-SRAM
-builds from one template, and the split-SRAM build's shift constraints from release 1.0's."""
+builds from one template, and the shift constraints of the split-SRAM and three-lane builds from
+release 1.0's."""
 
 import argparse
 import difflib
@@ -23,11 +24,13 @@ CONFIGURATIONS = {
     Path("constraints/shadow_sampler_low_power_func.sdc"): ("low-power build", 1000, None, SRAM),
     Path("constraints/shadow_sampler_split_sram_func.sdc"):
         ("split-SRAM derivative", 1000, None, SPLIT_SRAM),
+    Path("constraints/shadow_sampler_three_lane_func.sdc"): ("three-lane derivative", 1000, None, SRAM),
 }
 
-# Shift constraints that differ from release 1.0's in the SRAM macro alone
+# Shift constraints of the later builds: release 1.0's with the build's SRAM macro
 SHIFT_CONFIGURATIONS = {
     Path("constraints/shadow_sampler_split_sram_shift.sdc"): SPLIT_SRAM,
+    Path("constraints/shadow_sampler_three_lane_shift.sdc"): SRAM,
 }
 
 # Port budgets as shares of the core period, as in release 1.0
