@@ -18,6 +18,12 @@ SRAMs instead of one 256 x 64 SRAM, which changes no port, transfer, latency or 
 value, and it keeps 1.0's outline, pins and pin order. Its scan chains are those of its
 own layout.
 
+The three-lane build (release 5.0) is release 1.2's block at ``LANES`` = 3, with three
+lanes' fragment and result ports on the west edge of an outline and pin order of its own
+(*Shadow sampler specification*, Three-lane build). Every transfer, latency and reset
+value below holds for it, lane for lane. Where three lanes meet on one bank or on the
+result path, the outcome is given in Where requests meet.
+
 Ports
 =====
 
@@ -195,6 +201,13 @@ Two lanes miss in the same cycle                     requests in lane order, one
 A miss and a fragment hit in the same cycle          no lane issues until every miss is filled
 A fill beat and a fragment's read                    never in the same cycle: reads wait for the fill
 A result queue full and a conflict                   the same stall; the order of results is unchanged
+Three lanes need the same word of one bank           all three are served in the same cycle
+Lanes 0 and 1 share a word, lane 2 needs another     lanes 0 and 1 are served first, lane 2 one cycle later
+Lanes 0 and 2 share a word, lane 1 needs another     lanes 0 and 2 are served first, lane 1 one cycle later, so lane 2's fragment issues before lane 1's
+Three lanes need three words of one bank             one lane a cycle in lane order, over three cycles; every front holds for two cycles
+A lower lane waits, a higher lane does not           the higher lane issues and the lower one waits; results of different lanes stay independent
+Three lanes miss in the same cycle                   requests in lane order, one at a time; all three fragments wait
+One lane's result queue full, three lanes            every lane stalls, as with two lanes; the other lanes' results keep leaving
 A commit during traffic                              see Configuration
 A commit that flips a cascade's ``compare`` bit       fragments taken before ``frag_ready`` falls compare in the old direction, those taken after ``frag_ready`` rises in the new one (release 1.1)
 Selected and next cascade with opposite directions   each footprint is compared in its own cascade's direction (release 1.1)

@@ -474,6 +474,8 @@ Placement adds taps, buffers, the clock tree and repair cells, so two lanes land
 nearest the planned 50,000 placed cells, and the cycle model gives them 0.922
 fragments per lane per cycle on the workload against the required 0.8. The held word
 carries that margin: without it, two lanes reach only 0.798.
+The three-lane build (release 5.0) sets ``LANES`` to 3 for a faster part (section
+Three-lane build).
 
 Floorplan
 =========
@@ -1353,3 +1355,211 @@ their channels at the clock pins before the tree (``flow/macro_gates.tcl``), and
 recovery at global route leaves alone every cell that no timed path passes, such as the
 buffers of ``scan_en``, which the constraints hold constant, because nothing would bound
 their slew once taken down a size (*Split SRAM 2*).
+
+Three-lane build
+================
+
+The three-lane build, release 5.0, is release 1.2's block at ``LANES`` = 3 for a premium
+cockpit GPU whose shader cores need one and a half times the sampler throughput of the
+standard part. It keeps 1.2's function, clock gates, eight ``fakeram_256x64`` SRAMs and
+1.0 GHz clock, and gets an outline, pins, floorplan, grid, tree and scan chains of its
+own, so it is a new implementation from synthesis to GDS. The RTL is 1.2's with one patch
+that sets the top's ``LANES`` to 3 (``three_lane/rtl.patch``), and the latency stays at
+14 cycles.
+
+What scales with the lanes
+--------------------------
+
+Each lane has its own front (skid buffer, cascade select, transform, footprint setup),
+its own entries in the tag lookup and the address register, and its own back end
+(texel select, crossbar, depth filter, blend and result queue with its credit). The rest
+is shared and does not grow: the two tag tables, the eight banks with their read and held
+registers, the miss handler and the configuration ring, commit and copies. The first
+synthesis at each lane count, with 1.2's patches, gives the split:
+
+================================== ============ ============ ==========
+Standard cells after synthesis     1.2 (2)      5.0 (3)      Per lane
+================================== ============ ============ ==========
+Cells                              43,987       59,116       15,129
+Area at Liberty size (um2)         6,599.6      8,842.3      2,242.7
+Registers                          10,555       13,479       2,924
+================================== ============ ============ ==========
+
+So the shared part is about 2,114 um2 of the 8,842 um2, and each lane about 2,243 um2.
+Placement added 17% to 1.2's cell count, which puts this build at about 69,000 placed
+cells, near the planned 70,000.
+
+Bank conflicts and throughput
+-----------------------------
+
+The served set is built in lane order, as in 1.0, so at three lanes a lane joins when
+its banks agree with the claims of both lower lanes. A lane that does not join leaves
+every front held for a cycle, and a higher lane may issue before a lower one that waits.
+Three lanes that need three different words of one bank take three cycles. The cycle
+model (*Reference and throughput models*, Throughput study) gives on the workload:
+
+===== ======================= =============== ===============================
+LANES Groups with a conflict  Held-word hits  Fragments per lane per cycle
+===== ======================= =============== ===============================
+2     3.09%                   84.6%           0.922
+3     7.53%                   81.7%           0.862
+===== ======================= =============== ===============================
+
+Three lanes deliver 2.59 fragments a cycle against 1.84, 1.40 times two lanes' rate,
+with 0.862 per lane against the required 0.8. The bench measures the rate at three
+lanes on the workload dealt over three lanes, and peak and latency as for 1.2.
+
+The stall
+---------
+
+The stall must reach the clock gates of every stage from ``IN`` to ``TAG`` in all
+three lanes within the cycle in which ``ADDR`` decides it. At three lanes the served
+set is one lane deeper, so the join of lane 2 waits on the claims of lanes 0 and 1, and
+the stall fans out to three fronts instead of two. In 1.0 the stall met with 134.3 ps
+to spare through 96 loads behind 12 buffers and inverters (*Closure tables* in
+``runs/``). The fronts stand in the west strip, so at three lanes the stall's buffer tree
+reaches about 144 loads over the strip's 154 um height, against 142 um in 1.0. The first
+placement reports its slack as a class of its own, and a miss there is the first reason
+that the four spare cycles of the latency bound would be used.
+
+Outline
+-------
+
+The first synthesis at three lanes counts 14,346.1 um2: 8,842.3 um2 of standard cells and
+5,503.8 um2 of SRAMs at their Liberty area. At 46% the core needs 31,187 um2, which at a
+die of 1.3 to 1 with 1.0's 2.16 um pin margin gives a core of 202.0 x 154.4 um. On the row
+and site grid (0.27 and 0.054 um) that is 572 rows of 3,741 sites, a core of
+202.014 x 154.440 um at 45.98%, and a die of 206.334 x 158.760 um (32,758 um2, 1.2997 to 1),
+against 33,100 um2 for the outline that the three-lane count of *Cell counts* gives.
+With the SRAMs at their LEF size the floorplan starts at 46.4%.
+
+Pins
+----
+
+The west edge carries the three lanes' fragment and result ports, ``clk`` and
+``rst_n``; the north and south edges are 1.0's. Each lane has 84 pins (64 fragment data,
+valid and ready, 16 result data, valid and ready), 252 in all. As in 1.0 the pins keep
+20 rows (5.4 um) from each corner and ``clk`` and ``rst_n`` stand in a gap of 10.8 um
+after the upper half of the lanes, so each lane gets (158.76 - 2 x 5.4 - 10.8) / 3 =
+45.72 um and its pins stand 0.544 um apart (11 M4 tracks), against 0.74 um in 1.0.
+
+======== =========================================================== ===============
+Edge     Pins, from the top or the west                              Span (um)
+======== =========================================================== ===============
+west     lane 0, lane 1, ``rst_n`` and ``clk``, lane 2               153.4 to 5.4
+north    ``miss_*``, then ``fill_*``                                 5.4 to 200.9
+south    core scan pairs, ``ring_*`` and ``scan_en``, ring scan      5.4 to 200.9
+         pairs, core scan pairs
+======== =========================================================== ===============
+
+West pins are on M4 and north and south pins on M5. The reserved M7 tracks run north to
+south over the whole die, every third of 3,224 tracks (1,075), so they cross no pin and
+take nothing from the west edge. They only thin M7 for the long east-west wires.
+
+Floorplan
+---------
+
+The data flow runs from the west pins through the fronts to the tag lookup and the
+address registers, down both SRAM rows and out of the channels into the band, and from
+the band's read and held registers to the three lanes' back ends and back to the west
+pins. The floorplan keeps 1.0's form for it: two rows of four SRAMs around the horizontal
+centre line with 11.23 um channels, group 0 above and group 1 below, and the centre band
+of two channels (22.46 um nominal, 22.80 um as placed) between them. The band keeps 1.0's
+height because it holds the same 512 read and 512 held registers; only their fan-out
+grows, from two crossbars to three.
+
+The rows do not stand in the middle of the core. The east strip keeps 1.0's 42.7 um for
+the shared back end (tag tables, miss handler, scheduler), which does not grow, and the
+west strip takes the rest, 58.8 um against 42.3 um in 1.0, for three fronts and the
+configuration registers. The placer decides where the logic goes, as in 1.0, and we expect
+lane 0's back end on the north strip, lane 2's on the south strip and lane 1's at the west
+mouth of the band, next to its own pins, which straddle the band's height.
+
+=============================== ===================== ========================
+Space (um)                      1.0                   5.0
+=============================== ===================== ========================
+Core                            185.544 x 141.750     202.014 x 154.440
+SRAM rows (x)                   44.5 to 145.0         60.9 to 161.4
+West strip, east strip          42.3, 42.7            58.8, 42.7
+Lower row, band, upper row (y)  19.4-61.4, 61.4-84.2, 25.9-67.9, 67.9-90.7,
+                                84.2-126.2            90.7-132.7
+North strip, south strip        17.7, 17.3            23.9, 23.8
+=============================== ===================== ========================
+
+Both strips are 6 um higher than in 1.0, which gives lanes 0 and 2 a third more room
+than 1.0's two lanes had, and lane 1 has the west strip at the band's height (58.8 x
+about 45 um) to share with the fronts.
+
+Read data
+---------
+
+The channel mouths stand at x = 83.3 and 139.0 um. From the farther mouth a read word
+travels about 84 um along the band to lane 1's crossbar at its west end, and about 55 um
+along and 60 um across to the middle of lane 0's or lane 2's strip, so the longest route
+from a read register to a crossbar is about 115 um, against about 58 um in 1.0. We expect
+the longer wire to cost a few tens of picoseconds of the 137.5 ps by which 1.0's paths
+from the mouth registers to the crossbars and compares met (*Closure tables*), and the
+first placement reports the class. The macro's own path (240 ps derated) ends at the read
+register, at the mouth, as before.
+
+Power grid and drop
+-------------------
+
+The grid is 1.0's, repeated over the larger core: M5 straps at 5.4 um, M6 and M8 straps
+at 5.4 um, M7 pads on the first free track after a reserved one every 84 tracks, and M9
+straps at 10.8 um that carry the supply pins. The power density is nearly 1.2's (about 52
+mW over 32,758 um2 against 45 mW over 27,734 um2), and the straps are as wide and as far
+apart, so we expect the drop to stay near 1.2's 0.82%, against the 2% limit, with each
+SRAM counted at 3 mW as before.
+
+SRAM clocks and hold
+--------------------
+
+The SRAM gates are 1.2's, one a bank, beside the macro's clock pin. As in 4.0, each gate's
+clock pin moves one buffer up the tree once the tree is built, so that the macro clock
+comes near the arrival of the registers that drive its inputs and the inputs need fewer
+hold buffers (230 in 4.0 against 1,040 in 1.2). The cost is clock power: the gate's
+clock pin then hangs on an upper net of the tree, 22 to 87 um from its driver in 4.0, and
+that wire switches on every edge. In 4.0 this was most of the 0.35 mW by which the clock
+tree rose over 1.2. Here there are eight gates, not sixteen halves, so we expect about
+half of that, against the saving of about 800 hold buffers on the macro inputs. The first
+attempt builds the tree both ways and keeps the tap only if the figures bear this out.
+
+Scan chains
+-----------
+
+The chains keep their count (22 in the core, 2 in the ring domain) because the scan ports
+are fixed by the package. The core's 12,635 or so scan flops give chains of about 575,
+against 440 in 1.0, and the ring's 840 stay in two chains of 420. At the 10 ns shift clock a
+chain takes about 5.8 us to load.
+
+Power budget
+------------
+
+From 1.2's sign-off figures, the third lane's registers and logic add about a third to
+the parts that follow the lanes, and the SRAMs are read more often (81.7% held-word hits
+over 1.40 times the fragments):
+
+=============================== ============= ============== =========
+Power (mW)                      1.2           5.0, planned   Goal
+=============================== ============= ============== =========
+Registers                       8.77          11.2           13.0
+Clock tree and gates            4.49          5.9            6.5
+SRAMs, own Liberty              4.15          6.0
+SRAMs, 3 mW each                24.00         24.00
+Hold buffers and other logic    3.59          4.9
+Total                           45.00         52.0           65.0
+=============================== ============= ============== =========
+
+The clock tree is again the narrowest goal, by about 10%.
+
+Constraints and layout
+----------------------
+
+The functional constraints come from the derived template (``constraints/
+shadow_sampler_three_lane_func.sdc``) and the shift constraints are 1.0's
+(``constraints/shadow_sampler_three_lane_shift.sdc``), both written by
+``scripts/derive_sdc.py``, so the SRAM's setup and hold derates and the bound on
+``ring_rst_n`` of the design review's G4 and G6 are in both. The layout runs in
+``build/three_lane/`` with 1.2's settings and the outline, SRAM placement and tap of
+``flow/three_lane.mk``.

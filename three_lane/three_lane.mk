@@ -29,3 +29,12 @@ THREE_LANE_BENCH += $(THREE_LANE_GATE_CHECK)
 .PHONY: three-lane-gate-check
 three-lane-gate-check:
 	$(MAKE) --no-print-directory three-lane-bench THREE_LANE_RUNS=+test=miss
+
+# Layout picture with the SRAM clock gates marked, from the final DEF unless told otherwise
+THREE_LANE_PICTURE_DEF ?= $(THREE_LANE_DIR)/layout/final/6_final.def
+THREE_LANE_PICTURE ?= doc/images/floorplan_5_0.png
+
+.PHONY: three-lane-picture
+three-lane-picture:
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(THREE_LANE_PICTURE_DEF) PICTURE=$(THREE_LANE_PICTURE) \
+	  PICTURE_RUN="$(PICTURE_RUN)" PICTURE_HIGHLIGHT='.*u_macro_gate' PICTURE_HIGHLIGHT_LABEL="SRAM clock gates"
