@@ -1826,3 +1826,119 @@ leaves them, and proves the two equal by one-step induction with helper properti
 that loses table 0's tag write instead must fail, and fails with a counterexample at
 step 22 (``abc bmc3``, 160 s). The proof covers functional mode only; the survivor stays
 listed.
+
+
+Three-lane build
+================
+
+The three-lane build (release 5.0) is 1.2's function and clock gating at ``LANES = 3``.
+Its RTL is 1.2's with the top's default lane count set to three
+(``three_lane/rtl.patch``), and ``three_lane/tb.patch`` sets the bench's default lane
+count to three and its case folder to ``tests/cases_three_lane``. ``make
+three-lane-src`` writes the patched sources to ``build/three_lane/src``, and ``make
+three-lane-sim`` runs the twelve runs of ``three_lane/design.json`` on them.
+
+Three-lane case set
+-------------------
+
+1.1's case set deals most runs over lanes 0 and 1, because the release has two. Only the
+peak, conflict, stall and random runs and the tail of the backpressure run use lane 2.
+At three lanes the other runs left lane 2 idle, and the workload run measured two lanes:
+with ``+cases=tests/cases_1_1`` the build's bench gave 0.922 fragments per lane per cycle,
+32,768 fragments in 17,774 cycles with lane 2 taking none.
+
+``tests/generate_cases.py --release 1.1 --lanes 3`` writes the same eighteen cases with
+the same seeds to ``tests/cases_three_lane``, and deals the fourteen runs that used two
+lanes over three. The workload run takes ``fragment_groups(3)`` of ``model/workload.py``,
+and the commit, reset, flip and backpressure runs take the same stretch of the
+workload's screen as at two lanes. In the miss run lane 2 gets its own first missing tiles of each
+footprint and bank, a third fragment in each batch that misses together, and its turn in
+the slot touches. The readers of those touches rotate with the epoch instead of adding a
+fourth read, which keeps the expected misses (895, against 848 in 1.1's set) within the
+limit of 1,023. The direction run's check that each reversed cascade moves results now
+counts lane 2 too. The 1.0, 1.1 and 3.1 sets regenerate byte for byte.
+
+======================= =====================================================
+Run                     Fragments in lanes 0, 1 and 2
+======================= =====================================================
+workload                10,923, 10,923, 10,922 (16,384, 16,384, 0 in 1.1's)
+miss                    381, 237, 232 (493, 333, 0)
+commit                  2,000 each (3,000, 3,000, 0)
+direction               522, 516, 516 (780, 774, 0)
+======================= =====================================================
+
+``make three-lane-lanes-check`` fails if a log of ``make three-lane-sim`` shows lane 2
+without fragments, and the short and lock-step targets below apply the same test to
+their own logs.
+
+Bench runs, coverage and mutants
+--------------------------------
+
+All twelve runs of ``make three-lane-sim`` pass, each with fragments in all three lanes.
+The workload run gives 0.862 fragments per lane per cycle (32,768 fragments in 12,664
+cycles), the figure that the cycle model gives for three lanes. The peak run gives 1.000
+and a latency of 14 cycles. Sign-off's function checks (``--only
+lock,design,bench,coverage,mutants``) pass with the same figures, in 13.8 s of
+simulation for all twelve runs. Coverage is 99.8% of lines and 99.1% of branches. As in
+1.2, what is left is in the miss handler: the default state, which no reachable state
+takes, and the false arm of the request registers' ``if (start)``, which only the open
+gate of shift mode could reach.
+
+The draw caught 28 of 30 mutants in the general draw, with one more proved equivalent and
+replaced, and 20 of 20 in the control draw. Both survivors were met before. One is the
+reset value of ``was_read`` in bank 1 of group 0 set to 1 (*Low-power build*, Mutant
+draw). The other is tag table 0's clear enable with its group compare taken as false
+(*Split-SRAM build*, Results on *Split SRAM 2*). ``make was-read-proof`` and ``make
+tag-clear-proof`` proved both equal at the ports at one, two and three lanes, in
+functional mode. The files that those harnesses read are byte for byte those of the
+three-lane build, whose only RTL change is the default of ``LANES`` in the top, so no
+bench run that keeps ``scan_en`` low, as every run does, can catch either survivor, and
+the bench patch adds no test for them. The
+proofs were not run again on this build's sources.
+
+Fault entries and lock-step run
+-------------------------------
+
+Sign-off's ``faults`` check plants the 18 gate faults of 1.2 (*Low-power build*, Fault
+patches) and runs ``make three-lane-gate-check``, the miss run at three lanes with the
+gate checks bound in. Each of the 18 prints ``GATE CHECK FAIL``, and the run without a
+fault passes.
+
+``make three-lane-lockstep`` runs the build's RTL and 1.1's side by side at ``LANES =
+3``, as ``make low-power-lockstep`` does, under the build's bench. That is 1.1's bench
+with the three-lane patch, and it reads the three-lane case set. Given to 1.1's bench as
+a ``+cases`` argument, the folder would put a slash into the runs' log names. All twelve
+runs compare without a difference (about a minute). ``make three-lane-lockstep-fails``
+runs the conflict test on a copy whose held read addresses are never loaded
+(``tests/faults/low_power_held_shut.patch``) and passes only if it stops at
+``frag_ready``. It does, at core
+cycle 584.
+
+``make three-lane-sim-short`` runs the peak, miss, commit, and stall then equality
+runs at three lanes on fresh sources in ``build/ci/three_lane_short``, in about 15 s,
+and prints the peak run's figures. It is written for CI but is not yet among the CI
+steps.
+
+Results on the three-lane sources
+---------------------------------
+
+These were run before any layout, on f5198e2's RTL with the case set and bench patch above.
+
+============================ ==============================================================
+Check                        Result
+============================ ==============================================================
+Bench, RTL                   12 of 12 runs (``make three-lane-sim``), latency 14, peak
+                             1.000, workload 0.862, lane 2 driven in every run
+Sign-off function checks     lock, design, bench, coverage and mutants pass
+Coverage                     99.8% of lines, 99.1% of branches
+Mutants                      28 of 30 in the general draw (the survivors above), 20 of 20
+                             in the control draw
+Faults                       18 of 18 gate faults, each failing the miss run with the gate
+                             checks (sign-off's ``--only faults``)
+Lock-step                    12 of 12 runs at ``LANES`` 3; the failing run stops at
+                             ``frag_ready``
+Short runs for CI            4 of 4 runs, about 15 s
+============================ ==============================================================
+
+The gate-level runs, the layout checks, the goals and the full sign-off command have not
+been run on this build.

@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases_1_1"
+      "tests/cases_three_lane"
     ],
     "seconds": 40,
     "plusargs": [

@@ -38,3 +38,4 @@ THREE_LANE_PICTURE ?= doc/images/floorplan_5_0.png
 three-lane-picture:
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(THREE_LANE_PICTURE_DEF) PICTURE=$(THREE_LANE_PICTURE) \
 	  PICTURE_RUN="$(PICTURE_RUN)" PICTURE_HIGHLIGHT='.*u_macro_gate' PICTURE_HIGHLIGHT_LABEL="SRAM clock gates"
+include three_lane/checks.mk
