@@ -1735,15 +1735,15 @@ test with the gate checks:
 =============================== ==================================================== =====================
 Fault                           Change                                               Caught by
 =============================== ==================================================== =====================
-``read_swapped``                the halves' read data crossed, writes straight      bench
-``write_swapped``               the halves' write data crossed, reads straight      bench
-``high_written_low``            the high half written with bits 31 to 0             bench
-``high_enable_lost``            the high half's chip enable tied low                bench
-``high_write_lost``             the high half's write enable tied low               bench
-``low_write_lost``              the low half's write enable tied low                bench
-``high_address_stuck``          bit 0 of the high half's address tied low           bench
-``high_ungated``                the high half on ``clk``                            gate checks
-``low_ungated``                 the low half on ``clk``                             gate checks
+``read_swapped``                the halves' read data crossed, writes straight       bench
+``write_swapped``               the halves' write data crossed, reads straight       bench
+``high_written_low``            the high half written with bits 31 to 0              bench
+``high_enable_lost``            the high half's chip enable tied low                 bench
+``high_write_lost``             the high half's write enable tied low                bench
+``low_write_lost``              the low half's write enable tied low                 bench
+``high_address_stuck``          bit 0 of the high half's address tied low            bench
+``high_ungated``                the high half on ``clk``                             gate checks
+``low_ungated``                 the low half on ``clk``                              gate checks
 =============================== ==================================================== =====================
 
 All nine are caught in every one of the eighteen tests (about 72 s), so the miss test
