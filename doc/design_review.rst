@@ -546,3 +546,67 @@ DEF without the 256 x 64 macro's view, which the configuration now names, and th
 recovery had taken untimed ``scan_en`` buffers a size down, which broke the slew limit at
 34 scan enable pins until the recovery left untimed cells alone. *Split SRAM 2* records
 both.
+
+Three-lane build (release 5.0)
+==============================
+
+The plan of the three-lane build (*Shadow sampler specification*, Three-lane build, the
+three-lane rows of *Shadow sampler interface*, Where requests meet, the layout settings
+and the scripts that they use, and the constraints) was reviewed by a reader with no part
+in it, who had the requirements, the build's targets, the specification and the plan. The
+review was held on the first synthesis and the floorplan, before the build's first
+placement. The reader timed the two-lane and three-lane synthesis netlists at the slow
+corner with ideal clocks and no wires and used only their difference, added to 1.2's
+routed slacks; read the floorplan's DEF; ran the cycle model; and stepped a copy of the
+scheduler's served set through the interface's cases.
+
+These held: the outline (14,346.1 um2 at 46% on 572 rows of 3,741 sites, a die of 206.334
+x 158.760 um, 32,758 um2, 1.2997 to 1, 46.35% with the SRAMs at their LEF size); the 254
+west pins, all on M4 tracks 11 or 12 tracks apart, with the corner and clock gaps of the
+plan, and the 1,075 reserved M7 tracks, on none of which an M7 pad lands; the read-data
+distances (78 um from the far mouth to the band's west end, 101 um to the middle of the
+north strip); the throughput (0.862 fragments per lane per cycle in the model and 12,664
+against 12,665 cycles on the bench's workload) and every three-lane row of the interface,
+the credit case included; hold at the SRAM inputs with the tap; 12,631 core and 844 ring
+scan flops, which give 22 chains of at most 575 and 2 of 422; and the grid over the larger
+core with about 0.8% of drop. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The third lane deepens the ``ADDR`` decisions on the SRAM address and on the miss and tag path, not on the stall. From two to three lanes synthesis takes 75.6 ps from the SRAM address (16 to 24 cells), 101.9 ps from the tag tables' valid bits (the victim clear), 86.1 ps from the miss key and 39.5 ps from the SRAM gate enables, against 1.2 ps from the stall at the front stage gates. On 1.2's routed slacks that projects the tag valid bits to -27.2 ps and the SRAM address to -1.8 ps before the tap and the larger die take more. The plan named only the stall and said the shared back end does not grow.
+     - major
+     - The specification names these paths, says that the shared part's logic grows where its area does not, and gives the remedies in order if the layout cannot close them: a copy of the stall logic by each front, an SRAM address that takes the highest lane's word without its join (exact, since the address counts only with a chip enable), and last a miss capture one cycle later, which changes the miss request's timing. The stage reports give the SRAM address, the stall at the front stage gates, the tag tables' valid bits and the miss key classes of their own, and the tap is judged on the gate enables' setup too. No RTL change is made before a layout shows a path that it cannot close.
+     - ``make stage-classes`` at placement, the tree and global route, and sign-off ``timing`` on the routed build
+   * - T2
+     - The stall and read-data budgets quoted 1.0's routed figures (+134.3 ps through 96 loads, +137.5 ps from the mouths), while the build takes 1.2's RTL and settings: 1.2 met with +105.3 ps at the stage gates and +85.6 ps at a scheduler entry, through 114 loads, and +74.0 ps from the mouths. The stall is an east-west net of at least 156 um with some 165 to 170 loads at three lanes, not a run along the west strip with 144, and its other ends lose 30 to 49 ps at synthesis, which leaves about +55 ps.
+     - minor
+     - The specification restates both budgets from 1.2 and the synthesis differences.
+     - the stall and read-data classes of ``make stage-classes``, and the closure tables of the signed-off build
+   * - T3
+     - The plan would spend the latency bound's spare cycles on a stall that misses, but the stall must hold every stage ahead of the bank read in the cycle in which ``ADDR`` decides it, and a stage more only adds a load to it per lane.
+     - minor
+     - The specification names a copy of the stall logic by each front as the remedy, and rules out a register on the stall and the spare cycles.
+     - the specification and the stall class at each stage
+   * - T4
+     - The plan scaled the clock tree by the register count to 5.9 mW and halved 4.0's tap cost because "eight gates, not sixteen halves", but 4.0 also has eight gates. In 1.2, 3.40 of the tree's 4.49 mW sits below the lanes' gates, which switch once a fragment, 1.375 times as often at three lanes on the workload, so the tree comes to about 6.0 to 6.1 mW and 6.0 to 6.4 mW with the tap, against 6.5 mW.
+     - major
+     - The specification budgets the tree by the lanes' share and takes the tap at 4.0's 0.35 mW. The first attempt builds the tree with and without the tap and keeps it only if the tree's power stays at or below about 6.2 mW at the tree stage and the gate enables' setup holds.
+     - ``make clock-power`` at the tree stage with and without the tap, and sign-off ``clock_power_mw`` on the workload
+   * - T5
+     - The plan scaled the registers by the register count (11.2 mW) and the SRAMs' own power as a whole (6.0 mW). In 1.2, 8.00 of the registers' 8.77 mW sit in the lanes and 0.34 in the read and held words, which scale by 1.375, giving 11.9 mW against 13.0; the SRAMs' 1.03 mW of leakage does not scale, giving 5.3 mW.
+     - minor
+     - The power table is corrected; the total, 52.1 to 52.5 mW against 65.0, still holds.
+     - sign-off ``sequential_power_mw`` and ``power_mw`` on the workload
+   * - T6
+     - The plan said the reserved M7 tracks thin the long east-west wires, but M7 runs north to south in ASAP7. The reservation thins the north-south crossings of the SRAM rows, where the macros take M1 to M4 and only M5 and two M7 tracks in three are open for the read data to lanes 0 and 2 and the stall's spread.
+     - minor
+     - The specification corrects the direction and names the crossings over the rows.
+     - the congestion map and the use of M5 and M7 over the rows at the first global route

@@ -1373,7 +1373,7 @@ What scales with the lanes
 Each lane has its own front (skid buffer, cascade select, transform, footprint setup),
 its own entries in the tag lookup and the address register, and its own back end
 (texel select, crossbar, depth filter, blend and result queue with its credit). The rest
-is shared and does not grow: the two tag tables, the eight banks with their read and held
+is shared and does not grow in area: the two tag tables, the eight banks with their read and held
 registers, the miss handler and the configuration ring, commit and copies. The first
 synthesis at each lane count, with 1.2's patches, gives the split:
 
@@ -1415,12 +1415,29 @@ The stall
 The stall must reach the clock gates of every stage from ``IN`` to ``TAG`` in all
 three lanes within the cycle in which ``ADDR`` decides it. At three lanes the served
 set is one lane deeper, so the join of lane 2 waits on the claims of lanes 0 and 1, and
-the stall fans out to three fronts instead of two. In 1.0 the stall met with 134.3 ps
-to spare through 96 loads behind 12 buffers and inverters (*Closure tables* in
-``runs/``). The fronts stand in the west strip, so at three lanes the stall's buffer tree
-reaches about 144 loads over the strip's 154 um height, against 142 um in 1.0. The first
-placement reports its slack as a class of its own, and a miss there is the first reason
-that the four spare cycles of the latency bound would be used.
+the stall fans out to three fronts instead of two. In 1.2's routed block the stall met
+with 105.3 ps to spare at the front stage gates, through 114 loads behind 16 buffers and
+inverters, and with 85.6 ps at its worst end, a scheduler entry register (the closure
+tables of *Low power 2*). The stall starts at the scheduler, east of the rows, and ends
+at the skid buffers by the west pins as well as at the tag and scheduler gates, so it is
+an east-west net of at least 156 um here against about 146 um in 1.2, with some 165 to 170
+loads. Synthesis at three lanes takes 1.2 ps from the stage gates' slack and 30 to 49 ps
+from the stall's other ends, which leaves about 55 ps (*Design review*, T2).
+
+The third lane's join deepens other decisions in ``ADDR`` more than the stall: the SRAM
+address waits on the join of lane 2, and the victim clear of the tag tables and the miss
+key on the first-miss choice among three lanes. At synthesis they lose 76, 102 and 86 ps
+against two lanes, which would put the SRAM address and the tag tables' valid bits near
+or below zero on 1.2's routed slacks (*Design review*, T1). The stage reports give each of
+them a class of its own beside the stall, from the first placement on. The stall must
+act in the cycle in which ``ADDR`` decides it, so a register on it is no remedy, and
+neither are the spare cycles of the latency bound. If the layout cannot close these
+paths, the remedies are, in order: a copy of the stall logic by each front, since all its
+inputs are registers; an SRAM address that takes the highest lane's word without its
+join, which is exact because the address matters only with a chip enable; and as the
+last step a miss capture one cycle later, which costs a cycle per miss (0.8607 fragments
+per lane per cycle in the cycle model) and changes the miss request's timing at the
+port.
 
 Outline
 -------
@@ -1452,9 +1469,10 @@ south    core scan pairs, ``ring_*`` and ``scan_en``, ring scan      5.4 to 200.
          pairs, core scan pairs
 ======== =========================================================== ===============
 
-West pins are on M4 and north and south pins on M5. The reserved M7 tracks run north to
-south over the whole die, every third of 3,224 tracks (1,075), so they cross no pin and
-take nothing from the west edge. They only thin M7 for the long east-west wires.
+West pins are on M4 and north and south pins on M5. M7 runs north to south in ASAP7, and
+the reserved tracks, every third of 3,224 (1,075), cover the whole die height, so they
+cross no pin and take nothing from the west edge. They thin the north-south routes,
+above all over the SRAM rows, where the macros take M1 to M4 (*Read data*).
 
 Floorplan
 ---------
@@ -1469,7 +1487,7 @@ height because it holds the same 512 read and 512 held registers; only their fan
 grows, from two crossbars to three.
 
 The rows do not stand in the middle of the core. The east strip keeps 1.0's 42.7 um for
-the shared back end (tag tables, miss handler, scheduler), which does not grow, and the
+the shared back end (tag tables, miss handler, scheduler), whose area does not grow, and the
 west strip takes the rest, 58.8 um against 42.3 um in 1.0, for three fronts and the
 configuration registers. The placer decides where the logic goes, as in 1.0, and we expect
 lane 0's back end on the north strip, lane 2's on the south strip and lane 1's at the west
@@ -1496,10 +1514,12 @@ Read data
 The channel mouths stand at x = 83.3 and 139.0 um. From the farther mouth a read word
 travels about 84 um along the band to lane 1's crossbar at its west end, and about 55 um
 along and 60 um across to the middle of lane 0's or lane 2's strip, so the longest route
-from a read register to a crossbar is about 115 um, against about 58 um in 1.0. We expect
-the longer wire to cost a few tens of picoseconds of the 137.5 ps by which 1.0's paths
-from the mouth registers to the crossbars and compares met (*Closure tables*), and the
-first placement reports the class. The macro's own path (240 ps derated) ends at the read
+from a read register to a crossbar is about 115 um, against 69 um for the longest read
+and held register net in 1.2's routed block. We expect the longer wire to cost a few tens
+of picoseconds of the 74.0 ps by which 1.2's paths from the mouth registers to the
+crossbars and compares met (*Split SRAM 2*), and the first placement reports the class.
+The crossings of the rows to lanes 0 and 2 run north to south over the macros, where M1
+to M4 are taken by the macros and only M5 and the two free M7 tracks in three are open. The macro's own path (240 ps derated) ends at the read
 register, at the mouth, as before.
 
 Power grid and drop
@@ -1520,10 +1540,12 @@ clock pin moves one buffer up the tree once the tree is built, so that the macro
 comes near the arrival of the registers that drive its inputs and the inputs need fewer
 hold buffers (230 in 4.0 against 1,040 in 1.2). The cost is clock power: the gate's
 clock pin then hangs on an upper net of the tree, 22 to 87 um from its driver in 4.0, and
-that wire switches on every edge. In 4.0 this was most of the 0.35 mW by which the clock
-tree rose over 1.2. Here there are eight gates, not sixteen halves, so we expect about
-half of that, against the saving of about 800 hold buffers on the macro inputs. The first
-attempt builds the tree both ways and keeps the tap only if the figures bear this out.
+that wire switches on every edge. In 4.0, which also has eight gates, this was most of the
+0.35 mW by which the clock tree rose over 1.2, and we budget the same here. The tree has
+little room for it (Power budget), so the first attempt builds the tree both ways and
+keeps the tap only if the tree's power stays at or below about 6.2 mW at the tree stage,
+leaving room for routing, and the gate enables' and SRAM address's setup do not fall
+below the other classes (*Design review*, T4).
 
 Scan chains
 -----------
@@ -1536,22 +1558,27 @@ chain takes about 5.8 us to load.
 Power budget
 ------------
 
-From 1.2's sign-off figures, the third lane's registers and logic add about a third to
-the parts that follow the lanes, and the SRAMs are read more often (81.7% held-word hits
-over 1.40 times the fragments):
+We scale 1.2's sign-off figures by the part of each that follows the lanes. In 1.2,
+8.00 of the registers' 8.77 mW and 3.40 of the clock tree's 4.49 mW sit in the lanes, below
+their clock gates, and those switch once a fragment. On the workload at three lanes each
+lane takes 0.916 times the fragments a cycle that a lane of 1.2 takes, so the three lanes
+together switch 1.375 times as often as 1.2's two. The SRAMs' dynamic power (3.12 of their
+4.15 mW) follows the reads, 1.40 times as many a cycle in the cycle model
+(*Design review*, T4 and T5):
 
 =============================== ============= ============== =========
 Power (mW)                      1.2           5.0, planned   Goal
 =============================== ============= ============== =========
-Registers                       8.77          11.2           13.0
-Clock tree and gates            4.49          5.9            6.5
-SRAMs, own Liberty              4.15          6.0
+Registers                       8.77          11.9           13.0
+Clock tree and gates            4.49          6.0 to 6.4     6.5
+SRAMs, own Liberty              4.15          5.3
 SRAMs, 3 mW each                24.00         24.00
 Hold buffers and other logic    3.59          4.9
-Total                           45.00         52.0           65.0
+Total                           45.00         52.1 to 52.5   65.0
 =============================== ============= ============== =========
 
-The clock tree is again the narrowest goal, by about 10%.
+The clock tree is again the narrowest goal, by 1 to 8% with the tap's cost at 4.0's
+0.35 mW, and the registers come second, by about 8%.
 
 Constraints and layout
 ----------------------

@@ -11,7 +11,14 @@ if {[string match 5_* $stage]} {
   estimate_parasitics -placement
 }
 
-# Classes by the endpoint's instance, first match wins
+# Classes by the endpoint pin for the ends that the three-lane build's review named, then
+# by the endpoint's instance, first match wins
+set pin_classes {
+  "SRAM address"               {*u_sram.u_macro*/addr_in*}
+  "stall to front stage gates" {g_lane*u_stage_gate.u_icg/ENA}
+  "tag table valid bits"       {u_back.g_table*entry_valid*}
+  "miss key"                   {u_back.u_miss.key*}
+}
 set classes {
   "SRAM clock gate enables"    {*u_sram.u_macro_gate*}
   "held word gate enables"     {*u_held_gate*}
@@ -31,7 +38,14 @@ set classes {
   "configuration"              {u_commit* u_ring_node* u_core_reset* u_ring_reset*}
 }
 
-proc class_of {name} {
+proc class_of {name pin} {
+  foreach {label patterns} $::pin_classes {
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        return $label
+      }
+    }
+  }
   foreach {label patterns} $::classes {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
@@ -53,7 +67,7 @@ foreach {kind corner} {max slow min fast} {
     set pin [get_property $path endpoint]
     set inst [get_cells -quiet -of_objects $pin]
     set name [expr {$inst eq "" ? "port [get_full_name $pin]" : [get_full_name $inst]}]
-    set label [expr {$inst eq "" ? "ports" : [class_of $name]}]
+    set label [expr {$inst eq "" ? "ports" : [class_of $name [get_full_name $pin]]}]
     set slack [get_property $path slack]
     dict lappend worst($kind) $label $slack
   }
