@@ -103,11 +103,14 @@ placed-checks:
 	@grep -q "placed checks: passed" $(LAYOUT_LOGS)/placed_checks.log
 
 # Clock insertion delay and skew of the routed block, over every register and at the port
-# registers, into the reports folder
+# registers, into the reports folder; CLOCK_REPORT_STAGE=4_cts or 5_1_grt reads that stage
+CLOCK_REPORT_STAGE ?=
+
 .PHONY: clock-report
 clock-report:
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
-	@test -s $(LAYOUT_WORK)/reports/asap7/shadow_sampler/base/clock_report.txt
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report$(if $(CLOCK_REPORT_STAGE),_$(CLOCK_REPORT_STAGE))
+	@test -s $(LAYOUT_WORK)/reports/asap7/shadow_sampler/base/clock_report$(if $(CLOCK_REPORT_STAGE),_$(CLOCK_REPORT_STAGE)).txt
 
 # Power by group of a layout stage at the typical corner from placement parasitics, with
 # the clock gates of CLOCK_POWER_DUTIES open for their share of the workload's cycles, in
