@@ -51,6 +51,8 @@ split SRAM 1, tree      f0f14aa  clock tree   +32   0      +5.2   n/a      n/a  
 split SRAM 1, global    f0f14aa  global route +12   0      +5.1   0        n/a   13,769     n/a       *Split SRAM 1*
 split SRAM 2, sign-off  526e33f  sign-off     +31   0      +1.9   0        0     13,597     50,251    *Split SRAM 2*
 split SRAM 2, final     526e33f  sign-off     +42   0      +3.0   0        0     13,620     50,267    *Split SRAM 2*
+three lane 1, tree      a3df70d  clock tree   +29   0      +5.1   n/a      n/a   16,499     68,464    *Three lane 1*
+three lane 1, global    a3df70d  global route +9    0      +5.0   0        n/a   16,535     69,444    *Three lane 1*
 release 4.0             eed8136  sign-off     +42   0      +3.0   0        0     13,620     50,267    *Release 4.0*
 release 1.2, clean      56deded  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Release 1.2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
@@ -91,3 +93,8 @@ clocking the SRAMs on the same placement. Its placement slack is at ideal clocks
 The first *Split SRAM 2* row is the sign-off run that failed
 ``electrical`` before the recovery left untimed cells alone, the second the signed-off
 layout; both ran the settings that land with the record on top of the commit named.
+
+The *Three lane 1* rows ran the three-lane build's first settings with the SRAM gates one
+tree level up, on top of the commit named; their slacks are the worst of the stage
+classes, since the tree stage's own report shows the slack from before the repair after
+the tree. The record compares the untapped tree on the same placement.

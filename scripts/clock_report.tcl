@@ -1,7 +1,19 @@
 # Clock insertion delay and skew of the routed block, over every register and at the port registers
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# CLOCK_REPORT_STAGE reads an earlier stage (4_cts or 5_1_grt) with the flow's estimated
+# parasitics instead.
+set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] && $::env(CLOCK_REPORT_STAGE) ne "" ?
+  $::env(CLOCK_REPORT_STAGE) : "6_final"}]
+if {$stage eq "6_final"} {
+  load_design 6_final.odb 6_final.sdc
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set report_file $::env(REPORTS_DIR)/clock_report.txt
+} else {
+  load_design $stage.odb $stage.sdc
+  estimate_parasitics [expr {[string match 5_* $stage] ? "-global_routing" : "-placement"}]
+  set report_file $::env(REPORTS_DIR)/clock_report_$stage.txt
+}
 set_propagated_clock [all_clocks]
 
 # Port registers
@@ -19,7 +31,7 @@ foreach cell [get_fanin -to $data_outputs -startpoints_only -only_cells] {
 
 # Arrivals at the clock pins of the registers and of the SRAMs, late at the slow corner and
 # early at the fast one
-set report [open $::env(REPORTS_DIR)/clock_report.txt w]
+set report [open $report_file w]
 puts $report [format "%-9s %-10s %-6s %7s %9s %9s %9s %9s" clock registers arrival pins min_ps max_ps mean_ps skew_ps]
 foreach clock {clk ring_clk} {
   foreach kind {late early} {
@@ -57,4 +69,4 @@ if {[llength $gate_pins]} {
     [tcl::mathfunc::max {*}$slews]]
 }
 close $report
-puts [exec cat $::env(REPORTS_DIR)/clock_report.txt]
+puts [exec cat $report_file]

@@ -70,6 +70,10 @@ foreach {kind corner} {max slow min fast} {
     set label [expr {$inst eq "" ? "ports" : [class_of $name [get_full_name $pin]]}]
     set slack [get_property $path slack]
     dict lappend worst($kind) $label $slack
+    if {![info exists worst_path($kind,$label)] || $slack < [lindex $worst_path($kind,$label) 0]} {
+      set worst_path($kind,$label) [list $slack [get_full_name [get_property $path startpoint]] \
+        [get_full_name $pin]]
+    }
   }
 }
 set labels [lsort -unique [concat [dict keys $worst(max)] [dict keys $worst(min)]]]
@@ -86,4 +90,15 @@ foreach label $labels {
   puts $report [format "%-28s %8s %10s %8s %10s" $label {*}$fields]
 }
 puts $report "Ends with less than 200 ps of slack, by class; slacks in ps."
+puts $report ""
+puts $report "Worst path of each class"
+foreach kind {max min} {
+  foreach label $labels {
+    if {[info exists worst_path($kind,$label)]} {
+      lassign $worst_path($kind,$label) slack from to
+      puts $report [format "%-5s %-28s %8.1f  %s -> %s" [expr {$kind eq "max" ? "setup" : "hold"}] $label \
+        $slack $from $to]
+    }
+  }
+}
 close $report
