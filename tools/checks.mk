@@ -173,8 +173,11 @@ endef
 # held as flat timing holds it (VIEWS_SHIFT_WRITER = held)
 # On the grade, scan_en held high made the writer give an input a hold arc 8.5 ps over
 # every path of flat timing. On the compact derivative, scan_en free gave the first flop of
-# a chain the scan input's setup of the other scan_en state, 7.2 ps over flat timing. Each
-# configuration takes the form whose views meet flat timing.
+# a chain the scan input's setup of the other scan_en state, 7.2 ps over flat timing. On the
+# split-SRAM build, scan_en held made the writer time two inputs of one gate that carry the
+# same port transition as switching together, which flat timing does not, 1.76 ps over it;
+# the build keeps the held form of its release. Each configuration takes the form whose
+# views meet flat timing.
 VIEWS_SHIFT_WRITER ?= free
 ifeq ($(filter free held,$(VIEWS_SHIFT_WRITER)),)
 $(error VIEWS_SHIFT_WRITER is '$(VIEWS_SHIFT_WRITER)', not free or held)
