@@ -174,11 +174,49 @@ takes the path's own side and no credit, which put every output 3 to 33 ps worse
 both set as sign-off does, the tables read every worst slack within 0.2 ps of sign-off on
 1.2 and 1.1 and within 0.1 ps on this build.
 
+Shift model at FF
+-----------------
+
+The views check of the released layout passed with a largest difference of 1.76 ps on
+the shift model at FF, on the hold arc of ``res_ready[0]`` (fall at 160 ps: 70.53 ps in
+the model, 68.77 ps flat), while the functional model at FF matched flat timing there.
+The arc is a plain ``hold_rising`` arc to ``clk``, with no condition. Flat timing's worst
+path for it ends at ``out_valid`` of lane 0's result queue, but the model's comes from
+``tail[2]`` of the same queue, which flat timing puts at 68.37 ps: through ``input498``,
+``_048185_``, ``_048186_``, ``_048200_`` and the AO32x1 ``_079102_`` (input ``A1``) to
+``D``, with the clock at 161.51 ps and the 5.59 ps hold time of the flop's unconditional
+``D`` arc.
+
+The whole difference lies in ``_079102_``. Its ``B2`` input carries the same transition
+as ``A1``, through ``_079097_`` and ``_079101_``, and with ``scan_en`` held the model
+writer times the two as switching together, about 2.2 ps faster than flat timing, which
+never pairs inputs that are not on one net. With the gate's delay fixed, the models
+written with ``scan_en`` held and free agree within 0.02 ps, and holding ``SE`` of
+``tail[2]`` alone in a session with ``scan_en`` free brings the error back. The model asks
+1.76 ps more hold than the block needs, so it errs on the safe side. Written with
+``scan_en`` free, as the grade's are, the same layout's views check reads:
+
+=============================== ================= =================
+Views check, largest difference scan_en held      scan_en free
+=============================== ================= =================
+Functional, SS                  0.65 ps           0.65 ps
+Functional, FF                  0.59 ps           0.59 ps
+Shift, SS                       0.65 ps           0.65 ps
+Shift, FF                       1.76 ps           0.59 ps
+=============================== ================= =================
+
+The first column is ``make split-sram-views`` of the release run, the second the same
+command with the free form into a folder of its own. Only the two shift Liberty files
+differ, and the free models also carry arcs on ``scan_en``, which the check exempts. The
+release keeps its held models, so that ``make signoff`` writes 4.0's views as released,
+and the cause stands here. The path figures come from timing sessions of our own on the
+routed database with the views' parasitics, which no target runs.
+
 What was not checked
 --------------------
 
 The SRAM timing and power rest on the macro's typical-only abstract Liberty (derated 10%
 for timing), so the SRAM figures are estimates. The views check passed with a largest
 difference of 1.76 ps on the shift model at FF (``res_ready[0]`` hold, limit 2 ps),
-against 0.69 ps or less on the earlier builds. DRC is sign-off's sampled windows, and
+against 0.69 ps or less on the earlier builds, for the cause given above. DRC is sign-off's sampled windows, and
 ASAP7 has no antenna rules and no device LVS.
