@@ -110,9 +110,11 @@ define checks_sim
 	else echo "FAIL $(1): exit $$status, last line: $$last"; exit 1; fi
 endef
 
-# Scan shift through every chain of the layout netlist
+# Scan shift through every chain of the layout netlist. A build at another lane count takes
+# the two benches from its own patched sources (CHECKS_TB_DIR).
+CHECKS_TB_DIR ?= tb
 NETLIST_MODELS = $(SIM_CELLS_DIR)/*.v $(SRAM_MODEL) rtl/sampler_pkg.sv
-SCAN_SHIFT_RUN = --top scan_shift_tb -nospecify $(NETLIST_MODELS) $(CHECKS_NETLIST) tb/scan_shift_tb.sv \
+SCAN_SHIFT_RUN = --top scan_shift_tb -nospecify $(NETLIST_MODELS) $(CHECKS_NETLIST) $(CHECKS_TB_DIR)/scan_shift_tb.sv \
   +chains=$(SCAN_CHAIN_REPORT)
 
 scan-shift: $(SIM_CELLS_DIR)/done
@@ -123,8 +125,8 @@ scan-shift: $(SIM_CELLS_DIR)/done
 	@sed -n '/^chain  clock/,/^SCAN SHIFT/p' $(CHECKS_DIR)/scan_shift/run.log
 
 # Control outputs after reset from an unknown start, on the RTL and the layout netlist
-RESET_RTL_RUN = --top reset_x_tb $(SIM_MODELS) $(RTL_FILES) tb/reset_x_tb.sv
-RESET_NETLIST_RUN = --top reset_x_tb -nospecify $(NETLIST_MODELS) $(CHECKS_NETLIST) tb/reset_x_tb.sv
+RESET_RTL_RUN = --top reset_x_tb $(SIM_MODELS) $(RTL_FILES) $(CHECKS_TB_DIR)/reset_x_tb.sv
+RESET_NETLIST_RUN = --top reset_x_tb -nospecify $(NETLIST_MODELS) $(CHECKS_NETLIST) $(CHECKS_TB_DIR)/reset_x_tb.sv
 
 reset-x: $(SIM_CELLS_DIR)/done
 	@test -f "$(CHECKS_NETLIST)" || { echo "reset check: no netlist '$(CHECKS_NETLIST)'"; exit 1; }
