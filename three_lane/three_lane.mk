@@ -13,7 +13,11 @@ THREE_LANE_PATCHES := $(LOW_POWER_PATCHES) $(wildcard three_lane/rtl.patch three
 # The patch sets the top's LANES to 3, and synthesis and the equivalence check pass the
 # same value, which would otherwise override it with the default of two.
 THREE_LANE_LAYOUT_VARS = LANES=3 LAYOUT_HOLD_OPTIONS="$(LAYOUT_ECO_HOLD_OPTIONS)"
-THREE_LANE_VIEWS_VARS = VIEWS_SHIFT_WRITER=held VIEWS_SHIFT_SDC=$(THREE_LANE_SHIFT_SDC)
+# The shift models are written with scan_en free: held, the writer gave res_ready[2] a
+# setup arc 6.1 ps over flat timing at SS. The scan shift and reset runs take the benches
+# of the build's sources, which the bench patch sets to three lanes.
+THREE_LANE_VIEWS_VARS = VIEWS_SHIFT_WRITER=free VIEWS_SHIFT_SDC=$(THREE_LANE_SHIFT_SDC) \
+  CHECKS_TB_DIR=$(THREE_LANE_DIR)/src/tb
 
 $(eval $(call derivative_rules,three-lane,THREE_LANE))
 
