@@ -83,30 +83,38 @@ eco-function: eco-src
 eco-mutants: eco-src
 	python3 tests/eco_mutants.py
 
-# Every check of a landing, in order; the last line counts them. The equivalence of the
-# placed netlist and the early sign-off of the grade and the compact derivative, and the
-# low-power build's synthesis, placement and placed checks, run in make signoff, which
-# keeps CI within 20 minutes with the split-SRAM build's steps. There the placed checks
-# run first, because they write the placed netlist.
+# Every check of a landing, in order; the last line counts them. CI builds and checks the
+# placed blocks of 1.0 and of the three-lane build and runs the RTL checks of every release.
+# The layout steps of the grade, the compact derivative and the split-SRAM build, 1.0's
+# early sign-off and the grade's bench, coverage and mutants, on 1.1's RTL file for file,
+# run in make signoff, which builds those blocks anyway.
 CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
-  placed-checks equiv-placed early floorplan-check grade-function grade-same-rtl grade-synth \
-  grade-floorplan grade-place grade-exceptions-kept grade-placed-checks \
-  grade-floorplan-check compact-src compact-same-rtl compact-synth compact-floorplan compact-place \
-  compact-exceptions-kept compact-placed-checks compact-floorplan-check \
-  compact-spare-check outside-sim outside-mutants outside-lockstep outside-lockstep-fails \
-  low-power-sim low-power-mutants low-power-lockstep low-power-lockstep-fails \
-  split-sram-sim split-sram-gate-check split-sram-mutants split-sram-faults-1-2 split-sram-lockstep \
-  split-sram-lockstep-fails split-sram-synth split-sram-floorplan split-sram-place \
-  split-sram-exceptions-kept split-sram-placed-checks split-sram-equiv-placed split-sram-early \
-  split-sram-floorplan-check
+  placed-checks equiv-placed floorplan-check grade-same-rtl compact-src compact-same-rtl
+
+# Release 3.1
+CI_STEPS += outside-sim outside-mutants outside-lockstep outside-lockstep-fails
+
+# Release 1.2
+CI_STEPS += low-power-sim low-power-mutants low-power-lockstep low-power-lockstep-fails
+
+# Release 4.0
+CI_STEPS += split-sram-sim split-sram-gate-check split-sram-mutants split-sram-faults-1-2 split-sram-lockstep \
+  split-sram-lockstep-fails
+
+# Three-lane build
+CI_STEPS += three-lane-sim-short three-lane-src three-lane-synth three-lane-floorplan three-lane-place \
+  three-lane-exceptions-kept three-lane-placed-checks three-lane-equiv-placed three-lane-early \
+  three-lane-floorplan-check
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	  echo "== $$step"; begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+	  else failed=$$((failed + 1)); verdict=failed; fi; \
+	  echo "== $$step $$verdict in $$(($$(date +%s) - begin)) s"; \
 	done; \
+	echo "== every step in $$(($$(date +%s) - start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -133,66 +141,8 @@ eco-views:
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS_VARS)
 
-# The property check of 1.2's surviving mutant at two lanes, from a zero start and with
-# reset at the first edge, with the failing variant; make was-read-proof runs every case.
-SIGNOFF_WAS_READ_CASES := drawn_zero_2 drawn_reset_2 forced_zero_2 forced_reset_2
-
-# The whole build of release 1.0, the 1.1 ECO on it, the 1.2 GHz grade, the compact
-# derivative with the 3.1 ECO on it, the low-power build and the split-SRAM build, the
-# hand-off views of all seven, the project's own checks and the sign-off command on each
-# configuration
-signoff:
-	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory eco-all
-	$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory grade-src
-	$(MAKE) --no-print-directory grade-layout
-	$(MAKE) --no-print-directory grade-views
-	$(MAKE) --no-print-directory grade-clock-report
-	$(MAKE) --no-print-directory compact-src
-	$(MAKE) --no-print-directory compact-layout
-	$(MAKE) --no-print-directory compact-views
-	$(MAKE) --no-print-directory compact-clock-report
-	$(MAKE) --no-print-directory compact-eco-src
-	$(MAKE) --no-print-directory compact-eco-synth
-	$(MAKE) --no-print-directory spare-eco
-	$(MAKE) --no-print-directory compact-eco-views
-	$(MAKE) --no-print-directory compact-eco-clock-report
-	$(MAKE) --no-print-directory low-power-src
-	$(MAKE) --no-print-directory low-power-layout
-	$(MAKE) --no-print-directory low-power-views
-	$(MAKE) --no-print-directory low-power-clock-report
-	$(MAKE) --no-print-directory split-sram-src
-	$(MAKE) --no-print-directory split-sram-layout
-	$(MAKE) --no-print-directory split-sram-views
-	$(MAKE) --no-print-directory split-sram-clock-report
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory final-floorplan-check || status=1; \
-	$(MAKE) --no-print-directory grade-placed-checks || status=1; \
-	$(MAKE) --no-print-directory grade-equiv-placed || status=1; \
-	$(MAKE) --no-print-directory grade-early || status=1; \
-	$(MAKE) --no-print-directory compact-placed-checks || status=1; \
-	$(MAKE) --no-print-directory compact-equiv-placed || status=1; \
-	$(MAKE) --no-print-directory compact-early || status=1; \
-	$(MAKE) --no-print-directory spare-eco-equiv-mapped || status=1; \
-	$(MAKE) --no-print-directory spare-eco-equiv-fault || status=1; \
-	$(MAKE) --no-print-directory was-read-proof WAS_READ_CASES="$(SIGNOFF_WAS_READ_CASES)" || status=1; \
-	$(MAKE) --no-print-directory low-power-placed-checks || status=1; \
-	$(MAKE) --no-print-directory low-power-exceptions-kept || status=1; \
-	$(MAKE) --no-print-directory low-power-equiv-placed || status=1; \
-	$(MAKE) --no-print-directory low-power-early || status=1; \
-	$(MAKE) --no-print-directory low-power-floorplan-check || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shadow_sampler || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
-	$(MAKE) --no-print-directory signoff-compact-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-low-power || status=1; \
-	$(MAKE) --no-print-directory signoff-split-sram || status=1; \
-	exit $$status
+# Release run: every build, its checks and the sign-off command on every configuration
+include signoff.mk
 
 # Floorplan and scan targets on the final layouts of 1.0 and of the ECO
 .PHONY: final-floorplan-check eco-final-floorplan-check

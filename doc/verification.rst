@@ -1768,21 +1768,58 @@ CI and sign-off
 ---------------
 
 CI adds the build's bench runs, the gate-check run, both fault sets, the lock-step run and
-its failing run, synthesis, floorplan, placement, the kept exceptions, the placed checks,
-the equivalence of the placed netlist, the early sign-off and the floorplan check. To stay
-near 20 minutes, the low-power build's synthesis, placement and placed checks (its
-equivalence of the placed netlist, early sign-off, kept exceptions and floorplan check)
-move to ``make signoff``, which runs them on the same placed block after building it:
-1.2's layout no longer changes, and its bench runs, gate faults and lock-step run stay
-in CI. Routing, the views, the own checks, the floorplan check of the final layout, the
-sign-off command and the reset paths of the split-SRAM build run in ``make signoff``.
-With these steps clean clones ran CI with an empty ``HOME`` and passed 53 of 53 steps
-twice, in 23.7 minutes beside four property-check runs (at a029b1f) and in 25.7 minutes
-beside the sign-off runs of the release run (at 7587179). Neither ran alone on the
-machine, so neither measures the 20-minute aim. Against 11010f6's steps, which took 17.0
-minutes alone, the layout steps of the split-SRAM build replace those of the low-power
-build one for one, and the new bench, fault and lock-step steps took 2.2 minutes when run
-on their own, so we expect about 19 minutes alone; that has not been measured.
+its failing run. Its synthesis, floorplan, placement, kept exceptions, placed checks,
+equivalence of the placed netlist, early sign-off and floorplan check ran in CI until the
+three-lane build and now run in ``make signoff`` (below). When they came in, the
+low-power build's layout steps (its synthesis, placement, placed checks, equivalence of
+the placed netlist, early sign-off, kept exceptions and floorplan check) moved to ``make
+signoff`` to keep CI near 20 minutes: 1.2's layout no longer changes, and its bench runs,
+gate faults and lock-step run stay in CI. Routing, the views, the own checks, the
+floorplan check of the final layout, the sign-off command and the reset paths of the
+split-SRAM build run in ``make signoff``. With the split-SRAM build's layout steps in CI,
+clean clones ran CI with an empty ``HOME`` and passed 53 of 53 steps twice, in 23.7
+minutes beside four property-check runs (at a029b1f) and in 25.7 minutes beside the
+sign-off runs of the release run (at 7587179).
+
+The three-lane build adds its synthesis, floorplan, placement, placed checks, equivalence
+of the placed netlist, early sign-off, floorplan check and short bench runs, about 4 to 5
+minutes, to a CI that took 22.8 minutes alone on the machine. To make room, steps of the
+released builds whose layouts no longer change moved to ``make signoff``, 23 in all: the
+synthesis, floorplan, placement, kept exceptions, placed checks and floorplan check of the
+grade, the compact derivative and the split-SRAM build, the compact derivative's spare
+check, the split-SRAM build's equivalence of the placed netlist and early sign-off, 1.0's
+early sign-off, and the grade's bench, coverage and mutants. The grade's RTL is 1.1's file
+for file (``grade-same-rtl`` stays in CI), so its function run repeated 1.1's at the
+grade's period, and the grade's full sign-off in ``make signoff`` runs the same checks.
+``make signoff`` builds each of these layouts in full anyway and runs the moved checks on
+the same placed blocks, the placed checks before the equivalence check because they write
+the placed netlist that it reads, and the early and function runs in the sign-off stream,
+since sign-off runs go one at a time. It also compares every final DEF with the released
+one by MD5, so a change that moves one of these layouts fails there. CI keeps 1.0's other
+layout steps, which see a change to the flow or the constraints first, and every RTL
+check of 1.0, 1.1, 3.1, 1.2 and 4.0: the bench runs with coverage and mutants, the fault
+patches and the lock-step runs.
+
+A clean clone of f5198e2 with an empty ``HOME`` passed the 53 steps in 1374 s beside
+other jobs on the machine, so its step times are relative. In it the steps that now stay
+took 761 s, and the three-lane steps took about 276 s when run one by one on the working
+build, which put CI alone at about 17 minutes.
+
+=============================================== ===== =======
+Group, in the run of f5198e2                    Steps Seconds
+=============================================== ===== =======
+Constraints, model, RTL checks of 1.0 and 1.1   7     469
+1.0's layout steps, early sign-off aside        6     75
+Check that the RTL of 2.0 and 3.0 is 1.1's      3     3
+RTL checks of 3.1                               4     47
+RTL checks of 1.2                               4     77
+RTL checks of 4.0                               6     90
+Moved: the grade's bench, coverage and mutants  1     154
+Moved: 1.0's early sign-off                     1     123
+Moved: the grade's layout steps                 6     65
+Moved: the compact derivative's layout steps    7     68
+Moved: the split-SRAM build's layout steps      8     203
+=============================================== ===== =======
 
 Results on *Split SRAM 2*
 -------------------------

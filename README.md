@@ -98,9 +98,9 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 - `signoff/shadow_sampler_split_sram.toml`: release 4.0, the split-SRAM build in `build/split_sram/`
 
 | Command | What it does |
-|---|---|---|
-| `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0, 1.1 and 2.0, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, and for 1.0, 2.0 and 3.0 synthesis, placement, the placed checks and the floorplan check, with the equivalence of the placed netlist and the early sign-off for 1.0; for 2.0 and 3.0 also the check that their RTL is 1.1's and that placement kept every exception, for 3.0 the spare check, for 3.1 the new bench tests, the 18 fault patches of the new logic and the lock-step run against 1.1, and for 1.2 the bench runs with the gate checks, the 18 fault patches of the gates, the lock-step run against 1.1 at one, two and three lanes, and for 4.0 the bench runs with the gate checks, the 9 fault patches of the split banks and 1.2's 18 gate faults under the split patch, the lock-step run against 1.1 at one, two and three lanes, synthesis, placement, the placed checks, the equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | every release with its hand-off views and their checks, then the project's own checks, the floorplan check on every final layout, the equivalence of the placed netlist and the early sign-off of 2.0, 3.0 and 1.2 with 1.2's placed checks, 3.1's paired equivalence proof and its fault run, the spare checks of 3.0 and 3.1, the property check of 1.2's surviving mutant with its failing variant, the reset paths of 2.0, 3.0, 3.1, 1.2 and 4.0, and the sign-off command on each configuration |
+|---|---|
+| `make ci` | the derived constraints, model tests, the bench with coverage and mutants for 1.0 and 1.1, the hand mutants of 1.1's new logic, short runs at one and three lanes, reset runs from random starts, 1.0's synthesis, placement, placed checks, equivalence of the placed netlist and floorplan check, the check that the RTL of 2.0 and 3.0 is 1.1's, the bench runs, fault patches and lock-step runs of 3.1, 1.2 and 4.0, and for 5.0 short runs at three lanes, synthesis, placement, the kept exceptions, placed checks, equivalence of the placed netlist, early sign-off and floorplan check; it prints each step's time and the total |
+| `make signoff` | every release from 1.0 to 5.0 built with its hand-off views in one stream, and the sign-off command on each configuration in a second one once its build and checks are done, with a log per step in `build/signoff_logs/`; besides the own checks and the floorplan check of every final layout it runs the placed checks, kept exceptions, equivalence of the placed netlist, floorplan check and early sign-off of 2.0, 3.0, 1.2, 4.0 and 5.0, 1.0's early sign-off, the grade's bench, coverage and mutants, the spare checks, 3.1's paired proof and fault run, the property check of 1.2's survivor and the reset paths of every derivative, and ends with each step's verdict and the MD5 of every final DEF against the released one |
 | `make synth`, `make floorplan place cts grt route eco final`, `make layout` | release 1.0, a single stage or every stage, into `build/` |
 | `make views`, `make own-checks` | 1.0's GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC per mode and corner, read back and checked; the M7 track report, the Vt share, the scan shift run and the reset run |
 | `make sim`, `make lanes`, `make closure-tables` | every bench run in the simulator, four-state, at two lanes and at one and three; worst paths by class and the named risks of a sign-off run |
