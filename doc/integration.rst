@@ -814,3 +814,80 @@ SRAMs' share rests on the macro's abstract Liberty, so it is an estimate. The dr
 lower than 1.2's, because the block's grid is 1.0's and the sixteen macros' current is
 spread over more straps, and the top may lose at most 1.30% (9.1 mV) to each copy's
 supply pins.
+
+Three-lane build (release 5.0)
+==============================
+
+The three-lane build is release 1.2's block at ``LANES`` = 3, for a GPU whose shader cores
+need one and a half times the standard sampler's throughput (*Three lane 2* in
+``runs/``). It has an outline, pins and pin order of its own, so it needs its own slot in
+the top's floorplan; it does not drop into a 1.0 slot. Its behaviour at the ports is
+1.2's for each lane, with a latency of 14 cycles, and the outcome where three lanes meet
+on one bank or on the result path is in the *Shadow sampler interface*, Where requests
+meet. ``make three-lane-views`` writes the views into ``build/three_lane/views/``: GDS,
+LEF with the reserved M7 tracks released, Liberty of both modes at SS and FF, netlist,
+SPEF and the standalone constraints, and the M7 track report. The shift models are
+written with ``scan_en`` free, and every view of both modes lies within 0.72 ps of flat
+timing.
+
+Outline and pins
+----------------
+
+The die is 206.334 x 158.760 um (32,758 um2) with the core 2.16 um inside it, and the
+eight ``fakeram_256x64`` macros stand inside the outline in two rows, as in 1.0. The
+reserved M7 tracks are every third track from the die's first, 1,075 of 3,224, and the
+LEF leaves them free.
+
+======== ===================================================================== ==========
+Edge     Pins, from the top or from the west                                   Layer
+======== ===================================================================== ==========
+west     lane 0 (153.08 to 107.92 um), lane 1 (107.39 to 62.17 um), ``clk``     M4
+         (57.85 um), ``rst_n`` (55.16 um), lane 2 (50.84 to 5.68 um)
+north    ``miss_*`` towards the west, then ``fill_*``                          M5
+south    core scan pairs, ``ring_*`` and ``scan_en``, ring scan pairs, core     M5
+         scan pairs
+======== ===================================================================== ==========
+
+Within each lane the pins run from the top in the order ``frag_data`` from bit 0 of the
+lane, ``frag_valid``, ``frag_ready``, ``res_data`` from bit 0 of the lane, ``res_valid``
+and ``res_ready``, 0.528 or 0.576 um apart (11 or 12 M4 tracks). The lane buses are
+packed with lane 0 in the low bits, as in 1.0.
+
+Clocks
+------
+
+============ ====== ==================== ==================== =========
+Clock        Corner Registers (ps)       SRAM clock pins (ps) Skew (ps)
+============ ====== ==================== ==================== =========
+``clk``      SS     276.3 to 315.2       262.9 to 283.6       38.9
+``clk``      FF     142.2 to 161.3       141.0 to 150.0       19.2
+``ring_clk`` SS     218.9 to 225.3                            6.3
+``ring_clk`` FF     117.6 to 120.9                            3.3
+============ ====== ==================== ==================== =========
+
+The 771 port registers of ``clk`` lie within 19.0 ps of each other at SS (283.8 to 302.8
+ps), and the clock arrives about 20 ps later than in 1.2 (mean at SS 291.1 against 270.9
+ps) over the larger die, which the top's tree allows for by balancing to the views. The
+SRAM gates are tapped one buffer up the block's tree, so the macro clocks come at the
+early edge of the registers' range. The chains are 22 core chains of 574 or 575 flops and
+two ring chains of 422, so a full load at the 10 ns shift clock takes 5.75 us.
+
+Power and drop
+--------------
+
+============================================ =============== ==============
+Figure (*Three lane 2*, TT, workload)        One copy        Limit
+============================================ =============== ==============
+Power                                        54.4 mW         65 mW
+of it in the SRAMs, with 3 mW each added     29.3 mW
+of it in the registers                       12.5 mW         13 mW
+of it in the clock tree and gates            6.3 mW          6.5 mW
+Leakage                                      1.16 mW
+Supply current at 0.70 V                     78 mA
+Static drop, worst rail                      1.09% (7.6 mV)  2% (14 mV)
+============================================ =============== ==============
+
+The grid is 1.0's over the larger core, with the supply pins on the M9 straps at a
+10.8 um pitch. The drop is higher than 1.2's 0.82% because the block draws 21% more power
+over 18% more area, and the top may lose at most 0.91% (6.4 mV) to each copy's supply
+pins. The SRAMs' share rests on the macro's abstract Liberty, so it is an estimate.

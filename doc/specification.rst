@@ -1491,7 +1491,11 @@ the shared back end (tag tables, miss handler, scheduler), whose area does not g
 west strip takes the rest, 58.8 um against 42.3 um in 1.0, for three fronts and the
 configuration registers. The placer decides where the logic goes, as in 1.0, and we expect
 lane 0's back end on the north strip, lane 2's on the south strip and lane 1's at the west
-mouth of the band, next to its own pins, which straddle the band's height.
+mouth of the band, next to its own pins, which straddle the band's height. The first
+placement put lanes 0 and 2 where we expected, but lane 1's filter, blend and result
+queue on the east half of the south strip, beside lane 2's, and all three crossbars'
+texel registers in the band east of the centre, as 1.2's two were (*Three lane 1*).
+Lane 1's result paths to its pins then run 45 to 90 um, within the port budget.
 
 =============================== ===================== ========================
 Space (um)                      1.0                   5.0
@@ -1545,7 +1549,10 @@ that wire switches on every edge. In 4.0, which also has eight gates, this was m
 little room for it (Power budget), so the first attempt builds the tree both ways and
 keeps the tap only if the tree's power stays at or below about 6.2 mW at the tree stage,
 leaving room for routing, and the gate enables' and SRAM address's setup do not fall
-below the other classes (*Design review*, T4).
+below the other classes (*Design review*, T4). The build keeps the tap. On the first placement it took
+the SRAM inputs' hold buffers from 930 to 508 at the tree stage, and at sign-off the
+tapped tree drew 6.258 mW against 6.256 mW without the tap, with 351 fewer hold buffers
+(*Three lane 2*).
 
 Scan chains
 -----------

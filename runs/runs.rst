@@ -53,6 +53,7 @@ split SRAM 2, sign-off  526e33f  sign-off     +31   0      +1.9   0        0    
 split SRAM 2, final     526e33f  sign-off     +42   0      +3.0   0        0     13,620     50,267    *Split SRAM 2*
 three lane 1, tree      a3df70d  clock tree   +29   0      +5.1   n/a      n/a   16,499     68,464    *Three lane 1*
 three lane 1, global    a3df70d  global route +9    0      +5.0   0        n/a   16,535     69,444    *Three lane 1*
+three lane 2, sign-off  4fc42f2  sign-off     +32   0      +3.3   0        0     16,389     69,577    *Three lane 2*
 release 4.0             eed8136  sign-off     +42   0      +3.0   0        0     13,620     50,267    *Release 4.0*
 release 1.2, clean      56deded  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Release 1.2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================
@@ -98,3 +99,7 @@ The *Three lane 1* rows ran the three-lane build's first settings with the SRAM 
 tree level up, on top of the commit named; their slacks are the worst of the stage
 classes, since the tree stage's own report shows the slack from before the repair after
 the tree. The record compares the untapped tree on the same placement.
+
+The *Three lane 2* row is the sign-off run of the routed layout, made with the settings of
+the commit named; its first run failed only ``record``, and the run with ``--record`` on
+the same layout passed.

@@ -111,3 +111,19 @@ shadow_sampler_split_sram,setup_slack_ns,0.04206
 shadow_sampler_split_sram,synth_cells,43891
 shadow_sampler_split_sram,timed_endpoints,43936
 shadow_sampler_split_sram,wire_length_um,398786
+shadow_sampler_three_lane,bench_fragments_per_lane_cycle,0.862
+shadow_sampler_three_lane,bench_latency_cycles,14
+shadow_sampler_three_lane,bench_peak_fragments_per_lane_cycle,1
+shadow_sampler_three_lane,cell_area_um2,10771.1
+shadow_sampler_three_lane,core_area_um2,31199
+shadow_sampler_three_lane,die_area_um2,32757.6
+shadow_sampler_three_lane,excepted_endpoints,3304
+shadow_sampler_three_lane,exceptions,19
+shadow_sampler_three_lane,hold_slack_ns,0.003292
+shadow_sampler_three_lane,max_delays_ns,6
+shadow_sampler_three_lane,period_ns,1
+shadow_sampler_three_lane,power_mw,54.4226
+shadow_sampler_three_lane,setup_slack_ns,0.032404
+shadow_sampler_three_lane,synth_cells,59116
+shadow_sampler_three_lane,timed_endpoints,55546
+shadow_sampler_three_lane,wire_length_um,508902
