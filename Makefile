@@ -89,7 +89,7 @@ eco-mutants: eco-src
 # early sign-off and the grade's bench, coverage and mutants, on 1.1's RTL file for file,
 # run in make signoff, which builds those blocks anyway.
 CI_STEPS := sdc-derived model-test function lanes sim-random eco-function eco-mutants synth floorplan place \
-  placed-checks equiv-placed floorplan-check grade-same-rtl compact-src compact-same-rtl
+  placed-checks equiv-placed floorplan-check grade-src grade-same-rtl compact-src compact-same-rtl
 
 # Release 3.1
 CI_STEPS += outside-sim outside-mutants outside-lockstep outside-lockstep-fails

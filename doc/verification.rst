@@ -1805,6 +1805,27 @@ other jobs on the machine, so its step times are relative. In it the steps that 
 took 761 s, and the three-lane steps took about 276 s when run one by one on the working
 build, which put CI alone at about 17 minutes.
 
+A clean clone of 2440bd8 then ran ``.ci/run`` with an empty ``HOME`` alone on the
+15-core machine, nothing else running: 16 minutes 41 seconds from start to end, 992 s of
+it in the 40 steps, against the 20-minute aim. The three-lane steps took 297 s, 188 of
+them its early sign-off. One step failed: ``grade-same-rtl`` compares the grade's
+patched sources with 1.1's, and the grade's function run, now in ``make signoff``, had
+been what wrote them. CI now makes the grade's sources first (``grade-src``, about a
+second), and the comparison passes on that clone; the whole CI was not run alone again.
+
+=============================================== ===== =======
+Group, in the run of 2440bd8 alone              Steps Seconds
+=============================================== ===== =======
+Constraints, model, RTL checks of 1.0 and 1.1   7     385
+1.0's layout steps                              6     78
+Check that the RTL of 2.0 and 3.0 is 1.1's      3     1
+RTL checks of 3.1                               4     52
+RTL checks of 1.2                               4     85
+RTL checks of 4.0                               6     93
+Three-lane build                                10    297
+All                                             40    992
+=============================================== ===== =======
+
 =============================================== ===== =======
 Group, in the run of f5198e2                    Steps Seconds
 =============================================== ===== =======
@@ -1979,3 +2000,18 @@ Short runs for CI            4 of 4 runs, about 15 s
 
 The gate-level runs, the layout checks, the goals and the full sign-off command have not
 been run on this build.
+
+Results on *Three lane 2*
+-------------------------
+
+The routed three-lane build's sign-off run (``--record``, at 2440bd8's settings) passed
+every check: the bench's twelve runs with the figures above, gate-level simulation of
+every run on the synthesized and the final netlist (24 of 24), equivalence of the final
+netlist with the RTL with ``scan_en`` low, the mutants, the 18 gate faults, and the goals
+(0.862 and 1.000 fragments per lane per cycle, latency 14). The own checks passed 4 of 4:
+the scan shift loaded and unloaded all 24 chains (22 core chains of 574 or 575 flops and
+two ring chains of 422) without a mismatch, the reset runs from an unknown start passed on
+the RTL and the final netlist at three lanes, every one of the 1,075 reserved M7 tracks
+is free, and the design figures (6.3% SLVT) pass. The views check passed with every view
+of both modes within 0.72 ps of flat timing, once the shift models were written with
+``scan_en`` free (*Three lane 2*).

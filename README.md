@@ -9,7 +9,9 @@ direction to each cascade, 2.0 runs 1.1 at 1.2 GHz, 3.0 is a compact derivative 
 the area with spare cells, 3.1 adds an outside control to it in metal alone, and 1.2
 is 1.1 within a power budget of 55 mW, with the SRAM clocks and the configuration
 copies gated. 4.0 is 1.2 with each SRAM bank held in two 256x32 SRAMs, sixteen in all,
-for libraries whose 256-word macros are 32 bits wide at most.
+for libraries whose 256-word macros are 32 bits wide at most, and 5.0 is 1.2 at three
+fragment lanes in an outline of its own, for a GPU that needs one and a half times the
+throughput, within 65 mW.
 
 ![Floorplan of the routed 1.0 block](doc/images/floorplan.png)
 
@@ -18,35 +20,34 @@ SRAM rows enclose the band of read and held registers, with the lane fronts to t
 
 ## Targets and results
 
-| Target | Limit | 1.0 (2ef8213) | 1.1 (2439d97) | 2.0 (c97073f) | 3.0 (017198d) | 3.1 (1818014) | 1.2 (56deded, [picture](doc/images/floorplan_1_2.png)) |4.0 (eed8136, [picture](doc/images/floorplan_4_0.png)) |
-|---|---|---|---|---|---|---|---|---|
-| Clock | 1.0 GHz (2.0: 1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +49.4 ps | setup +13.2 ps | setup +22.2 ps | setup +28.2 ps | setup +28.4 ps | setup +36.1 ps |setup +42.1 ps |
-| Hold | met at FF, 10 ps uncertainty | +4.5 ps | +3.8 ps | +3.6 ps | +2.5 ps | +2.5 ps | +0.8 ps |+3.0 ps |
-| Peak throughput | 1.0 fragment per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |1.000 |
-| Sustained throughput, workload | at least 0.8 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 | 0.922 |0.922 |
-| Latency | at most 18 cycles (after 1.1: exactly 1.1's 14) | 14 | 14 | 14 | 14 | 14 | 14 |14 |
-| Placed cells | about 50,000 | 51,504 | 51,647 | 55,014 | 51,218 | 51,218 (none added) | 51,247 |50,267 |
-| Outline and pins | 1.3 to 1 (3.0: at most 22,186 um2, 1.0's ports, edges and order) | 189.864 x 146.070 um | 1.0's (frozen) | 1.0's with its pins (frozen) | 169.506 x 130.410 um, 22,105 um2, pins frozen on 1.0's | 3.0's (frozen) | 1.0's with its pins (frozen) |1.0's with its pins (frozen) |
-| SLVT share | at most 28% | 7.2% | 7.2% | 19.2% | 4.0% | 4.0% | 5.4% |7.8% |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW (2.0: 3.6 mW; 4.0: 1.5 mW a half) | 0.81% | 0.81% | 1.17% | 0.66% | 0.66% | 0.82% |0.70% |
-| Power, workload (TT) | reported (1.2 and 4.0: at most 55 mW, registers 10 mW, clock tree 5 mW) | 67.5 mW | 67.6 mW | 81.1 mW | 67.5 mW | 67.6 mW | 45.0 mW (registers 8.77, clock tree 4.49) |49.7 mW (registers 8.82, clock tree 4.84) |
-| Reserved M7 tracks | every third track empty | 989 of 989 free | 989 of 989 free | 989 of 989 free | 883 of 883 free | 883 of 883 free | 989 of 989 free |989 of 989 free |
-| Scan | full scan, two modes | 24 chains deliver | 24 chains deliver at their new lengths | 24 chains deliver | 24 chains deliver, spares off the chains | 24 chains deliver, the 3 new flops on chains 0, 1 and 23 | 24 chains deliver, every new gate open in shift |24 chains deliver, both halves of a bank clocked in shift |
-| Spare cells | 3.0: about 1% of the logic, within a stated distance | n/a | n/a | n/a | 504 in 42 clusters (1.0%), every row within 25.3 um | 26 used, 478 free and tied | n/a |n/a |
-| Hand-off views | usable by the top level alone | Liberty within 1.0 ps of flat timing | Liberty within 1.0 ps of flat timing | Liberty of both modes within 0.67 ps | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.69 ps, every bit | Liberty of both modes within 0.67 ps, every bit |Liberty of both modes within 1.76 ps, every bit |
-| ECO changes | 1.1: ports, pins, outline, placement and tree frozen; 3.1: base layers and M6 to M9 frozen | n/a | 467 cells added, 324 removed, none moved | n/a, a new layout | n/a, a new layout | metal only, no cell added, removed, resized or moved, 56 nets on M2 to M5 | n/a, a new layout |n/a, a new layout |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |SIGNOFF PASS |
+Every release meets the specification's targets: 1.0 GHz at SS (0.63 V, 100 C, 5% OCV,
+30 ps of uncertainty; 2.0 at 1.2 GHz), hold at FF with 10 ps of uncertainty, a peak of
+1.0 and at least 0.8 fragments per lane per cycle on the workload, a latency of 14 cycles
+(at most 18), at most 28% SLVT cells, at most 2% of static drop per rail with each SRAM
+counted at 3 mW, every reserved M7 track empty (989 of 989 on 1.0's outline, 883 on 3.0's,
+1,075 on 5.0's), 24 scan chains that deliver in the shift run, hand-off views within 2 ps
+of flat timing on every bit, and `SIGNOFF PASS`.
 
-Each column comes from the release run of the commit in its heading, recorded as *Release
-1.0* to *Release 3.1*, *Release 1.2* and *Release 4.0* in `runs/`. Each release run rebuilt a
-signed-off layout (*Sign-off 2*, *ECO 1.1*, *Grade 2*, *Compact 3*, *Outside 2*, *Low power 2*
-and *Split SRAM 2*)
-and gave its figures. 3.1's SLVT share is 3.0's because no cell was added, removed or
-resized. 4.0's release run rebuilt *Split SRAM 2* byte for byte and passed sign-off on
-all seven configurations with `make signoff` ending in exit 0 (*Release 4.0*). 1.2's
-release run passed sign-off on all six configurations, while its `make
-signoff` ended with exit 2 on two checks of the grade and the derivative that ran before
-their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
+| Release (commit) | Lanes | Setup, SS | Hold, FF | Workload, peak | Placed cells | Outline | SLVT | Drop | Power, workload (goal) | Views |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1.0 (2ef8213) | 2 | +49.4 ps | +4.5 ps | 0.922, 1.000 | 51,504 | 189.864 x 146.070 um | 7.2% | 0.81% | 67.5 mW | 1.0 ps |
+| 1.1 (2439d97) | 2 | +13.2 ps | +3.8 ps | 0.922, 1.000 | 51,647 | 1.0's, frozen | 7.2% | 0.81% | 67.6 mW | 1.0 ps |
+| 2.0 (c97073f), 1.2 GHz | 2 | +22.2 ps | +3.6 ps | 0.922, 1.000 | 55,014 | 1.0's, frozen | 19.2% | 1.17% | 81.1 mW | 0.67 ps |
+| 3.0 (017198d) | 2 | +28.2 ps | +2.5 ps | 0.922, 1.000 | 51,218 | 169.506 x 130.410 um (at most 22,186 um2) | 4.0% | 0.66% | 67.5 mW | 0.69 ps |
+| 3.1 (1818014) | 2 | +28.4 ps | +2.5 ps | 0.922, 1.000 | 51,218 | 3.0's, frozen | 4.0% | 0.66% | 67.6 mW | 0.69 ps |
+| 1.2 (56deded, [picture](doc/images/floorplan_1_2.png)) | 2 | +36.1 ps | +0.8 ps | 0.922, 1.000 | 51,247 | 1.0's, frozen | 5.4% | 0.82% | 45.0 mW (55); registers 8.77 (10), clock tree 4.49 (5) | 0.67 ps |
+| 4.0 (eed8136, [picture](doc/images/floorplan_4_0.png)) | 2 | +42.1 ps | +3.0 ps | 0.922, 1.000 | 50,267 | 1.0's, frozen | 7.8% | 0.70% | 49.7 mW (55); registers 8.82 (10), clock tree 4.84 (5) | 1.76 ps |
+| 5.0, *Three lane 2* at 2440bd8, release pending ([picture](doc/images/floorplan_5_0.png)) | 3 | +32.4 ps | +3.3 ps | 0.862, 1.000 | 69,577 | 206.334 x 158.760 um, 32,758 um2 (at most 33,100) | 6.3% | 1.09% | 54.4 mW (65); registers 12.55 (13), clock tree 6.26 (6.5) | 0.72 ps |
+
+Each released row comes from the release run of the commit in its heading, recorded as
+*Release 1.0* to *Release 3.1*, *Release 1.2* and *Release 4.0* in `runs/`, which rebuilt
+a signed-off layout (*Sign-off 2*, *ECO 1.1*, *Grade 2*, *Compact 3*, *Outside 2*, *Low
+power 2* and *Split SRAM 2*) and passed sign-off. 1.1 is an ECO on 1.0 with its ports,
+pins, outline, placement and tree frozen (467 cells added, 324 removed, none moved). 3.0
+holds 504 spare cells in 42 clusters, and 3.1 is a metal-only ECO on it that uses 26 of
+them. 1.2's release run ended `make signoff` with exit 2 on two checks that ran before
+their placed netlists were written, which 6f4de50 mends (*Release 1.2*). The 5.0 row is
+the working build's sign-off run (*Three lane 2*), before its release run.
 
 ## Open
 
@@ -60,8 +61,8 @@ their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
   setup and hold times without a derate and bound `ring_rst_n` by a core period, which the
   grade corrects (*Design review*, G4 and G6). Both releases stay as signed off.
 - The views script, not the model writer, corrects the writer's setup arcs (*Integration
-  notes*, Timing views). The shift models take `scan_en` free on the grade and held on the
-  derivative, whichever meets flat timing.
+  notes*, Timing views). The shift models take `scan_en` free on the grade and on 5.0 and
+  held on the derivative, 1.2 and 4.0, whichever met flat timing when each was released.
 - The bench does not time stalls and handshakes against 1.1, so 2.0 and 3.0 are cycle for
   cycle because their RTL is 1.1's (*Design review*, G1).
 - The closure tables once read the worst setup end up to 5.2 ps from sign-off's (1.2),
@@ -76,8 +77,15 @@ their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
   with its group compare taken as false, which `make tag-clear-proof` shows equal to the
   release in functional mode (*Verification*, Split-SRAM build). The clock tree is
   0.16 mW under its 5 mW goal, the narrowest power margin, and the shift model at FF
-  is 1.76 ps from flat timing against a limit of 2 ps. The SRAMs' doubled own power
-  rests on the abstract Liberty, as in 1.2.
+  is 1.76 ps from flat timing against a limit of 2 ps, because the model writer times two
+  inputs of one gate that carry the same port transition as switching together while
+  `scan_en` is held (*Split SRAM 2*, Shift model at FF); written with `scan_en` free it is
+  0.59 ps, but the release keeps its views. The SRAMs' doubled own power rests on the
+  abstract Liberty, as in 1.2.
+- In 5.0 the registers (12.55 of 13 mW) and the clock tree (6.26 of 6.5 mW) are within
+  4% of their goals. The draw leaves the two survivors of 1.2 and 4.0. Their property
+  checks read files that 5.0 shares unchanged, and were not run again on 5.0's sources. Lane 1's back end stands on the south strip, away from its pins in the
+  middle of the west edge, which the port budgets cover (*Three lane 1*).
 - 3.1 is the only functional ECO made from the spares (*Design review*, C1). A fix that
   needs more gates near one join point than its cluster holds has not been tried.
 
@@ -96,6 +104,7 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 - `signoff/shadow_sampler_compact_eco.toml`: release 3.1, the outside control in `build/compact_eco/`
 - `signoff/shadow_sampler_low_power.toml`: release 1.2, the low-power build in `build/low_power/`
 - `signoff/shadow_sampler_split_sram.toml`: release 4.0, the split-SRAM build in `build/split_sram/`
+- `signoff/shadow_sampler_three_lane.toml`: release 5.0, the three-lane build in `build/three_lane/`
 
 | Command | What it does |
 |---|---|
@@ -109,6 +118,7 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 | `make compact-layout`, `make compact-views`, `make compact-own-checks`, `make compact-spare-check` | release 3.0, 1.1's sources in the compact outline with spare cells into `build/compact/`, with its views, own checks and the spare check |
 | `make low-power-layout`, `make low-power-views`, `make low-power-own-checks`, `make low-power-picture PICTURE_RUN=NAME` | release 1.2, 1.1's sources with the clock gates of `low_power/rtl.patch`, into `build/low_power/`, with its views, own checks and picture |
 | `make split-sram-layout`, `make split-sram-views`, `make split-sram-own-checks`, `make split-sram-picture PICTURE_RUN=NAME` | release 4.0, 1.2's sources with each bank in two 256x32 SRAMs (`split_sram/rtl.patch`), into `build/split_sram/`, with its views, own checks and picture |
+| `make three-lane-layout`, `make three-lane-views`, `make three-lane-own-checks`, `make three-lane-sim`, `make three-lane-lockstep`, `make three-lane-picture PICTURE_RUN=NAME` | release 5.0, 1.2's sources at three lanes (`three_lane/rtl.patch`) in its own outline, into `build/three_lane/`, with its views, own checks, bench runs on the three-lane case set, the lock-step run against 1.1 and its picture |
 | `make was-read-proof`, `make tag-clear-proof` | the property checks of the surviving mutants of 1.2 and 4.0, each with a failing control (SymbiYosys; not in CI) |
 | `make clock-power`, `make stage-classes` | the power estimate of a layout stage with the new gates at their workload share, and the worst slack by class of endpoint at a stage |
 | `make compact-eco-src compact-eco-synth spare-eco` | release 3.1, the patched sources, their synthesis and the metal-only ECO on 3.0's routed block into `build/compact_eco/` |
