@@ -180,6 +180,17 @@ Leakage, all                                1.12         1.16
 =========================================== ============ ============ ========
 
 =========================================== ============ ============
+Power by cause (fixed SRAM share aside, mW) 1.2          5.0
+=========================================== ============ ============
+Registers, the configuration copies         0.01         0.01
+Registers, the others                       8.76         12.54
+Clock tree and gates                        4.49         6.26
+SRAM clocks (the SRAMs' own power)          4.15         5.32
+Other logic                                 3.37         5.71
+Hold buffers                                0.22         0.59
+=========================================== ============ ============
+
+=========================================== ============ ============
 Registers by clock edges on the workload    1.2          5.0
 =========================================== ============ ============
 Every edge                                  399          430
