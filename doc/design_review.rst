@@ -610,3 +610,16 @@ core with about 0.8% of drop. The findings:
      - minor
      - The specification corrects the direction and names the crossings over the rows.
      - the congestion map and the use of M5 and M7 over the rows at the first global route
+
+On the signed-off layout (*Three lane 2*) the classes that T1 named kept 44.6 ps (issue
+and replacement) to 72.7 ps (the stall) of setup at SS, with the SRAM address and writes
+at +60.3 ps, so no RTL change was needed (T1, T2); the stall's tree reached 165 loads
+behind 33 buffers, as T2 expected. The clock tree drew 6.26 mW against 6.5, and the
+untapped tree, routed and timed the same way, 6.256 mW against the tapped 6.258 mW, so
+the tap cost 0.003 mW rather than 4.0's 0.35 (T4). The registers drew 12.55 mW against
+the corrected 11.9 and the goal of 13.0, and the SRAMs 5.32 mW against 5.3 (T5). Over
+the SRAM rows the global route used 47.5% of M5 and 58.1% of M7, against 43.9% and 57.4%
+in 1.2 (T6). Two faults that the review had not covered were found by the runs instead:
+the shift models, written with ``scan_en`` held as in 1.2, were 6.10 ps from flat timing
+on ``res_ready[2]``, and the scan shift and reset benches declared two lanes' ports. Both
+are fixed and recorded in *Three lane 2*.

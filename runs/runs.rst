@@ -54,6 +54,7 @@ split SRAM 2, final     526e33f  sign-off     +42   0      +3.0   0        0    
 three lane 1, tree      a3df70d  clock tree   +29   0      +5.1   n/a      n/a   16,499     68,464    *Three lane 1*
 three lane 1, global    a3df70d  global route +9    0      +5.0   0        n/a   16,535     69,444    *Three lane 1*
 three lane 2, sign-off  4fc42f2  sign-off     +32   0      +3.3   0        0     16,389     69,577    *Three lane 2*
+release 5.0, clean      f6ea3c6  sign-off     +32   0      +3.3   0        0     16,389     69,577    *Release 5.0*
 release 4.0             eed8136  sign-off     +42   0      +3.0   0        0     13,620     50,267    *Release 4.0*
 release 1.2, clean      56deded  sign-off     +36   0      +0.8   0        0     13,641     51,247    *Release 1.2*
 ======================= ======== ============ ===== ====== ====== ======== ===== ========== ========= ========================

@@ -37,17 +37,18 @@ of flat timing on every bit, and `SIGNOFF PASS`.
 | 3.1 (1818014) | 2 | +28.4 ps | +2.5 ps | 0.922, 1.000 | 51,218 | 3.0's, frozen | 4.0% | 0.66% | 67.6 mW | 0.69 ps |
 | 1.2 (56deded, [picture](doc/images/floorplan_1_2.png)) | 2 | +36.1 ps | +0.8 ps | 0.922, 1.000 | 51,247 | 1.0's, frozen | 5.4% | 0.82% | 45.0 mW (55); registers 8.77 (10), clock tree 4.49 (5) | 0.67 ps |
 | 4.0 (eed8136, [picture](doc/images/floorplan_4_0.png)) | 2 | +42.1 ps | +3.0 ps | 0.922, 1.000 | 50,267 | 1.0's, frozen | 7.8% | 0.70% | 49.7 mW (55); registers 8.82 (10), clock tree 4.84 (5) | 1.76 ps |
-| 5.0, *Three lane 2* at 2440bd8, release pending ([picture](doc/images/floorplan_5_0.png)) | 3 | +32.4 ps | +3.3 ps | 0.862, 1.000 | 69,577 | 206.334 x 158.760 um, 32,758 um2 (at most 33,100) | 6.3% | 1.09% | 54.4 mW (65); registers 12.55 (13), clock tree 6.26 (6.5) | 0.72 ps |
+| 5.0 (f6ea3c6, [picture](doc/images/floorplan_5_0.png)) | 3 | +32.4 ps | +3.3 ps | 0.862, 1.000 | 69,577 | 206.334 x 158.760 um, 32,758 um2 (at most 33,100) | 6.3% | 1.09% | 54.4 mW (65); registers 12.55 (13), clock tree 6.26 (6.5) | 0.72 ps |
 
-Each released row comes from the release run of the commit in its heading, recorded as
-*Release 1.0* to *Release 3.1*, *Release 1.2* and *Release 4.0* in `runs/`, which rebuilt
-a signed-off layout (*Sign-off 2*, *ECO 1.1*, *Grade 2*, *Compact 3*, *Outside 2*, *Low
-power 2* and *Split SRAM 2*) and passed sign-off. 1.1 is an ECO on 1.0 with its ports,
+Each row comes from the release run of the commit in its heading, recorded as *Release
+1.0* to *Release 3.1*, *Release 1.2*, *Release 4.0* and *Release 5.0* in `runs/`, which
+rebuilt a signed-off layout (*Sign-off 2*, *ECO 1.1*, *Grade 2*, *Compact 3*, *Outside 2*,
+*Low power 2*, *Split SRAM 2* and *Three lane 2*) and passed sign-off. 5.0's release run
+rebuilt all eight layouts, every released DEF byte for byte, and passed sign-off on all
+eight configurations with `make signoff` ending in exit 0, and `--release` on 5.0. 1.1 is an ECO on 1.0 with its ports,
 pins, outline, placement and tree frozen (467 cells added, 324 removed, none moved). 3.0
 holds 504 spare cells in 42 clusters, and 3.1 is a metal-only ECO on it that uses 26 of
 them. 1.2's release run ended `make signoff` with exit 2 on two checks that ran before
-their placed netlists were written, which 6f4de50 mends (*Release 1.2*). The 5.0 row is
-the working build's sign-off run (*Three lane 2*), before its release run.
+their placed netlists were written, which 6f4de50 mends (*Release 1.2*).
 
 ## Open
 
@@ -145,4 +146,5 @@ rebuilds from the committed files. `signoff run CONFIG` judges one release:
 - `doc/release_3.1.rst`: release 3.1, the outside control in metal alone
 - `doc/release_1.2.rst`: release 1.2, the low-power build
 - `doc/release_4.0.rst`: release 4.0, the split-SRAM build
+- `doc/release_5.0.rst`: release 5.0, the three-lane build
 - `runs/`: the run table and a record of each run that decided something
