@@ -94,8 +94,9 @@ fragment in every cycle, and the result of a fragment taken at edge 0 moves at e
 
 ``frag_ready`` is low on every lane while a committed configuration waits to be
 applied (see Configuration). Each lane holds at most 8 results in its queue and in
-flight behind the bank read. When a lane's queue is full its ``res_ready`` low stalls
-every lane, because the lanes move in lockstep up to the bank read.
+flight behind the bank read. When a lane's queue is full, its ``res_ready`` low stalls
+every lane as soon as that lane has a fragment in the address stage, because the lanes
+move in lockstep up to the bank read.
 
 Misses and fills
 ----------------
@@ -109,10 +110,12 @@ The next request moves no earlier than the edge after the last beat.
 
 A fragment that touches several tiles raises one request for each missing tile, in
 order of lane, then cascade (selected before next), then bank. When 16 tiles of a
-group are held, the block replaces the least recently used tile that no waiting
-fragment needs. A tile is used when a fragment that reads it leaves the address
-stage, and when it is filled. The L1 can thus see a tile requested again after 16
-other tiles of its group have been used since.
+group are held, the block replaces the least recently used tile that no fragment in
+the address stage needs. A fragment behind that stage may then miss again on a tile
+that was just replaced. A tile is used when a fragment that needs it leaves the
+address stage, also when its words come from held words, and when it is filled. The L1
+can thus see a tile requested again after 16 other tiles of its group have been used
+since.
 
 Configuration ring
 ------------------
@@ -128,12 +131,15 @@ must follow these rules:
    before the next address byte.
 3. After a core reset, commit again, and leave at least 12 idle cycles after
    ``rst_n`` rises before the next write. The core drops a commit that a core reset
-   cut or that was raised during it, and a node ignores a commit write while its
-   own request is still high.
+   cut or that was written during it. One whose data byte enters the node in the last
+   ring cycle before ``rst_n`` rises may instead be applied whole. A node ignores a
+   commit write while its own request is still high.
 4. After a ring reset, leave at least 6 idle cycles after ``ring_rst_n`` rises, then
    write every register again, ``control`` included, and commit: staging is cleared.
 
 Every node decodes every pair, so all nodes of a chain hold the same configuration.
+``ring_clk`` may stop while ``ring_rst_n`` is high and no byte is in the ring. A commit
+in flight then completes once it runs again.
 
 Configuration registers
 =======================
@@ -171,50 +177,53 @@ Address  Register   Meaning
 ``0x81`` control    bit 0, ``outside``: the result of a fragment that no
                     cascade contains, ``lit = 255`` with 0 (the reset
                     value) and ``lit = 0`` with 1; bits 7:1 reserved.
-                    Added in release 3.1, ignored before
+                    Release 3.1 only. Every other release ignores
+                    writes to ``0x81``.
 ======== ========== ====================================================
 
 Configuration
 -------------
 
 A commit copies all staging registers at once into a pending copy in the core, within
-a few core cycles of the commit's data byte, whatever the core's traffic. From then
-on ``frag_ready`` is low on every lane. Once no fragment remains between the input
+a few core cycles of the commit's data byte, whatever the core's traffic. From then on
+``frag_ready`` is low on every lane. Once no fragment remains between the input
 register and the blend, the pending copy becomes active, every tile and held word in
-the block is invalidated, and ``frag_ready`` rises again. Each fragment is therefore
-filtered under exactly one configuration: fragments taken before ``frag_ready``
-falls use the old one, and fragments taken after it rises use the new one, the
-``compare`` bits of release 1.1 and the ``outside`` bit of release 3.1 included.
-Results already in the queues leave as usual. The first fragments after a commit miss
-on every tile.
+the block is invalidated, and ``frag_ready`` rises again in the last cycle before the
+new copy is active, so that the first fragment under it moves at the edge at which it
+becomes active. Each fragment is therefore filtered under exactly one configuration:
+fragments taken before ``frag_ready`` falls use the old one, and fragments taken after
+it rises use the new one, the ``compare`` bits of release 1.1 and the ``outside`` bit
+of release 3.1 included. Results already in the queues leave as usual. The first
+fragments after a commit miss on every tile.
 
 Where requests meet
 ===================
 
-=================================================== =================================================================
-Case                                                Outcome
-=================================================== =================================================================
-Two lanes need the same word of one bank             both are served in the same cycle
-Two lanes need different words of one bank           the lower lane is served first, the other one cycle later; every lane's front holds for that cycle
-A lane needs the word that its bank read last        served without a read, even when another lane reads a new word of that bank in the same cycle
-Two lanes miss in the same cycle                     requests in lane order, one at a time; both fragments wait
-A miss and a fragment hit in the same cycle          no lane issues until every miss is filled
-A fill beat and a fragment's read                    never in the same cycle: reads wait for the fill
-A result queue full and a conflict                   the same stall; the order of results is unchanged
-Three lanes need the same word of one bank           all three are served in the same cycle
-Lanes 0 and 1 share a word, lane 2 needs another     lanes 0 and 1 are served first, lane 2 one cycle later
-Lanes 0 and 2 share a word, lane 1 needs another     lanes 0 and 2 are served first, lane 1 one cycle later, so lane 2's fragment issues before lane 1's
-Three lanes need three words of one bank             one lane a cycle in lane order, over three cycles; every front holds for two cycles
-A lower lane waits, a higher lane does not           the higher lane issues and the lower one waits; results of different lanes stay independent
-Three lanes miss in the same cycle                   requests in lane order, one at a time; all three fragments wait
-One lane's result queue full, three lanes            every lane stalls, as with two lanes; the other lanes' results keep leaving
-A commit during traffic                              see Configuration
-A commit that flips a cascade's ``compare`` bit       fragments taken before ``frag_ready`` falls compare in the old direction, those taken after ``frag_ready`` rises in the new one (release 1.1)
-Selected and next cascade with opposite directions   each footprint is compared in its own cascade's direction (release 1.1)
-A commit that flips ``outside``                      a fragment in no cascade gets the old value's result when taken before ``frag_ready`` falls, and the new value's when taken after it rises (release 3.1)
-Two commits closer than the minimum gap              not allowed; the outcome is undefined
-A staging write between a commit and its gap's end   not allowed; the pending copy may hold either value
-=================================================== =================================================================
+============================================================================================ ========================================================================================================================================================
+Case                                                                                         Outcome
+============================================================================================ ========================================================================================================================================================
+Two lanes need the same word of one bank                                                     both are served in the same cycle
+Two lanes need different words of one bank                                                   the lower lane is served first, the other one cycle later; every lane's front holds for that cycle
+A lane needs the word that its bank read last                                                served without a read, even when another lane reads a new word of that bank in the same cycle
+Two lanes miss in the same cycle                                                             requests in lane order, one at a time; both fragments wait
+A miss and a fragment hit in the same cycle                                                  no lane issues until every miss is filled
+A fill beat and a fragment's read                                                            never in the same cycle: reads wait for the fill
+A result queue full and a conflict                                                           the same stall; the order of results is unchanged
+A lane without result credit, and a higher lane that needs another word of one of its banks  the higher lane waits until the lower lane issues
+Three lanes need the same word of one bank                                                   all three are served in the same cycle
+Lanes 0 and 1 share a word, lane 2 needs another                                             lanes 0 and 1 are served first, lane 2 one cycle later
+Lanes 0 and 2 share a word, lane 1 needs another                                             lanes 0 and 2 are served first, lane 1 one cycle later, so lane 2's fragment issues before lane 1's
+Three lanes need three words of one bank                                                     one lane a cycle in lane order, over three cycles; every front holds for two cycles
+A lower lane waits, a higher lane does not                                                   the higher lane issues and the lower one waits; results of different lanes stay independent
+Three lanes miss in the same cycle                                                           requests in lane order, one at a time; all three fragments wait
+One lane's result queue full, three lanes                                                    every lane stalls once that lane has a fragment to issue, as with two lanes. The other lanes' results keep leaving
+A commit during traffic                                                                      see Configuration
+A commit that flips a cascade's ``compare`` bit                                              fragments taken before ``frag_ready`` falls compare in the old direction, those taken after ``frag_ready`` rises in the new one (release 1.1)
+Selected and next cascade with opposite directions                                           each footprint is compared in its own cascade's direction (release 1.1)
+A commit that flips ``outside``                                                              a fragment in no cascade gets the old value's result when taken before ``frag_ready`` falls, and the new value's when taken after it rises (release 3.1)
+Two commits closer than the minimum gap                                                      not allowed; the outcome is undefined
+A staging write between a commit and its gap's end                                           not allowed; the pending copy may hold either value
+============================================================================================ ========================================================================================================================================================
 
 Resets
 ======

@@ -226,7 +226,8 @@ cycle, and the read register otherwise.
 
 The served set is built in lane order, with a claimed word for each bank. A lane
 joins when every bank that it needs holds its word, is unclaimed, or is claimed for
-the same word. It then claims each unclaimed bank that it reads. A lane needs the
+the same word. It then claims each unclaimed bank that it reads. A lane joins and
+claims whether or not its result credit lets it issue. A lane needs the
 four banks of its selected cascade's group, and the four of the next cascade's group
 when its weight is below 255. A fill write to a bank, the application of a new
 configuration and a reset clear the held word's valid bit.
@@ -279,7 +280,7 @@ handler, which works in this order:
    next), then bank.
 2. It picks the victim slot of that group: the lowest-numbered invalid slot that no
    ``ADDR`` entry uses, else the valid slot least recently used among those that no
-   ``ADDR`` entry uses. A slot is used when a fragment that reads it issues, and when
+   ``ADDR`` entry uses. A slot is used when a fragment that needs it issues, and when
    it is filled.
 3. It clears the victim's tag and sends the miss request.
 4. It writes the 16 beats of the fill into the four banks of the group, one beat a
@@ -290,7 +291,7 @@ handler, which works in this order:
 Fill beats are registered and each is written one cycle after it is taken.
 ``fill_ready`` is high from the edge at which the request moves until 16 beats have
 been taken. The tag write and the patch of ``ADDR`` happen at the edge of the
-sixteenth write, and the next request can move two cycles after the last beat. The
+sixteenth write, and the next request can move three cycles after the last beat. The
 least-recently-used order is kept as one bit for every pair of slots (120 bits a
 group). Slots used in the same cycle keep their earlier order among themselves, and
 after a reset the lower-numbered slot counts as the older.
@@ -343,7 +344,11 @@ set in the cycle after the synchronized request is seen high enables the copy, a
 the acknowledge rises at the same edge as the copy. A second commit while a pending
 copy waits overwrites it. ``apply`` is a registered one-cycle pulse: the active copy,
 the tags and the held words change at the edge that ends it, and the input buffers
-open again in the same cycle. ``pipeline_empty`` must be a function of the current
+open again in the same cycle. ``frag_ready`` is high during the pulse, so a fragment
+taken at the edge that ends it is filtered under the new copy. A copy loaded in the
+cycle in which the apply would be decided delays the pulse by one cycle, and that newer
+copy is the one applied. A copy loaded during the pulse waits for the next drain, and
+``frag_ready`` is low again from the edge that ends the pulse. ``pipeline_empty`` must be a function of the current
 cycle's registers, because a fragment can be taken at the same edge as the copy.
 
 Release 3.1's ``control`` bit is staged, committed and applied like a cascade's

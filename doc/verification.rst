@@ -276,8 +276,8 @@ Entry bits   Field
 ============ ================================================
 
 The miss run's request list comes from the generator's own copy of the victim rule
-(lowest invalid slot, else least recently used, never a slot that a waiting fragment
-uses, with fills and issues as uses). It keeps the order of use as a list of slots,
+(lowest invalid slot, else least recently used, never a slot that a fragment in the
+address stage uses, with fills and issues as uses). It keeps the order of use as a list of slots,
 oldest first, and slots used in the same cycle keep their earlier order, as the
 specification gives it. A commit leaves the order as it is. No request can show that
 choice, because every slot that is valid after a commit has been filled since.
